@@ -1,0 +1,110 @@
+===============================
+Nitratine-DPR Integration Notes
+===============================
+
+1 Block
+=======
+
+Nitratine-DPR is a flat hard block in ASAP7, a rectangle with a ratio of 1.5 to
+1 and its long side east-west. The chip places one block for each 400 GbE port
+group. Header vectors and payload enter at the north edge, the egress stream
+leaves at the south edge, and the recirculation bus crosses the block from east
+to west. The block routes its signals on M1 to M7 and leaves M8 and M9 to the
+power grid of the chip. Its ports and their behaviour are specified in the
+Interface, and the floorplan in the Specification, section 7.
+
+2 Reset
+=======
+
+Header vectors and payload packets are paired only by their count since the last
+core reset. core_rst_n must therefore be asserted together with the resets of
+both sources (the header output of the match-action pipeline and the payload
+output of the packet buffer) and of the egress MAC, as one reset of the port
+group. A core reset alone, with the sources running on, pairs every later header
+vector with the wrong payload, and leaves the MAC with a packet that never ends.
+
+cfg_rst_n resets only the register port and may be asserted alone. Each reset
+pin is held low for at least one cycle of its clock. The recirculation bus
+has no reset and keeps its two-cycle delay through both resets, so its
+neighbors need not be reset with the block.
+
+3 Pins
+======
+
+The pins are grouped by edge as the table below shows.
+
+=====  =====  ==========================================================
+Edge   Pins   Ports
+=====  =====  ==========================================================
+North  1,710  cfg_*, cfg_clk and cfg_rst_n at the west end, hv_* with
+              core_clk and core_rst_n at the middle, pl_* at the east end
+South  629    scan_in, scan_out, scan_en and test_mode at the west end,
+              eg_* in lane order across the rest of the edge
+East   513    rc_in_valid, rc_in_data
+West   513    rc_out_valid, rc_out_data
+=====  =====  ==========================================================
+
+The north and south pins are on M5. The recirculation pins lie at heights below
+the block's macros, on M4 and M6, and bit i of rc_in_data and bit i of
+rc_out_data are at the same height on the same layer (rc_in_valid and
+rc_out_valid likewise). The neighbors east and west should place their ends of
+the bus at the same heights, so that the bus runs straight through the block.
+
+The exact pin positions are written by the pin placement script and delivered
+with the block as its pin order, together with its LEF.
+
+4 Power
+=======
+
+The supply pins of the block are its vertical M7 straps. The horizontal M8
+straps of the chip feed them where they cross, and these crossings are the power
+sources of the static IR analysis of the block. The limit is a static drop of 3%
+per rail from these feed points, with each SRAM taken as 1.2 mW (an estimate).
+The drop in the M8 and M9 grid of the chip comes on top of it and must fit in
+the share of the supply budget that the chip keeps for its own grid.
+
+5 Clocks
+========
+
+core_clk (1.1 GHz) and cfg_clk (250 MHz) are asynchronous, and both enter at
+the north edge. core_clk enters at the middle of the edge, where the block's
+clock tree starts, and cfg_clk at the west end near the register port. The
+block has no other clock and divides neither. In the shift mode both clocks run
+at 100 MHz from their own pins, in phase.
+
+In the func mode scan_en and test_mode must be tied to 0. scan_in may be left
+at any value and scan_out left open.
+
+6 Port drivers and loads
+========================
+
+The block is constrained for the drivers and loads below, which hold in every
+mode. The chip must not drive the pins more weakly or load them more heavily
+than this.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Driver of every input       BUFx4_ASAP7_75t_L of the neighbor
+Load on every output        4 fF outside the block
+Load on every input         4 fF outside the block
+==========================  ==================================================
+
+The 4 fF stand for about 20 um of upper-metal wire (3.5 fF) and one input pin
+of the neighbor. A longer wire on the chip side needs a repeater next to the
+block.
+
+7 Traffic rules
+===============
+
+The two input links are independent, and the sources must keep them so. The
+payload queue holds 128 beats (8,192 bytes), and a longer payload packet can
+only drain once its header vector has arrived. The payload source must
+therefore not wait for a header vector to be accepted, and the header source
+must not wait for pl_tready, or the two can lock each other.
+
+The egress MAC must accept packets back to back, because the first beat of a
+packet can follow the last beat of the previous one in the next cycle. The emit
+table is undefined after power-up, and software must write every template in
+use before its first header vector arrives. Core resets leave the table as it
+is.
