@@ -3,7 +3,7 @@
 // Egress packet deparser, top level
 // -----------------------------------------------------------------------------
 module dpr #(
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = 10
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,

@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module dpr_stack_fifo #(
-  parameter ENTRIES = 12
+  parameter int ENTRIES = 10
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
