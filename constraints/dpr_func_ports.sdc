@@ -70,9 +70,14 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cloc
 # the same way and get the same bound, the shorter of the two periods.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
-# The reset pins only clear the reset synchronizers, which release synchronously,
-# so their paths are bounded to one core_clk period with no clock relation.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+# The reset pins clear the reset synchronizers, which release synchronously, and
+# through them hold the handshake outputs low. core_rst_n is bounded to one
+# core_clk period with no clock relation.
+set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
+
+# cfg_rst_n also reaches cfg_ack and cfg_rdata, which the requester samples on
+# cfg_clk behind their 1800 ps output budget, so its bound is one cfg_clk period.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 
 # Asserting a reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

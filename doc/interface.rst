@@ -165,11 +165,15 @@ i mod 64.
 --------------------------
 
 The block sustains one output beat per cycle, 512 bits at 909 ps or 563 Gb/s.
-It never holds back an output beat whose bytes have arrived. With eg_tready
-high, the beats of a packet leave in consecutive cycles, and the first beat of
-a packet follows the last beat of the previous one in the next cycle, as long
-as the header vector and the payload beats that a beat needs were accepted at
-least 11 cycles before it leaves.
+A packet starts only once its header vector and its first payload beat have
+both been accepted, even when its first output beat holds header bytes only.
+This keeps the egress MAC from starting a frame that the payload cannot yet
+follow. From then on the block never holds back an output beat whose bytes
+have arrived. With eg_tready high, the beats of a packet leave in consecutive
+cycles, and the first beat of a packet follows the last beat of the previous
+one in the next cycle, as long as the header vector and the payload beats
+that a beat needs (for the first beat, at least the first payload beat) were
+accepted at least 11 cycles before it leaves.
 
 The block accepts one header vector per cycle while the output keeps up. When
 each packet fits into one output beat, its payload beat is accepted no later
