@@ -29,11 +29,24 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "dpr_tb",
-    "files": ["tb/dpr_tb.sv"],
+    "files": ["tb/dpr_tb_pkg.sv", "tb/dpr_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=single",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=extremes",
+      "+test=latency",
+      "+test=table",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=abort",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dpr_model.py",

@@ -1,0 +1,2621 @@
+// -----------------------------------------------------------------------------
+// dpr_tb.sv
+// Self-checking top-level testbench of the deparser
+// -----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module dpr_tb;
+
+  import dpr_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Limits
+  // ---------------------------------------------------------------------------
+  localparam int  LATENCY_LIMIT      = 11;
+  localparam int  READY_RISE_LIMIT   = 4;
+  localparam int  LOCAL_ACCESS_LIMIT = 4;
+  localparam int  CROSS_ACCESS_LIMIT = 24;
+  localparam int  ACCESS_TIMEOUT     = 400;
+  localparam int  PROGRESS_LIMIT     = 11;
+  localparam int  QUEUE_FULL_BEATS   = 128;
+  localparam int  IN_RESET_ACK_LIMIT = 16;
+  localparam int  HISTORY            = 4096;
+  localparam int  MAX_ERRORS         = 5;
+  localparam real CFG_PERIOD         = 4.0;
+  localparam real CFG_DRIVE          = 1.0;
+  localparam real RESET_MARGIN       = 48.0;
+
+  // Generator kinds
+  localparam int HDR_RANDOM   = 0;
+  localparam int HDR_WORKLOAD = 1;
+  localparam int HDR_ALL      = 2;
+  localparam int HDR_EXTREME  = 3;
+  localparam int HDR_NONE     = 4;
+
+  localparam int PKT_RANDOM  = 0;
+  localparam int PKT_IMIX    = 1;
+  localparam int PKT_SMALL   = 2;
+  localparam int PKT_EXTREME = 3;
+
+  localparam int EG_ALWAYS = 0;
+  localparam int EG_RANDOM = 1;
+  localparam int EG_HOLDS  = 2;
+  localparam int EG_NEVER  = 3;
+
+  localparam int RC_RANDOM = 0;
+  localparam int RC_SPARSE = 1;
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+  logic          core_clk;
+  logic          core_rst_n;
+  logic          cfg_clk;
+  logic          cfg_rst_n;
+  logic          hv_valid;
+  logic          hv_ready;
+  logic [1023:0] hv_data;
+  logic [15:0]   hv_hdr_valid;
+  logic [7:0]    hv_template;
+  logic          pl_tvalid;
+  logic          pl_tready;
+  logic [511:0]  pl_tdata;
+  logic [63:0]   pl_tkeep;
+  logic          pl_tlast;
+  logic          eg_tvalid;
+  logic          eg_tready;
+  logic [511:0]  eg_tdata;
+  logic [63:0]   eg_tkeep;
+  logic          eg_tlast;
+  logic          rc_in_valid;
+  logic [511:0]  rc_in_data;
+  logic          rc_out_valid;
+  logic [511:0]  rc_out_data;
+  logic          cfg_req;
+  logic          cfg_write;
+  logic [9:0]    cfg_addr;
+  logic [31:0]   cfg_wdata;
+  logic          cfg_ack;
+  logic [31:0]   cfg_rdata;
+  logic          scan_en;
+  logic          test_mode;
+  logic [23:0]   scan_in;
+  logic [23:0]   scan_out;
+
+  dpr dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .cfg_clk      (cfg_clk),
+    .cfg_rst_n    (cfg_rst_n),
+    .hv_valid     (hv_valid),
+    .hv_ready     (hv_ready),
+    .hv_data      (hv_data),
+    .hv_hdr_valid (hv_hdr_valid),
+    .hv_template  (hv_template),
+    .pl_tvalid    (pl_tvalid),
+    .pl_tready    (pl_tready),
+    .pl_tdata     (pl_tdata),
+    .pl_tkeep     (pl_tkeep),
+    .pl_tlast     (pl_tlast),
+    .eg_tvalid    (eg_tvalid),
+    .eg_tready    (eg_tready),
+    .eg_tdata     (eg_tdata),
+    .eg_tkeep     (eg_tkeep),
+    .eg_tlast     (eg_tlast),
+    .rc_in_valid  (rc_in_valid),
+    .rc_in_data   (rc_in_data),
+    .rc_out_valid (rc_out_valid),
+    .rc_out_data  (rc_out_data),
+    .cfg_req      (cfg_req),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_rdata    (cfg_rdata),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run control
+  // ---------------------------------------------------------------------------
+  string       test_name;
+  int unsigned seed;
+  real         core_period;
+  real         core_drive;
+  int          errors;
+  bit          finished;
+  longint      core_cycle;
+  int          entries;
+
+  function automatic void end_run();
+    if (errors == 0 && !finished) begin
+      $display("FIGURE cycles %0d", core_cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+    end
+    finished = 1'b1;
+    $finish(0);
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH ERROR [%s] core cycle %0d at %0.3f ns: %s", test_name, core_cycle, $realtime, message);
+    if (errors >= MAX_ERRORS || finished) begin
+      end_run();
+    end
+  endfunction
+
+  function automatic int percent();
+    return int'($urandom_range(99, 0));
+  endfunction
+
+  function automatic bit [511:0] random_beat();
+    bit [511:0] value;
+    for (int w = 0; w < 16; w++) begin
+      value[32*w +: 32] = $urandom();
+    end
+    return value;
+  endfunction
+
+  function automatic bit [1023:0] random_vector();
+    bit [1023:0] value;
+    for (int w = 0; w < 32; w++) begin
+      value[32*w +: 32] = $urandom();
+    end
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reference state
+  // ---------------------------------------------------------------------------
+  // Emit-table shadow
+  bit [127:0]    table_row [256];
+  bit [127:0]    table_next [256];
+  bit            table_window [256];
+  bit            table_unsure [256];
+  bit            table_known [256];
+  bit [7:0]      active_templates[$];
+  bit [7:0]      workload_templates[$];
+
+  // Header vectors and payload packets waiting for the egress
+  header_record  header_queue[$];
+  payload_packet payload_queue[$];
+  payload_packet payload_open;
+  int            payload_queue_beats;
+  int            headers_since_reset;
+  int            payloads_since_reset;
+  int            out_position;
+  int            out_beat;
+  bit            out_started;
+  bit [1:0]      out_live;
+  longint        last_out_cycle;
+  longint        header_empty_cycle;
+
+  // Counters, low counts only definite events and high also possible ones
+  longint        count_low [COUNTERS];
+  longint        count_high [COUNTERS];
+  realtime       history_time [HISTORY];
+  longint        history_low [HISTORY][COUNTERS];
+  longint        history_high [HISTORY][COUNTERS];
+
+  // Register shadows
+  longint        snapshot_value [COUNTERS];
+  longint        snapshot_before_reset [COUNTERS];
+  bit [127:0]    staging;
+  bit            staging_known;
+  bit [31:0]     command_shadow;
+  bit            command_known;
+  int            aborted_state;
+
+  // Reset bookkeeping
+  bit            core_checks_on;
+  bit            cfg_checks_on;
+  int            core_low_cycles;
+  int            cfg_low_cycles;
+  int            release_age;
+  bit            core_reset_event;
+  int            core_reset_count;
+  realtime       core_reset_fall_time;
+  realtime       core_reset_rise_time;
+  realtime       cfg_reset_rise_time;
+  realtime       core_seen_out_time;
+
+  // Egress rule state
+  bit            eg_was_held;
+  bit [511:0]    eg_held_data;
+  bit [63:0]     eg_held_keep;
+  bit            eg_held_last;
+
+  // Recirculation history
+  bit [512:0]    rc_history [2];
+  int            rc_samples;
+
+  // Latency probe
+  bit            latency_armed;
+  longint        latency_start;
+  int            latency_max;
+  int            latency_min;
+  int            latency_count;
+
+  // Full-rate check
+  bit            full_rate_check;
+  longint        full_rate_misses;
+  bit            count_bubbles;
+  longint        trace_from;
+  longint        trace_to;
+  int            bubble_count;
+
+  // ---------------------------------------------------------------------------
+  // Source and sink knobs
+  // ---------------------------------------------------------------------------
+  bit            junk_when_idle;
+
+  bit            hv_have;
+  bit [1023:0]   hv_next_data;
+  bit [15:0]     hv_next_valid;
+  bit [7:0]      hv_next_template;
+  int            hv_credit;
+  int            hv_created;
+  int            hv_gap;
+  int            hv_kind;
+  bit            hv_fired;
+  bit            hv_restart;
+
+  source_packet  pl_packet;
+  int            pl_index;
+  bit            pl_showing;
+  int            pl_credit;
+  int            pl_created;
+  int            pl_gap;
+  int            pl_kind;
+  int            pl_small_max;
+  int            pl_malformed_percent;
+  int            pl_malformed_kind;
+  bit            pl_fired;
+  bit            pl_restart;
+
+  int            eg_kind;
+  int            eg_ready_percent;
+  int            eg_hold_cycles;
+  int            eg_run_min;
+  int            eg_run_max;
+  int            eg_phase_left;
+  bit            eg_phase_high;
+
+  int            rc_kind;
+
+  // ---------------------------------------------------------------------------
+  // Register port master state
+  // ---------------------------------------------------------------------------
+  bit            cfg_busy;
+  bit            cfg_first_cycle;
+  bit            cfg_ack_before;
+  realtime       cfg_last_drive;
+  realtime       access_request_time;
+  realtime       access_ack_time;
+  int            access_cycles;
+  bit            access_abandoned;
+  bit            access_after_cfg_reset;
+  int            hook_template;
+  bit [127:0]    hook_row;
+  int            table_access_max;
+  int            table_access_count;
+  int            table_access_held;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+  task automatic core_clock_loop();
+    int  period_ps;
+    real high;
+    real low;
+    period_ps = int'(core_period * 1000.0 + 0.5);
+    high = real'(period_ps / 2) / 1000.0;
+    low = real'(period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low);
+      core_clk = 1'b1;
+      #(high);
+      core_clk = 1'b0;
+    end
+  endtask
+
+  task automatic cfg_clock_loop();
+    #(1.3);
+    forever begin
+      cfg_clk = 1'b1;
+      #(CFG_PERIOD / 2.0);
+      cfg_clk = 1'b0;
+      #(CFG_PERIOD / 2.0);
+    end
+  endtask
+
+  task automatic watchdog(input real limit_ns);
+    #(limit_ns);
+    fail($sformatf("watchdog: run still going after %0.0f ns", limit_ns));
+    end_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reference: reset
+  // ---------------------------------------------------------------------------
+  function automatic void clear_core_reference();
+    header_queue.delete();
+    payload_queue.delete();
+    payload_open = null;
+    payload_queue_beats = 0;
+    headers_since_reset = 0;
+    payloads_since_reset = 0;
+    out_position = 0;
+    out_beat = 0;
+    out_started = 1'b0;
+    out_live = 2'b00;
+    last_out_cycle = core_cycle;
+    header_empty_cycle = core_cycle;
+    eg_was_held = 1'b0;
+    latency_armed = 1'b0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      count_low[k] = 0;
+      count_high[k] = 0;
+      if (snapshot_value[k] != 0) begin
+        snapshot_before_reset[k] = snapshot_value[k];
+      end
+      snapshot_value[k] = 0;
+    end
+    hv_restart = 1'b1;
+    pl_restart = 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core reference: accepted header vector
+  // ---------------------------------------------------------------------------
+  function automatic void accept_header();
+    header_record record;
+    bit [7:0]     template_id;
+    template_id = hv_template;
+    record = new();
+    record.data = hv_data;
+    record.valid = hv_hdr_valid;
+    record.template_id = template_id;
+    record.cycle = core_cycle;
+    record.number = headers_since_reset;
+    headers_since_reset++;
+    if (!table_known[template_id] && !table_unsure[template_id]) begin
+      fail($sformatf("bench drove template %02x that was never written", template_id));
+    end
+    record.row_old = table_row[template_id];
+    record.row_new = table_next[template_id];
+    record.two_rows = table_window[template_id] || table_unsure[template_id];
+    record.build(entries);
+    header_queue.push_back(record);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core reference: accepted payload beat
+  // ---------------------------------------------------------------------------
+  function automatic void accept_beat();
+    int bytes;
+    if (payload_open == null) begin
+      payload_open = new();
+      payload_open.number = payloads_since_reset;
+      payloads_since_reset++;
+      payload_queue.push_back(payload_open);
+    end
+    bytes = beat_bytes(pl_tkeep, pl_tlast);
+    for (int i = 0; i < bytes; i++) begin
+      payload_open.bytes.push_back(pl_tdata[8*i +: 8]);
+    end
+    payload_open.beat_end.push_back(payload_open.bytes.size());
+    payload_open.beat_cycle.push_back(core_cycle);
+    payload_queue_beats++;
+    if (pl_tlast) begin
+      payload_open.complete = 1'b1;
+      payload_open = null;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard
+  // ---------------------------------------------------------------------------
+  function automatic string candidate_mismatch(input byte_queue_t stack, input payload_packet packet,
+                                               input int bytes);
+    int       header_bytes;
+    int       payload_bytes;
+    bit       complete;
+    int       total;
+    int       position;
+    bit [7:0] expected;
+    bit [7:0] seen;
+    header_bytes = stack.size();
+    payload_bytes = (packet != null) ? packet.bytes.size() : 0;
+    complete = (packet != null) && packet.complete;
+    total = header_bytes + payload_bytes;
+    if (eg_tlast) begin
+      if (!complete) begin
+        return $sformatf("eg_tlast after %0d bytes, but the payload packet has not ended (%0d bytes so far, header %0d)",
+                         out_position + bytes, payload_bytes, header_bytes);
+      end
+      if (out_position + bytes != total) begin
+        return $sformatf("eg_tlast after %0d bytes, expected a packet of %0d bytes (header %0d, payload %0d)",
+                         out_position + bytes, total, header_bytes, payload_bytes);
+      end
+    end else if (complete && out_position + 64 >= total) begin
+      return $sformatf("eg_tlast missing on the beat ending at byte %0d of a %0d-byte packet (header %0d)",
+                       out_position + 64, total, header_bytes);
+    end
+    for (int i = 0; i < bytes; i++) begin
+      position = out_position + i;
+      seen = eg_tdata[8*i +: 8];
+      if (position < header_bytes) begin
+        expected = stack[position];
+      end else if (position - header_bytes < payload_bytes) begin
+        expected = packet.bytes[position - header_bytes];
+      end else begin
+        return $sformatf("byte %0d sent before its payload byte was accepted (header %0d, payload %0d so far)",
+                         position, header_bytes, payload_bytes);
+      end
+      if (seen != expected) begin
+        return $sformatf("byte %0d (lane %0d) is %02x, expected %02x from the %s (header length %0d)",
+                         position, i, seen, expected, position < header_bytes ? "header stack" : "payload",
+                         header_bytes);
+      end
+    end
+    return "";
+  endfunction
+
+  function automatic void score_beat();
+    header_record  header;
+    payload_packet packet;
+    int            bytes;
+    string         reason_old;
+    string         reason_new;
+    if (header_queue.size() == 0) begin
+      fail("output beat with no header vector waiting");
+      return;
+    end
+    header = header_queue[0];
+    packet = (payload_queue.size() > 0) ? payload_queue[0] : null;
+    if (!out_started) begin
+      out_started = 1'b1;
+      out_live = header.two_rows ? 2'b11 : 2'b01;
+      out_position = 0;
+      out_beat = 0;
+    end
+    bytes = eg_tlast ? keep_run(eg_tkeep) : 64;
+    reason_old = "";
+    reason_new = "";
+    if (out_live[0]) begin
+      reason_old = candidate_mismatch(header.stack_old, packet, bytes);
+      if (reason_old != "") begin
+        out_live[0] = 1'b0;
+      end
+    end
+    if (out_live[1]) begin
+      reason_new = candidate_mismatch(header.stack_new, packet, bytes);
+      if (reason_new != "") begin
+        out_live[1] = 1'b0;
+      end
+    end
+    if (out_live == 2'b00) begin
+      fail($sformatf("packet %0d (template %02x, valid %04x), beat %0d: %s%s", header.number,
+                     header.template_id, header.valid, out_beat,
+                     reason_old != "" ? reason_old : "old row ruled out earlier",
+                     header.two_rows ? {"; with the new row: ", reason_new} : ""));
+      out_live = header.two_rows ? 2'b11 : 2'b01;
+    end
+    out_position += bytes;
+    out_beat++;
+    last_out_cycle = core_cycle;
+    if (eg_tlast && packet != null) begin
+      payload_queue_beats -= packet.beat_end.size();
+      void'(header_queue.pop_front());
+      void'(payload_queue.pop_front());
+      out_started = 1'b0;
+      out_position = 0;
+      if (header_queue.size() == 0) begin
+        header_empty_cycle = core_cycle;
+      end
+    end
+  endfunction
+
+  // Header length of the front packet under its first live row
+  function automatic int front_header_bytes();
+    header_record header;
+    header = header_queue[0];
+    if (out_started && !out_live[0] && out_live[1]) begin
+      return header.stack_new.size();
+    end
+    return header.stack_old.size();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Egress rules checked in every cycle
+  // ---------------------------------------------------------------------------
+  function automatic void check_egress_rules();
+    if (eg_was_held) begin
+      if (eg_tvalid !== 1'b1) begin
+        fail("eg_tvalid fell before eg_tready took the beat");
+      end else if (eg_tdata !== eg_held_data || eg_tkeep !== eg_held_keep || eg_tlast !== eg_held_last) begin
+        fail("eg_tdata, eg_tkeep or eg_tlast changed while the beat waited for eg_tready");
+      end
+    end
+    if (eg_tvalid === 1'b1) begin
+      if (eg_tlast === 1'b1) begin
+        if (!keep_is_prefix(eg_tkeep)) begin
+          fail($sformatf("last beat with eg_tkeep %016x, not contiguous from lane 0", eg_tkeep));
+        end
+      end else if (eg_tkeep !== {64{1'b1}}) begin
+        fail($sformatf("beat before the last with eg_tkeep %016x", eg_tkeep));
+      end
+      if (header_queue.size() == 0) begin
+        fail("eg_tvalid high with no header vector waiting");
+      end
+    end
+    eg_was_held = (eg_tvalid === 1'b1) && (eg_tready !== 1'b1);
+    eg_held_data = eg_tdata;
+    eg_held_keep = eg_tkeep;
+    eg_held_last = eg_tlast;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // An output beat whose bytes have been in for PROGRESS_LIMIT cycles is presented
+  // ---------------------------------------------------------------------------
+  function automatic void check_output_progress();
+    header_record  header;
+    payload_packet packet;
+    longint        ready_cycle;
+    int            header_bytes;
+    int            payload_bytes;
+    int            last_needed;
+    int            beat;
+    if (eg_tvalid === 1'b1 || eg_tready !== 1'b1 || header_queue.size() == 0) begin
+      return;
+    end
+    header = header_queue[0];
+    packet = (payload_queue.size() > 0) ? payload_queue[0] : null;
+    ready_cycle = header.cycle;
+    for (int candidate = 0; candidate < 2; candidate++) begin
+      if (candidate == 1 && !header.two_rows) begin
+        break;
+      end
+      if (out_started && !out_live[candidate]) begin
+        continue;
+      end
+      header_bytes = (candidate == 0) ? header.stack_old.size() : header.stack_new.size();
+      payload_bytes = (packet != null) ? packet.bytes.size() : 0;
+      last_needed = out_position + 63;
+      if (packet != null && packet.complete && last_needed > header_bytes + payload_bytes - 1) begin
+        last_needed = header_bytes + payload_bytes - 1;
+      end
+      last_needed -= header_bytes;
+      if (last_needed >= 0) begin
+        if (packet == null) begin
+          return;
+        end
+        beat = packet.beat_of(last_needed);
+        if (beat < 0) begin
+          return;
+        end
+        if (packet.beat_cycle[beat] > ready_cycle) begin
+          ready_cycle = packet.beat_cycle[beat];
+        end
+      end
+    end
+    if (core_cycle - ready_cycle >= PROGRESS_LIMIT) begin
+      fail($sformatf("eg_tvalid low, although beat %0d of packet %0d has had its bytes since cycle %0d (header %0d bytes accepted in cycle %0d, payload %0d bytes in %0d beats, %s, last beat out in cycle %0d)",
+                     out_started ? out_beat : 0, header.number, ready_cycle, header.stack_old.size(), header.cycle,
+                     packet != null ? packet.bytes.size() : 0, packet != null ? packet.beat_end.size() : 0,
+                     (packet != null && packet.complete) ? "complete" : "open", last_out_cycle));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // pl_tready may fall only with a full queue
+  // ---------------------------------------------------------------------------
+  function automatic void check_queue_ready();
+    int held;
+    int done;
+    if (pl_tready === 1'b1 || release_age <= READY_RISE_LIMIT) begin
+      return;
+    end
+    held = payload_queue_beats;
+    if (out_started && payload_queue.size() > 0) begin
+      done = out_position - front_header_bytes();
+      if (done > 0) begin
+        held -= payload_queue[0].beats_done(done);
+      end
+    end
+    if (held < QUEUE_FULL_BEATS) begin
+      fail($sformatf("pl_tready low with only %0d payload beats held", held));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Recirculation: rc_out in cycle t equals rc_in in cycle t - 2
+  // ---------------------------------------------------------------------------
+  function automatic void check_recirculation();
+    bit [512:0] seen_in;
+    bit [512:0] seen_out;
+    seen_in = {rc_in_valid, rc_in_data};
+    seen_out = {rc_out_valid, rc_out_data};
+    if (rc_samples >= 2 && seen_out !== rc_history[1]) begin
+      fail($sformatf("rc_out (valid %b) differs from rc_in two cycles earlier (valid %b), first bad bit %0d",
+                     rc_out_valid, rc_history[1][512], first_difference(seen_out, rc_history[1])));
+    end
+    rc_history[1] = rc_history[0];
+    rc_history[0] = seen_in;
+    if (rc_samples < 2) begin
+      rc_samples++;
+    end
+  endfunction
+
+  function automatic int first_difference(input bit [512:0] a, input bit [512:0] b);
+    for (int i = 0; i < 513; i++) begin
+      if (a[i] != b[i]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core-domain monitor, sampled at the falling edge
+  // ---------------------------------------------------------------------------
+  function automatic void core_monitor();
+    bit     hv_fire;
+    bit     pl_fire;
+    bit     eg_fire;
+    bit     stall_in;
+    bit     unsure;
+
+    core_cycle++;
+    hv_fired = 1'b0;
+    pl_fired = 1'b0;
+    check_recirculation();
+
+    // reset
+    if (core_rst_n !== 1'b1) begin
+      core_low_cycles++;
+      if (core_low_cycles >= 2) begin
+        core_checks_on = 1'b1;
+      end
+    end
+    if (!core_checks_on) begin
+      return;
+    end
+    if (core_rst_n !== 1'b1 || core_reset_event) begin
+      if (core_rst_n !== 1'b1) begin
+        if (hv_ready !== 1'b0) begin
+          fail("hv_ready high while core_rst_n is low");
+        end
+        if (pl_tready !== 1'b0) begin
+          fail("pl_tready high while core_rst_n is low");
+        end
+        if (eg_tvalid !== 1'b0) begin
+          fail("eg_tvalid high while core_rst_n is low");
+        end
+      end
+      clear_core_reference();
+      core_reset_event = 1'b0;
+      release_age = -1;
+      if (core_rst_n !== 1'b1) begin
+        record_history();
+        return;
+      end
+    end
+    if (release_age < 1000000) begin
+      release_age++;
+    end
+    unsure = release_age <= READY_RISE_LIMIT;
+
+    // ready after reset
+    if (release_age == READY_RISE_LIMIT) begin
+      if (pl_tready !== 1'b1) begin
+        fail($sformatf("pl_tready still low %0d cycles after core_rst_n rose", READY_RISE_LIMIT));
+      end
+      if (hv_ready !== 1'b1 && !cfg_busy) begin
+        fail($sformatf("hv_ready still low %0d cycles after core_rst_n rose", READY_RISE_LIMIT));
+      end
+    end
+
+    hv_fire = (hv_valid === 1'b1) && (hv_ready === 1'b1);
+    pl_fire = (pl_tvalid === 1'b1) && (pl_tready === 1'b1);
+    eg_fire = (eg_tvalid === 1'b1) && (eg_tready === 1'b1);
+    stall_in = ((hv_valid === 1'b1) && (hv_ready !== 1'b1)) || ((pl_tvalid === 1'b1) && (pl_tready !== 1'b1));
+
+    // latency probe
+    if (latency_armed && eg_tready !== 1'b1 && eg_tvalid !== 1'b1) begin
+      latency_armed = 1'b0;
+    end
+    if (latency_armed) begin
+      if (eg_tvalid === 1'b1) begin
+        latency_armed = 1'b0;
+        latency_count++;
+        if (core_cycle - latency_start > latency_max) begin
+          latency_max = int'(core_cycle - latency_start);
+        end
+        if (core_cycle - latency_start < latency_min) begin
+          latency_min = int'(core_cycle - latency_start);
+        end
+      end else if (core_cycle - latency_start >= LATENCY_LIMIT) begin
+        latency_armed = 1'b0;
+        fail($sformatf("no output beat %0d cycles after the header vector of an idle block (accepted in cycle %0d)",
+                       LATENCY_LIMIT, latency_start));
+      end
+    end
+
+    // full-rate check
+    if (full_rate_check && !(hv_fire && pl_fire && eg_fire && eg_tlast === 1'b1)) begin
+      full_rate_misses++;
+      fail($sformatf("full rate broken: hv %b/%b, pl %b/%b, eg %b/%b last %b",
+                     hv_valid, hv_ready, pl_tvalid, pl_tready, eg_tvalid, eg_tready, eg_tlast));
+    end
+
+    // trace window for debugging
+    if (core_cycle >= trace_from && core_cycle <= trace_to) begin
+      $display("trace %0d: hv %b%b pl %b%b last %b keep %016x | eg v%b r%b last %b keep %016x | hq %0d pq %0d pos %0d",
+               core_cycle, hv_valid, hv_ready, pl_tvalid, pl_tready, pl_tlast, pl_tkeep, eg_tvalid, eg_tready, eg_tlast,
+               eg_tkeep, header_queue.size(), payload_queue.size(), out_position);
+    end
+
+    // stream rules
+    check_egress_rules();
+    check_queue_ready();
+    if (count_bubbles && hv_ready !== 1'b1) begin
+      bubble_count++;
+    end
+
+    // counters
+    if (hv_fire) begin
+      count_low[CNT_HV_ACCEPTED]++;
+      count_high[CNT_HV_ACCEPTED]++;
+    end
+    if (eg_fire && eg_tlast === 1'b1) begin
+      count_low[CNT_PACKETS_OUT]++;
+      count_high[CNT_PACKETS_OUT]++;
+    end
+    if (eg_fire) begin
+      count_low[CNT_BEATS_OUT]++;
+      count_high[CNT_BEATS_OUT]++;
+    end
+    if (pl_fire) begin
+      count_low[CNT_BEATS_IN]++;
+      count_high[CNT_BEATS_IN]++;
+    end
+    if (stall_in) begin
+      if (!unsure) begin
+        count_low[CNT_STALLS_IN]++;
+      end
+      count_high[CNT_STALLS_IN]++;
+    end
+    if (eg_tvalid === 1'b1 && eg_tready !== 1'b1) begin
+      count_low[CNT_STALLS_OUT]++;
+      count_high[CNT_STALLS_OUT]++;
+    end
+    if (pl_fire && beat_malformed(pl_tkeep, pl_tlast)) begin
+      count_low[CNT_MALFORMED]++;
+      count_high[CNT_MALFORMED]++;
+    end
+    record_history();
+
+    // transfers
+    if (eg_fire) begin
+      score_beat();
+    end
+    if (hv_fire) begin
+      accept_header();
+    end
+    if (pl_fire) begin
+      accept_beat();
+    end
+
+    // arm the latency probe on an idle block
+    if (hv_fire && header_queue.size() == 1 && !out_started && payload_queue.size() == 1
+        && core_cycle - header_empty_cycle >= 20 && core_cycle - last_out_cycle >= 20
+        && release_age >= 20 && eg_tready === 1'b1) begin
+      latency_armed = 1'b1;
+      latency_start = core_cycle;
+    end
+
+    check_output_progress();
+
+    hv_fired = hv_fire;
+    pl_fired = pl_fire;
+  endfunction
+
+  function automatic void record_history();
+    int slot;
+    slot = int'(core_cycle % HISTORY);
+    history_time[slot] = $realtime + core_period / 2.0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      history_low[slot][k] = count_low[k];
+      history_high[slot][k] = count_high[k];
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if ($realtime > 0.1 && !finished) begin
+      core_monitor();
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    if ($realtime > 0.1) begin
+      core_reset_event = 1'b1;
+      core_reset_fall_time = $realtime;
+      core_reset_count++;
+    end
+  end
+
+  always @(posedge core_rst_n) begin
+    if ($realtime > 0.1) begin
+      core_reset_rise_time = $realtime;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Header source
+  // ---------------------------------------------------------------------------
+  function automatic bit [15:0] workload_valid();
+    bit [15:0] valid;
+    valid = 16'h0001;
+    valid[1] = percent() < 30;
+    valid[2] = percent() < 60;
+    valid[3] = !valid[2];
+    valid[4] = percent() < 60;
+    valid[5] = !valid[4];
+    valid[6] = percent() < 10;
+    valid[15:7] = 9'($urandom());
+    return valid;
+  endfunction
+
+  function automatic void make_header();
+    int roll;
+    if (hv_kind == HDR_WORKLOAD) begin
+      hv_next_template = workload_templates[$urandom_range(workload_templates.size() - 1, 0)];
+    end else begin
+      hv_next_template = active_templates[$urandom_range(active_templates.size() - 1, 0)];
+    end
+    hv_next_data = random_vector();
+    case (hv_kind)
+      HDR_WORKLOAD: hv_next_valid = workload_valid();
+      HDR_ALL:      hv_next_valid = 16'hFFFF;
+      HDR_NONE:     hv_next_valid = 16'h0000;
+      HDR_EXTREME: begin
+        roll = percent();
+        if (roll < 50) begin
+          hv_next_valid = 16'hFFFF;
+        end else if (roll < 70) begin
+          hv_next_valid = 16'h0000;
+        end else begin
+          hv_next_valid = 16'($urandom());
+        end
+      end
+      default: begin
+        hv_next_valid = 16'($urandom()) | 16'($urandom());
+      end
+    endcase
+  endfunction
+
+  task automatic drive_header();
+    if (hv_fired) begin
+      hv_fired = 1'b0;
+      hv_have = 1'b0;
+    end
+    if (hv_restart) begin
+      hv_restart = 1'b0;
+      hv_created = hv_have ? 1 : 0;
+    end
+    if (!hv_have && hv_credit != 0 && percent() >= hv_gap) begin
+      make_header();
+      hv_have = 1'b1;
+      hv_created++;
+      if (hv_credit > 0) begin
+        hv_credit--;
+      end
+    end
+    hv_valid = hv_have;
+    if (hv_have) begin
+      hv_data = hv_next_data;
+      hv_hdr_valid = hv_next_valid;
+      hv_template = hv_next_template;
+    end else if (junk_when_idle) begin
+      hv_data = random_vector();
+      hv_hdr_valid = 16'($urandom());
+      hv_template = 8'($urandom());
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Payload source
+  // ---------------------------------------------------------------------------
+  function automatic int packet_length();
+    int roll;
+    roll = percent();
+    case (pl_kind)
+      PKT_SMALL: return int'($urandom_range(pl_small_max, 1));
+      PKT_IMIX: begin
+        if (roll < 58) begin
+          return int'($urandom_range(64, 6));
+        end else if (roll < 91) begin
+          return int'($urandom_range(576, 540));
+        end
+        return int'($urandom_range(1460, 1400));
+      end
+      PKT_EXTREME: begin
+        case ($urandom_range(9, 0))
+          0: return 1;
+          1: return 2;
+          2: return 63;
+          3: return 64;
+          4: return 65;
+          5: return 128;
+          6: return 129;
+          7: return int'($urandom_range(64, 1));
+          default: return int'($urandom_range(400, 1));
+        endcase
+      end
+      default: begin
+        if (roll < 50) begin
+          return int'($urandom_range(64, 1));
+        end else if (roll < 80) begin
+          return int'($urandom_range(512, 65));
+        end else if (roll < 98) begin
+          return int'($urandom_range(2048, 513));
+        end
+        return int'($urandom_range(12000, 8200));
+      end
+    endcase
+  endfunction
+
+  // Malformed beats, one kind after another so that every kind is sent
+  function automatic void add_malformed(input source_packet packet);
+    int         last;
+    int         run;
+    bit [63:0]  keep;
+    last = packet.data.size() - 1;
+    case (pl_malformed_kind % 6)
+      0: begin
+        if (last == 0) begin
+          packet.data.push_front(random_beat());
+          packet.keep.push_front({64{1'b1}});
+          last++;
+        end
+        do begin
+          keep = {$urandom(), $urandom()};
+        end while (keep == {64{1'b1}});
+        packet.keep[$urandom_range(last - 1, 0)] = keep;
+      end
+      1: begin
+        if (last == 0) begin
+          packet.data.push_front(random_beat());
+          packet.keep.push_front({64{1'b1}});
+          last++;
+        end
+        packet.keep[$urandom_range(last - 1, 0)] = 64'd0;
+      end
+      2: packet.keep[last] = 64'd0;
+      3: packet.keep[last] = {$urandom(), $urandom()} & ~64'd1 | 64'h8000_0000_0000_0000;
+      4: begin
+        run = int'($urandom_range(61, 1));
+        keep = prefix_keep(run);
+        keep[run + 1 + int'($urandom_range(62 - run, 0))] = 1'b1;
+        packet.keep[last] = keep;
+      end
+      default: packet.keep[last] = 64'h8000_0000_0000_0001;
+    endcase
+    pl_malformed_kind++;
+  endfunction
+
+  function automatic source_packet make_packet();
+    source_packet packet;
+    int           length;
+    int           beats;
+    packet = new();
+    length = packet_length();
+    beats = (length + 63) / 64;
+    for (int b = 0; b < beats; b++) begin
+      packet.data.push_back(random_beat());
+      packet.keep.push_back((b == beats - 1) ? prefix_keep(length - 64 * b) : {64{1'b1}});
+    end
+    if (percent() < pl_malformed_percent) begin
+      add_malformed(packet);
+    end
+    return packet;
+  endfunction
+
+  task automatic drive_payload();
+    if (pl_fired) begin
+      pl_fired = 1'b0;
+      pl_showing = 1'b0;
+      pl_index++;
+      if (pl_index >= pl_packet.data.size()) begin
+        pl_packet = null;
+      end
+    end
+    if (pl_restart) begin
+      pl_restart = 1'b0;
+      pl_packet = null;
+      pl_showing = 1'b0;
+      pl_created = 0;
+    end
+    if (!pl_showing) begin
+      if (pl_packet == null && pl_credit != 0) begin
+        pl_packet = make_packet();
+        pl_index = 0;
+        pl_created++;
+        if (pl_credit > 0) begin
+          pl_credit--;
+        end
+      end
+      if (pl_packet != null && percent() >= pl_gap) begin
+        pl_showing = 1'b1;
+      end
+    end
+    pl_tvalid = pl_showing;
+    if (pl_showing) begin
+      pl_tdata = pl_packet.data[pl_index];
+      pl_tkeep = pl_packet.keep[pl_index];
+      pl_tlast = (pl_index == pl_packet.data.size() - 1);
+    end else if (junk_when_idle) begin
+      pl_tdata = random_beat();
+      pl_tkeep = {$urandom(), $urandom()};
+      pl_tlast = 1'($urandom());
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Egress sink and recirculation driver
+  // ---------------------------------------------------------------------------
+  task automatic drive_egress();
+    case (eg_kind)
+      EG_ALWAYS: eg_tready = 1'b1;
+      EG_NEVER:  eg_tready = 1'b0;
+      EG_RANDOM: eg_tready = percent() < eg_ready_percent;
+      default: begin
+        if (eg_phase_left <= 0) begin
+          eg_phase_high = !eg_phase_high;
+          eg_phase_left = eg_phase_high ? int'($urandom_range(eg_run_max, eg_run_min)) : eg_hold_cycles;
+        end
+        eg_phase_left--;
+        eg_tready = eg_phase_high;
+      end
+    endcase
+  endtask
+
+  task automatic drive_recirculation();
+    if (rc_kind == RC_SPARSE) begin
+      rc_in_valid = percent() < 20;
+      if (rc_in_valid) begin
+        rc_in_data = random_beat();
+      end
+    end else begin
+      rc_in_valid = 1'($urandom());
+      rc_in_data = random_beat();
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if ($realtime > 0.1 && !finished) begin
+      #(core_drive);
+      drive_header();
+      drive_payload();
+      drive_egress();
+      drive_recirculation();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port monitor, sampled at the falling edge of cfg_clk
+  // ---------------------------------------------------------------------------
+  function automatic void cfg_monitor();
+    if (cfg_rst_n !== 1'b1) begin
+      cfg_low_cycles++;
+      if (cfg_low_cycles >= 2) begin
+        cfg_checks_on = 1'b1;
+      end
+    end
+    if (!cfg_checks_on) begin
+      return;
+    end
+    if (cfg_rst_n !== 1'b1 && cfg_ack !== 1'b0) begin
+      fail("cfg_ack high while cfg_rst_n is low");
+    end
+    if (cfg_ack === 1'b1 && cfg_req !== 1'b1) begin
+      fail("cfg_ack high with no request");
+    end
+    if (cfg_ack === 1'b1 && cfg_first_cycle) begin
+      fail("cfg_ack high in the first cycle of a request");
+    end
+    if (cfg_ack === 1'b1 && cfg_ack_before) begin
+      fail("cfg_ack high in two consecutive cycles");
+    end
+    if (cfg_ack !== 1'b1 && cfg_rdata !== 32'd0) begin
+      fail($sformatf("cfg_rdata is %08x while cfg_ack is low", cfg_rdata));
+    end
+    cfg_ack_before = cfg_ack === 1'b1;
+    cfg_first_cycle = 1'b0;
+  endfunction
+
+  always @(negedge cfg_clk) begin
+    if ($realtime > 0.1 && !finished) begin
+      cfg_monitor();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port master
+  // ---------------------------------------------------------------------------
+  // An access may meet a core reset unless STATUS has shown the core out of reset since
+  function automatic bit core_reset_near(input realtime start);
+    if (core_rst_n !== 1'b1) begin
+      return 1'b1;
+    end
+    if (core_reset_rise_time <= start - RESET_MARGIN) begin
+      return 1'b0;
+    end
+    return !(core_seen_out_time > core_reset_rise_time && start > core_seen_out_time);
+  endfunction
+
+  function automatic bit local_access(input bit write, input bit [9:0] address);
+    return address == ADDR_ID || address == ADDR_STATUS || (address >= ADDR_TBL_DATA0 && address < ADDR_TBL_DATA0 + 4)
+           || (!write && (address == ADDR_TBL_CMD || address == ADDR_CNT_SNAPSHOT));
+  endfunction
+
+  function automatic bit crossing_access(input bit write, input bit [9:0] address);
+    if (write) begin
+      return address == ADDR_TBL_CMD || address == ADDR_CNT_SNAPSHOT;
+    end
+    return address >= ADDR_CNT_BASE && address < ADDR_CNT_BASE + 2 * COUNTERS;
+  endfunction
+
+  // One request held until its cfg_ack, or abandoned by a cfg reset
+  task automatic cfg_access(input bit write, input bit [9:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata);
+    rdata = 32'd0;
+    access_abandoned = 1'b0;
+    access_cycles = 0;
+    if (cfg_rst_n !== 1'b1) begin
+      access_abandoned = 1'b1;
+      return;
+    end
+    if (cfg_last_drive != $realtime) begin
+      @(posedge cfg_clk);
+      #(CFG_DRIVE);
+    end
+    if (cfg_rst_n !== 1'b1) begin
+      access_abandoned = 1'b1;
+      return;
+    end
+    access_after_cfg_reset = $realtime - cfg_reset_rise_time < 5.0 * CFG_PERIOD;
+    if (hook_template >= 0) begin
+      table_next[hook_template] = hook_row;
+      table_window[hook_template] = 1'b1;
+    end
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = write ? wdata : $urandom();
+    cfg_first_cycle = 1'b1;
+    cfg_busy = 1'b1;
+    access_request_time = $realtime;
+    forever begin
+      @(negedge cfg_clk);
+      if (cfg_rst_n !== 1'b1) begin
+        access_abandoned = 1'b1;
+        break;
+      end
+      access_cycles++;
+      if (cfg_ack === 1'b1) begin
+        rdata = cfg_rdata;
+        break;
+      end
+      if (access_cycles > ACCESS_TIMEOUT) begin
+        fail($sformatf("no cfg_ack %0d cfg cycles after a %s of address %03x", ACCESS_TIMEOUT,
+                       write ? "write" : "read", address));
+        end_run();
+      end
+    end
+    if (!access_abandoned) begin
+      @(posedge cfg_clk);
+      access_ack_time = $realtime;
+    end
+    if (hook_template >= 0) begin
+      table_window[hook_template] = 1'b0;
+      if (access_abandoned || core_reset_near(access_request_time)) begin
+        table_unsure[hook_template] = 1'b1;
+      end else begin
+        table_row[hook_template] = hook_row;
+        table_known[hook_template] = 1'b1;
+        table_unsure[hook_template] = 1'b0;
+      end
+      hook_template = -1;
+    end
+    if (!access_abandoned) begin
+      #(CFG_DRIVE);
+      cfg_req = 1'b0;
+      cfg_write = 1'b0;
+      cfg_addr = 10'($urandom());
+      cfg_wdata = $urandom();
+      cfg_last_drive = $realtime;
+    end
+    cfg_busy = 1'b0;
+  endtask
+
+  function automatic void check_access_time(input bit write, input bit [9:0] address);
+    int limit;
+    if (access_abandoned) begin
+      return;
+    end
+    if (crossing_access(write, address) && core_rst_n !== 1'b1
+        && access_request_time > core_reset_fall_time) begin
+      if (access_cycles > IN_RESET_ACK_LIMIT) begin
+        fail($sformatf("crossing access to %03x presented in a core reset took %0d cfg cycles, limit %0d",
+                       address, access_cycles, IN_RESET_ACK_LIMIT));
+      end
+      return;
+    end
+    if (!local_access(write, address) && core_reset_near(access_request_time)) begin
+      return;
+    end
+    limit = local_access(write, address) ? LOCAL_ACCESS_LIMIT : CROSS_ACCESS_LIMIT;
+    if (access_after_cfg_reset) begin
+      limit += 4;
+    end
+    if (access_cycles > limit) begin
+      fail($sformatf("access to address %03x took %0d cfg cycles, limit %0d", address, access_cycles, limit));
+    end
+  endfunction
+
+  // Write effects on the shadows
+  function automatic void note_write(input bit [9:0] address, input bit [31:0] data);
+    if (address >= ADDR_TBL_DATA0 && address < ADDR_TBL_DATA0 + 4) begin
+      staging[32 * (address - ADDR_TBL_DATA0) +: 32] = data;
+    end
+    if (address == ADDR_STATUS && data[1]) begin
+      aborted_state = 0;
+    end
+    if (crossing_access(1'b1, address) && core_reset_near(access_request_time)) begin
+      if (aborted_state == 0) begin
+        aborted_state = 2;
+      end
+      if (address == ADDR_TBL_CMD) begin
+        command_known = 1'b0;
+      end
+    end else if (address == ADDR_TBL_CMD) begin
+      command_shadow = data & CMD_STORED;
+      command_known = 1'b1;
+    end
+  endfunction
+
+  task automatic serve_write(input bit [9:0] address, input bit [31:0] data);
+    bit [31:0] rdata;
+    cfg_access(1'b1, address, data, rdata);
+    if (!access_abandoned) begin
+      check_access_time(1'b1, address);
+      note_write(address, data);
+    end
+  endtask
+
+  task automatic serve_read(input bit [9:0] address, output bit [31:0] data);
+    cfg_access(1'b0, address, 32'd0, data);
+    if (!access_abandoned) begin
+      check_access_time(1'b0, address);
+    end
+  endtask
+
+  function automatic void check_status(input bit [31:0] value);
+    int expect_reset;
+    expect_reset = 2;
+    if (core_rst_n !== 1'b1 && access_request_time - core_reset_fall_time > 4.0 * CFG_PERIOD) begin
+      expect_reset = 1;
+    end else if (core_rst_n === 1'b1 && access_request_time - core_reset_rise_time > 10.0 * CFG_PERIOD) begin
+      expect_reset = 0;
+    end
+    if (value[31:2] != 30'd0) begin
+      fail($sformatf("STATUS reads %08x, bits above 1 must be zero", value));
+    end
+    if (expect_reset != 2 && ((value & STATUS_CORE_RESET) != 0) != expect_reset[0]) begin
+      fail($sformatf("STATUS.CORE_RESET is %0d with core_rst_n %s", value[0],
+                     core_rst_n === 1'b1 ? "high" : "low"));
+    end
+    if (aborted_state != 2 && value[1] != aborted_state[0]) begin
+      fail($sformatf("STATUS.ABORTED is %0d, expected %0d", value[1], aborted_state));
+    end
+    if (aborted_state == 2) begin
+      aborted_state = value[1];
+    end
+  endfunction
+
+  // Read with the expected value from the shadows
+  task automatic serve_read_check(input bit [9:0] address);
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit        maybe_aborted;
+    int        counter;
+    serve_read(address, value);
+    if (access_abandoned) begin
+      return;
+    end
+    maybe_aborted = crossing_access(1'b0, address) && core_reset_near(access_request_time);
+    if (maybe_aborted && aborted_state == 0) begin
+      aborted_state = 2;
+    end
+    if (address == ADDR_ID) begin
+      if (value != ID_BASE + entries) begin
+        fail($sformatf("ID reads %08x, expected %08x", value, ID_BASE + entries));
+      end
+    end else if (address == ADDR_STATUS) begin
+      check_status(value);
+    end else if (address >= ADDR_TBL_DATA0 && address < ADDR_TBL_DATA0 + 4) begin
+      expected = staging[32 * (address - ADDR_TBL_DATA0) +: 32];
+      if (staging_known && value != expected) begin
+        fail($sformatf("TBL_DATA%0d reads %08x, expected %08x", address - ADDR_TBL_DATA0, value, expected));
+      end
+    end else if (address == ADDR_TBL_CMD) begin
+      if (command_known && value != command_shadow) begin
+        fail($sformatf("TBL_CMD reads %08x, expected the last command %08x", value, command_shadow));
+      end
+    end else if (address >= ADDR_CNT_BASE && address < ADDR_CNT_BASE + 2 * COUNTERS) begin
+      counter = (address - ADDR_CNT_BASE) / 2;
+      expected = address[0] ? 32'(snapshot_value[counter] >> 32) : snapshot_value[counter][31:0];
+      if (value != expected && !(maybe_aborted && (value == 0 || value == (address[0]
+          ? 32'(snapshot_before_reset[counter] >> 32) : snapshot_before_reset[counter][31:0])))) begin
+        fail($sformatf("CNT_%0d_%s reads %08x, expected %08x from the snapshot", counter,
+                       address[0] ? "HI" : "LO", value, expected));
+      end
+    end else if (value != 32'd0) begin
+      fail($sformatf("address %03x reads %08x, expected 0", address, value));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Emit-table access
+  // ---------------------------------------------------------------------------
+  task automatic note_table_access();
+    table_access_count++;
+    if (access_cycles > table_access_max) begin
+      table_access_max = access_cycles;
+    end
+    if (eg_tready !== 1'b1 && eg_tvalid === 1'b1) begin
+      table_access_held++;
+    end
+  endtask
+
+  task automatic serve_table_write(input bit [7:0] template_id, input bit [127:0] row);
+    for (int w = 0; w < 4; w++) begin
+      if (!staging_known || staging[32*w +: 32] != row[32*w +: 32]) begin
+        serve_write(ADDR_TBL_DATA0 + 10'(w), row[32*w +: 32]);
+        if (access_abandoned) begin
+          staging_known = 1'b0;
+          return;
+        end
+      end
+    end
+    staging_known = 1'b1;
+    hook_template = int'(template_id);
+    hook_row = row;
+    serve_write(ADDR_TBL_CMD, {24'd0, template_id});
+    if (!access_abandoned) begin
+      note_table_access();
+    end
+  endtask
+
+  task automatic serve_table_read(input bit [7:0] template_id);
+    bit [127:0] row;
+    bit [31:0]  word;
+    serve_write(ADDR_TBL_CMD, CMD_READ | {24'd0, template_id});
+    if (access_abandoned || core_reset_near(access_request_time)) begin
+      staging_known = 1'b0;
+      return;
+    end
+    note_table_access();
+    for (int w = 0; w < 4; w++) begin
+      serve_read(ADDR_TBL_DATA0 + 10'(w), word);
+      if (access_abandoned) begin
+        staging_known = 1'b0;
+        return;
+      end
+      row[32*w +: 32] = word;
+    end
+    if (table_unsure[template_id]) begin
+      if (row != table_row[template_id] && row != table_next[template_id]) begin
+        fail($sformatf("template %02x reads back %032x, neither the old row %032x nor the new %032x",
+                       template_id, row, table_row[template_id], table_next[template_id]));
+      end
+      table_row[template_id] = row;
+      table_unsure[template_id] = 1'b0;
+      table_known[template_id] = 1'b1;
+    end else if (table_known[template_id] && row != table_row[template_id]) begin
+      fail($sformatf("template %02x reads back %032x, expected %032x", template_id, row, table_row[template_id]));
+    end
+    staging = row;
+    staging_known = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counter snapshot
+  // ---------------------------------------------------------------------------
+  function automatic bit snapshot_fits(input longint value[COUNTERS], input realtime request_time,
+                                       input realtime ack_time, output string why);
+    longint first;
+    longint last;
+    longint upper;
+    int     slot;
+    int     next_slot;
+    bit     fits;
+    first = -1;
+    last = -1;
+    for (longint c = core_cycle; c > core_cycle - HISTORY + 1 && c > 0; c--) begin
+      slot = int'(c % HISTORY);
+      if (last < 0 && history_time[slot] <= ack_time) begin
+        last = c;
+      end
+      if (history_time[slot] < request_time) begin
+        first = c;
+        break;
+      end
+    end
+    if (first < 0 || last < 0) begin
+      why = "snapshot window is older than the bench history";
+      return 1'b0;
+    end
+    for (longint j = first; j <= last; j++) begin
+      slot = int'(j % HISTORY);
+      upper = (j + 1 <= last) ? j + 1 : last;
+      next_slot = int'(upper % HISTORY);
+      fits = 1'b1;
+      for (int k = 0; k < COUNTERS; k++) begin
+        if (value[k] < history_low[slot][k] || value[k] > history_high[next_slot][k]) begin
+          fits = 1'b0;
+        end
+      end
+      if (fits) begin
+        return 1'b1;
+      end
+    end
+    slot = int'(first % HISTORY);
+    next_slot = int'(last % HISTORY);
+    why = "";
+    for (int k = 0; k < COUNTERS; k++) begin
+      why = {why, $sformatf(" %0d:%0d[%0d..%0d]", k, value[k], history_low[slot][k], history_high[next_slot][k])};
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic serve_snapshot();
+    longint  value [COUNTERS];
+    bit [31:0] word;
+    realtime request_time;
+    realtime ack_time;
+    int      resets;
+    string   why;
+    resets = core_reset_count;
+    serve_write(ADDR_CNT_SNAPSHOT, $urandom());
+    if (access_abandoned) begin
+      return;
+    end
+    request_time = access_request_time;
+    ack_time = access_ack_time;
+    for (int k = 0; k < COUNTERS; k++) begin
+      serve_read(ADDR_CNT_BASE + 10'(2 * k), word);
+      if (access_abandoned) begin
+        return;
+      end
+      value[k] = longint'(word);
+      serve_read(ADDR_CNT_BASE + 10'(2 * k + 1), word);
+      if (access_abandoned) begin
+        return;
+      end
+      if (word[31:16] != 16'd0) begin
+        fail($sformatf("CNT_%0d_HI reads %08x, bits 31:16 must be zero", k, word));
+      end
+      value[k] |= longint'(word[15:0]) << 32;
+    end
+    if (core_reset_count != resets || core_reset_near(request_time)) begin
+      return;
+    end
+    if (!snapshot_fits(value, request_time, ack_time, why)) begin
+      fail({"counter snapshot outside its window (counter:value[low..high]):", why});
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      snapshot_value[k] = value[k];
+    end
+  endtask
+
+
+  // ---------------------------------------------------------------------------
+  // Register operations, all carried out by one server process
+  // ---------------------------------------------------------------------------
+  // Every call site only posts its request, so that the simulator does not copy
+  // the access sequences into each test.
+  localparam int OP_WRITE       = 0;
+  localparam int OP_READ        = 1;
+  localparam int OP_READ_CHECK  = 2;
+  localparam int OP_TABLE_WRITE = 3;
+  localparam int OP_TABLE_READ  = 4;
+  localparam int OP_SNAPSHOT    = 5;
+  localparam int OP_WAIT_CORE   = 6;
+
+  int         op_kind;
+  bit [9:0]   op_address;
+  bit [31:0]  op_data;
+  bit [127:0] op_row;
+  bit [31:0]  op_result;
+  bit         op_pending;
+
+  task automatic post_op(input int kind, input bit [9:0] address, input bit [31:0] data, input bit [127:0] row);
+    op_kind = kind;
+    op_address = address;
+    op_data = data;
+    op_row = row;
+    op_pending = 1'b1;
+    wait (!op_pending);
+  endtask
+
+  task automatic reg_write(input bit [9:0] address, input bit [31:0] data);
+    post_op(OP_WRITE, address, data, '0);
+  endtask
+
+  task automatic reg_read(input bit [9:0] address, output bit [31:0] data);
+    post_op(OP_READ, address, 32'd0, '0);
+    data = op_result;
+  endtask
+
+  task automatic read_check(input bit [9:0] address);
+    post_op(OP_READ_CHECK, address, 32'd0, '0);
+  endtask
+
+  task automatic table_write(input bit [7:0] template_id, input bit [127:0] row);
+    post_op(OP_TABLE_WRITE, 10'(template_id), 32'd0, row);
+  endtask
+
+  task automatic table_read(input bit [7:0] template_id);
+    post_op(OP_TABLE_READ, 10'(template_id), 32'd0, '0);
+  endtask
+
+  task automatic counter_snapshot();
+    post_op(OP_SNAPSHOT, 10'd0, 32'd0, '0);
+  endtask
+
+  task automatic wait_core_out_of_reset();
+    post_op(OP_WAIT_CORE, 10'd0, 32'd0, '0);
+  endtask
+
+  initial begin
+    op_pending = 1'b0;
+    forever begin
+      wait (op_pending);
+      case (op_kind)
+        OP_WRITE:       serve_write(op_address, op_data);
+        OP_READ:        serve_read(op_address, op_result);
+        OP_READ_CHECK:  serve_read_check(op_address);
+        OP_TABLE_WRITE: serve_table_write(op_address[7:0], op_row);
+        OP_TABLE_READ:  serve_table_read(op_address[7:0]);
+        OP_SNAPSHOT:    serve_snapshot();
+        default:        serve_wait_core_out();
+      endcase
+      op_pending = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    #(core_period * (0.15 + 0.25 * real'($urandom_range(100, 0)) / 100.0));
+    core_rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+    #(core_period * (0.15 + 0.25 * real'($urandom_range(100, 0)) / 100.0));
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_assert();
+    @(posedge cfg_clk);
+    #(CFG_DRIVE);
+    cfg_rst_n = 1'b0;
+    cfg_req = 1'b0;
+    aborted_state = 0;
+    staging = 128'd0;
+    staging_known = 1'b1;
+    command_shadow = 32'd0;
+    command_known = 1'b1;
+  endtask
+
+  // The caller may present a request in the same step, so it lands in the first cycle
+  task automatic cfg_reset_release(input int cycles);
+    repeat (cycles) @(posedge cfg_clk);
+    #(CFG_DRIVE);
+    cfg_rst_n = 1'b1;
+    cfg_reset_rise_time = $realtime;
+    cfg_last_drive = $realtime;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Template rows
+  // ---------------------------------------------------------------------------
+  function automatic bit [127:0] make_row(input int kind);
+    return row_maker::make(kind, entries);
+  endfunction
+
+  function automatic bit [127:0] workload_row(input int variant);
+    return row_maker::workload(variant, entries);
+  endfunction
+
+  function automatic bit [7:0] unused_template();
+    bit [7:0] id;
+    do begin
+      id = 8'($urandom());
+    end while (table_known[id] || table_unsure[id]);
+    return id;
+  endfunction
+
+  task automatic add_template(input bit [7:0] id, input bit [127:0] row);
+    table_write(id, row);
+    active_templates.push_back(id);
+  endtask
+
+  task automatic setup_templates(input int kind, input int count);
+    for (int i = 0; i < count; i++) begin
+      add_template(unused_template(), make_row(kind));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Traffic control
+  // ---------------------------------------------------------------------------
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_cfg(input int cycles);
+    repeat (cycles) @(posedge cfg_clk);
+  endtask
+
+  task automatic start_traffic();
+    hv_credit = -1;
+    pl_credit = -1;
+  endtask
+
+  // Stop both sources with as many headers as payload packets, then let all leave
+  task automatic drain(input int limit);
+    longint start;
+    int     difference;
+    start = core_cycle;
+    if (eg_kind == EG_NEVER) begin
+      eg_kind = EG_ALWAYS;
+    end
+    difference = hv_created - pl_created;
+    hv_credit = (difference < 0) ? -difference : 0;
+    pl_credit = (difference > 0) ? difference : 0;
+    while (hv_credit != 0 || pl_credit != 0 || hv_have || pl_packet != null || header_queue.size() != 0
+           || payload_queue.size() != 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        fail($sformatf("drain: %0d headers and %0d payload packets still waiting after %0d cycles",
+                       header_queue.size(), payload_queue.size(), limit));
+        return;
+      end
+    end
+    wait_core(30);
+  endtask
+
+  task automatic wait_idle(input int quiet);
+    longint start;
+    start = core_cycle;
+    while (header_queue.size() != 0 || payload_queue.size() != 0 || hv_have || pl_packet != null
+           || core_cycle - last_out_cycle < quiet) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 20000) begin
+        fail("block did not become idle");
+        return;
+      end
+    end
+  endtask
+
+  task automatic set_traffic(input int header_gap, input int payload_gap, input int egress_kind,
+                             input int ready_percent);
+    hv_gap = header_gap;
+    pl_gap = payload_gap;
+    eg_kind = egress_kind;
+    eg_ready_percent = ready_percent;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Bring-up
+  // ---------------------------------------------------------------------------
+  task automatic init_state();
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    hv_valid = 1'b0;
+    hv_data = '0;
+    hv_hdr_valid = '0;
+    hv_template = '0;
+    pl_tvalid = 1'b0;
+    pl_tdata = '0;
+    pl_tkeep = '0;
+    pl_tlast = 1'b0;
+    eg_tready = 1'b0;
+    rc_in_valid = 1'b0;
+    rc_in_data = '0;
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    finished = 1'b0;
+    core_cycle = 0;
+    entries = 12;
+    for (int t = 0; t < 256; t++) begin
+      table_row[t] = '0;
+      table_next[t] = '0;
+      table_window[t] = 1'b0;
+      table_unsure[t] = 1'b0;
+      table_known[t] = 1'b0;
+    end
+    active_templates.delete();
+    workload_templates.delete();
+    header_queue.delete();
+    payload_queue.delete();
+    payload_open = null;
+    payload_queue_beats = 0;
+    headers_since_reset = 0;
+    payloads_since_reset = 0;
+    out_position = 0;
+    out_beat = 0;
+    out_started = 1'b0;
+    out_live = 2'b00;
+    last_out_cycle = 0;
+    header_empty_cycle = 0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      count_low[k] = 0;
+      count_high[k] = 0;
+      snapshot_value[k] = 0;
+      snapshot_before_reset[k] = 0;
+    end
+    for (int s = 0; s < HISTORY; s++) begin
+      history_time[s] = 0.0;
+      for (int k = 0; k < COUNTERS; k++) begin
+        history_low[s][k] = 0;
+        history_high[s][k] = 0;
+      end
+    end
+    staging = '0;
+    staging_known = 1'b0;
+    command_shadow = '0;
+    command_known = 1'b0;
+    aborted_state = 0;
+    core_checks_on = 1'b0;
+    cfg_checks_on = 1'b0;
+    core_low_cycles = 0;
+    cfg_low_cycles = 0;
+    release_age = -1;
+    core_reset_event = 1'b0;
+    core_reset_count = 0;
+    core_reset_fall_time = 0.0;
+    core_reset_rise_time = 0.0;
+    cfg_reset_rise_time = -100.0;
+    core_seen_out_time = 0.0;
+    eg_was_held = 1'b0;
+    eg_held_data = '0;
+    eg_held_keep = '0;
+    eg_held_last = 1'b0;
+    rc_history[0] = '0;
+    rc_history[1] = '0;
+    rc_samples = 0;
+    latency_armed = 1'b0;
+    latency_start = 0;
+    latency_max = 0;
+    latency_min = 1000;
+    latency_count = 0;
+    full_rate_check = 1'b0;
+    full_rate_misses = 0;
+    count_bubbles = 1'b0;
+    bubble_count = 0;
+    junk_when_idle = 1'b1;
+    hv_have = 1'b0;
+    hv_next_data = '0;
+    hv_next_valid = '0;
+    hv_next_template = '0;
+    hv_credit = 0;
+    hv_created = 0;
+    hv_gap = 0;
+    hv_kind = HDR_RANDOM;
+    hv_fired = 1'b0;
+    hv_restart = 1'b0;
+    pl_packet = null;
+    pl_index = 0;
+    pl_showing = 1'b0;
+    pl_credit = 0;
+    pl_created = 0;
+    pl_gap = 0;
+    pl_kind = PKT_RANDOM;
+    pl_small_max = 64;
+    pl_malformed_percent = 0;
+    pl_malformed_kind = 0;
+    pl_fired = 1'b0;
+    pl_restart = 1'b0;
+    eg_kind = EG_ALWAYS;
+    eg_ready_percent = 100;
+    eg_hold_cycles = 200;
+    eg_run_min = 20;
+    eg_run_max = 100;
+    eg_phase_left = 0;
+    eg_phase_high = 1'b0;
+    rc_kind = RC_RANDOM;
+    cfg_busy = 1'b0;
+    cfg_first_cycle = 1'b0;
+    cfg_ack_before = 1'b0;
+    cfg_last_drive = -1.0;
+    access_request_time = 0.0;
+    access_ack_time = 0.0;
+    access_cycles = 0;
+    access_abandoned = 1'b0;
+    access_after_cfg_reset = 1'b0;
+    hook_template = -1;
+    hook_row = '0;
+    table_access_max = 0;
+    table_access_count = 0;
+    table_access_held = 0;
+  endtask
+
+  // Both resets from power-up, then the ID register gives ENTRIES
+  task automatic power_on();
+    bit [31:0] id;
+    #(1.0);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    wait_core(24);
+    staging = '0;
+    staging_known = 1'b1;
+    command_known = 1'b1;
+    cfg_reset_release(1);
+    core_reset_release(2);
+    wait_core(8);
+    reg_read(ADDR_ID, id);
+    if (id[31:8] != ID_BASE[31:8] || id[7:0] < 8'd10 || id[7:0] > 8'd12) begin
+      fail($sformatf("ID reads %08x, expected 4450520A to 4450520C", id));
+    end else begin
+      entries = int'(id[7:0]);
+    end
+    read_check(ADDR_STATUS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Final counter check on an idle block
+  // ---------------------------------------------------------------------------
+  task automatic final_counters();
+    counter_snapshot();
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (snapshot_value[k] < count_low[k] || snapshot_value[k] > count_high[k]) begin
+        fail($sformatf("idle counter %0d is %0d, expected %0d to %0d", k, snapshot_value[k], count_low[k],
+                       count_high[k]));
+      end
+    end
+    $display("counters: hv %0d, packets %0d, beats out %0d, beats in %0d, stalls in %0d, stalls out %0d, malformed %0d",
+             snapshot_value[0], snapshot_value[1], snapshot_value[2], snapshot_value[3], snapshot_value[4],
+             snapshot_value[5], snapshot_value[6]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random register traffic used by several runs
+  // ---------------------------------------------------------------------------
+  task automatic register_traffic_step();
+    int roll;
+    roll = percent();
+    if (roll < 40) begin
+      table_write(active_templates[$urandom_range(active_templates.size() - 1, 0)], make_row(ROW_RANDOM));
+    end else if (roll < 70) begin
+      table_read(active_templates[$urandom_range(active_templates.size() - 1, 0)]);
+    end else if (roll < 85) begin
+      counter_snapshot();
+    end else if (roll < 90) begin
+      read_check(ADDR_TBL_CMD);
+    end else if (roll < 95) begin
+      read_check(ADDR_ID);
+    end else begin
+      read_check(ADDR_CNT_BASE + 10'($urandom_range(2 * COUNTERS - 1, 0)));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: sustained workload
+  // ---------------------------------------------------------------------------
+  task automatic test_workload();
+    longint beats_start;
+    longint cycle_start;
+    realtime time_start;
+    longint beats;
+    longint cycles;
+    real    gbps;
+    for (int v = 0; v < 4; v++) begin
+      bit [7:0] id;
+      id = unused_template();
+      table_write(id, workload_row(v));
+      workload_templates.push_back(id);
+    end
+    junk_when_idle = 1'b0;
+    rc_kind = RC_SPARSE;
+    hv_kind = HDR_WORKLOAD;
+    pl_kind = PKT_IMIX;
+    set_traffic(0, 0, EG_ALWAYS, 100);
+    start_traffic();
+    wait_core(1000);
+    beats_start = count_low[CNT_BEATS_OUT];
+    cycle_start = core_cycle;
+    time_start = $realtime;
+    wait_core(4000);
+    beats = count_low[CNT_BEATS_OUT] - beats_start;
+    cycles = core_cycle - cycle_start;
+    gbps = real'(beats) * 512.0 / (real'(cycles) * core_period);
+    $display("FIGURE egress_gbps %0.1f", gbps);
+    $display("FIGURE workload_start_ns %0.1f", time_start);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("workload: %0d beats in %0d cycles at %0.3f ns", beats, cycles, core_period);
+    drain(20000);
+    final_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: one-beat packets at one header vector per cycle
+  // ---------------------------------------------------------------------------
+  task automatic test_single_beat();
+    int accesses;
+    for (int i = 0; i < 6; i++) begin
+      add_template(unused_template(), make_row(ROW_SMALL));
+    end
+    hv_kind = HDR_RANDOM;
+    pl_kind = PKT_SMALL;
+    pl_small_max = 64 - 32;
+    set_traffic(0, 0, EG_ALWAYS, 100);
+    start_traffic();
+    wait_core(100);
+    @(negedge core_clk);
+    full_rate_check = 1'b1;
+    wait_core(2000);
+    @(negedge core_clk);
+    full_rate_check = 1'b0;
+    $display("FIGURE single_beat_misses %0d", full_rate_misses);
+
+    // table accesses at full header rate, one bubble each at most
+    accesses = table_access_count;
+    bubble_count = 0;
+    count_bubbles = 1'b1;
+    for (int i = 0; i < 30; i++) begin
+      if (i % 2 == 0) begin
+        table_write(active_templates[$urandom_range(active_templates.size() - 1, 0)], make_row(ROW_SMALL));
+      end else begin
+        table_read(active_templates[$urandom_range(active_templates.size() - 1, 0)]);
+      end
+    end
+    count_bubbles = 1'b0;
+    accesses = table_access_count - accesses;
+    $display("single: %0d cycles with hv_ready low over %0d table accesses", bubble_count, accesses);
+    if (bubble_count > accesses) begin
+      fail($sformatf("%0d cycles with hv_ready low for %0d table accesses during traffic", bubble_count, accesses));
+    end
+    drain(5000);
+    final_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: random traffic with back-pressure on every link
+  // ---------------------------------------------------------------------------
+  task automatic test_random();
+    int gaps[4] = '{0, 10, 50, 90};
+    int ready[4] = '{100, 90, 50, 10};
+    longint phase_end;
+    setup_templates(ROW_RANDOM, 6);
+    add_template(8'h00, make_row(ROW_RANDOM));
+    add_template(8'hFF, make_row(ROW_RANDOM));
+    pl_malformed_percent = 5;
+    start_traffic();
+    for (int phase = 0; phase < 6; phase++) begin
+      set_traffic(gaps[$urandom_range(3, 0)], gaps[$urandom_range(3, 0)], EG_RANDOM, ready[$urandom_range(3, 0)]);
+      if (phase == 3) begin
+        eg_kind = EG_HOLDS;
+        eg_hold_cycles = 60;
+      end
+      phase_end = core_cycle + 1500;
+      while (core_cycle < phase_end) begin
+        register_traffic_step();
+        wait_cfg(int'($urandom_range(10, 0)));
+      end
+    end
+    eg_kind = EG_RANDOM;
+    eg_ready_percent = 70;
+    drain(20000);
+    final_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: largest and empty stacks, every header length, malformed beats
+  // ---------------------------------------------------------------------------
+  task automatic test_extremes();
+    bit [7:0] full;
+    bit [7:0] full15;
+    bit [7:0] empty;
+    bit [7:0] varied;
+    bit [7:0] one;
+    full = unused_template();
+    add_template(full, make_row(ROW_FULL));
+    full15 = unused_template();
+    add_template(full15, make_row(ROW_FULL15));
+    pl_kind = PKT_EXTREME;
+
+    // largest stacks
+    hv_kind = HDR_ALL;
+    set_traffic(0, 5, EG_RANDOM, 80);
+    start_traffic();
+    wait_core(1500);
+    drain(10000);
+
+    // empty stacks
+    empty = unused_template();
+    add_template(empty, make_row(ROW_EMPTY));
+    hv_kind = HDR_NONE;
+    set_traffic(20, 0, EG_RANDOM, 90);
+    start_traffic();
+    wait_core(800);
+    drain(10000);
+
+    // every header length and every tail
+    active_templates.delete();
+    varied = unused_template();
+    add_template(varied, make_row(ROW_VARIED));
+    active_templates.push_back(full);
+    one = unused_template();
+    add_template(one, make_row(ROW_ONE));
+    active_templates.push_back(empty);
+    hv_kind = HDR_RANDOM;
+    pl_malformed_percent = 0;
+    set_traffic(0, 0, EG_RANDOM, 95);
+    start_traffic();
+    wait_core(2500);
+
+    // malformed beats of every kind
+    active_templates.push_back(full15);
+    hv_kind = HDR_EXTREME;
+    pl_kind = PKT_RANDOM;
+    pl_malformed_percent = 60;
+    set_traffic(10, 10, EG_RANDOM, 70);
+    wait_core(2500);
+    drain(20000);
+    if (pl_malformed_kind < 12) begin
+      fail($sformatf("only %0d malformed packets were sent", pl_malformed_kind));
+    end
+    final_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: latency limit on an idle block
+  // ---------------------------------------------------------------------------
+  task automatic test_latency();
+    int probes_before;
+    add_template(unused_template(), make_row(ROW_FULL));
+    add_template(unused_template(), make_row(ROW_ONE));
+    add_template(unused_template(), make_row(ROW_EMPTY));
+    add_template(unused_template(), make_row(ROW_RANDOM));
+    hv_kind = HDR_EXTREME;
+    pl_kind = PKT_RANDOM;
+    set_traffic(0, 0, EG_ALWAYS, 100);
+    for (int i = 0; i < 36; i++) begin
+      wait_idle(25);
+      probes_before = latency_count;
+      case (i % 3)
+        0: begin
+          pl_credit = 1;
+          wait_core(int'($urandom_range(12, 1)));
+          hv_credit = 1;
+        end
+        1: begin
+          pl_credit = 1;
+          hv_credit = 1;
+        end
+        default: begin
+          hv_credit = 1;
+          wait_core(int'($urandom_range(12, 1)));
+          pl_credit = 1;
+        end
+      endcase
+      while (hv_credit != 0 || pl_credit != 0) begin
+        @(posedge core_clk);
+      end
+      wait_idle(1);
+      if (i % 3 != 2 && latency_count == probes_before) begin
+        fail($sformatf("latency probe did not arm on an idle block (case %0d)", i % 3));
+      end
+    end
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("latency: %0d packets, %0d to %0d cycles", latency_count, latency_min, latency_max);
+    final_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: table writes and read-backs during long egress holds (R1, R2)
+  // ---------------------------------------------------------------------------
+  task automatic test_table();
+    bit [7:0] spare;
+    setup_templates(ROW_RANDOM, 6);
+    spare = unused_template();
+    table_write(spare, make_row(ROW_RANDOM));
+    hv_kind = HDR_RANDOM;
+    pl_kind = PKT_SMALL;
+    pl_small_max = 200;
+    set_traffic(0, 5, EG_HOLDS, 100);
+    eg_hold_cycles = 200;
+    eg_run_min = 30;
+    eg_run_max = 120;
+    start_traffic();
+    while (core_cycle < 14000) begin
+      case ($urandom_range(9, 0))
+        0, 1, 2, 3, 4: table_write(active_templates[$urandom_range(active_templates.size() - 1, 0)],
+                                   make_row(ROW_RANDOM));
+        5, 6: table_read(active_templates[$urandom_range(active_templates.size() - 1, 0)]);
+        7: table_read(spare);
+        8: table_write(spare, make_row(ROW_RANDOM));
+        default: counter_snapshot();
+      endcase
+      wait_cfg(int'($urandom_range(3, 0)));
+    end
+    $display("FIGURE table_access_max_cfg_cycles %0d", table_access_max);
+    $display("table: %0d accesses, %0d during an egress hold, longest %0d cfg cycles", table_access_count,
+             table_access_held, table_access_max);
+    if (table_access_held < 20) begin
+      fail($sformatf("only %0d table accesses met an egress hold", table_access_held));
+    end
+    eg_kind = EG_RANDOM;
+    eg_ready_percent = 80;
+    drain(20000);
+    final_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: core reset alone in mid-traffic (R3)
+  // ---------------------------------------------------------------------------
+  task automatic test_core_reset();
+    int low_cycles;
+    setup_templates(ROW_RANDOM, 6);
+    pl_malformed_percent = 5;
+    set_traffic(20, 20, EG_RANDOM, 70);
+    start_traffic();
+    for (int i = 0; i < 5; i++) begin
+      wait_core(int'($urandom_range(1500, 800)));
+      if (i == 2) begin
+        eg_kind = EG_NEVER;
+        wait_core(60);
+      end else if (i % 2 == 1) begin
+        set_traffic(60, 60, EG_ALWAYS, 100);
+        wait_core(80);
+      end
+      set_traffic(0, 0, eg_kind, eg_ready_percent);
+      low_cycles = int'($urandom_range(60, 16));
+      core_reset_assert();
+      core_reset_release(low_cycles);
+      wait_core(12);
+      set_traffic(20, 20, EG_RANDOM, 70);
+      read_check(ADDR_STATUS);
+    end
+    wait_core(1000);
+    drain(20000);
+    final_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: cfg reset alone with traffic running (R3)
+  // ---------------------------------------------------------------------------
+  task automatic test_cfg_reset();
+    bit [7:0]  id;
+    bit [31:0] word;
+    int        delay;
+    setup_templates(ROW_RANDOM, 6);
+    set_traffic(10, 10, EG_RANDOM, 80);
+    start_traffic();
+    counter_snapshot();
+    for (int i = 0; i < 10; i++) begin
+      wait_core(int'($urandom_range(600, 200)));
+      id = active_templates[$urandom_range(active_templates.size() - 1, 0)];
+      delay = int'($urandom_range(4, 1));
+      case (i % 5)
+        0: begin
+          staging = make_row(ROW_RANDOM);
+          for (int w = 0; w < 4; w++) begin
+            reg_write(ADDR_TBL_DATA0 + 10'(w), staging[32*w +: 32]);
+          end
+          hook_template = int'(id);
+          hook_row = staging;
+          fork
+            reg_write(ADDR_TBL_CMD, {24'd0, id});
+            begin
+              wait_cfg(delay);
+              cfg_reset_assert();
+            end
+          join
+          hook_template = -1;
+        end
+        1: begin
+          fork
+            reg_write(ADDR_CNT_SNAPSHOT, 32'd0);
+            begin
+              wait_cfg(delay);
+              cfg_reset_assert();
+            end
+          join
+        end
+        2: begin
+          fork
+            reg_read(ADDR_CNT_BASE + 10'(2 * ($urandom_range(COUNTERS - 1, 0))), word);
+            begin
+              wait_cfg(delay);
+              cfg_reset_assert();
+            end
+          join
+        end
+        3: begin
+          fork
+            reg_write(ADDR_TBL_DATA0 + 10'($urandom_range(3, 0)), $urandom());
+            begin
+              wait_cfg(1);
+              cfg_reset_assert();
+            end
+          join
+        end
+        default: cfg_reset_assert();
+      endcase
+      cfg_reset_release(int'($urandom_range(6, 2)));
+      if (i % 2 == 0) begin
+        read_check(ADDR_ID);
+        for (int w = 0; w < 4; w++) begin
+          read_check(ADDR_TBL_DATA0 + 10'(w));
+        end
+        read_check(ADDR_STATUS);
+        table_read(id);
+      end else begin
+        table_read(id);
+        read_check(ADDR_STATUS);
+      end
+      counter_snapshot();
+    end
+    drain(20000);
+    final_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: core reset against register accesses (R6)
+  // ---------------------------------------------------------------------------
+  // Asserts the core reset a set number of core cycles after the next request rises
+  task automatic reset_during_request(input int after_cycles, input int low_cycles);
+    while (!cfg_busy) begin
+      @(posedge core_clk);
+    end
+    repeat (after_cycles) @(posedge core_clk);
+    core_reset_assert();
+    core_reset_release(low_cycles);
+  endtask
+
+  task automatic serve_wait_core_out();
+    bit [31:0] value;
+    int        polls;
+    polls = 0;
+    do begin
+      serve_read(ADDR_STATUS, value);
+      check_status(value);
+      polls++;
+      if (polls > 50) begin
+        fail("STATUS.CORE_RESET stays set after core_rst_n rose");
+        return;
+      end
+    end while (value[0] || core_rst_n !== 1'b1 || access_request_time - core_reset_rise_time < 4.0 * CFG_PERIOD);
+    core_seen_out_time = access_ack_time;
+  endtask
+
+  task automatic expect_aborted(input bit [31:0] value, input string what);
+    if (value != 32'd0) begin
+      fail($sformatf("%s during a core reset returned %08x instead of an aborted 0", what, value));
+    end
+    aborted_state = 1;
+  endtask
+
+  task automatic test_abort();
+    bit [7:0]   id;
+    bit [7:0]   other;
+    bit [31:0]  word;
+    bit [127:0] pattern;
+    bit [127:0] row;
+    int         variant;
+    int         pulse;
+    setup_templates(ROW_RANDOM, 4);
+    set_traffic(10, 10, EG_RANDOM, 80);
+    start_traffic();
+    for (int i = 0; i < 12; i++) begin
+      wait_core(int'($urandom_range(500, 200)));
+      counter_snapshot();
+      id = active_templates[$urandom_range(active_templates.size() - 1, 0)];
+      other = active_templates[$urandom_range(active_templates.size() - 1, 0)];
+      variant = i % 6;
+      pulse = (i < 6) ? int'($urandom_range(40, 16)) : int'($urandom_range(3, 1));
+      case (variant)
+
+        // counter read pending at reset entry, long pulse first and short pulse later
+        0: begin
+          fork
+            reg_read(ADDR_CNT_BASE + 10'(2 * CNT_BEATS_IN), word);
+            reset_during_request(0, pulse);
+          join
+          expect_aborted(word, "counter read");
+        end
+
+        // table write pending at reset entry
+        1: begin
+          fork
+            table_write(id, make_row(ROW_RANDOM));
+            begin
+              while (!(cfg_busy && cfg_addr == ADDR_TBL_CMD)) begin
+                @(posedge core_clk);
+              end
+              core_reset_assert();
+              core_reset_release(pulse);
+            end
+          join
+          aborted_state = 1;
+        end
+
+        // snapshot pending at reset entry
+        2: begin
+          fork
+            reg_write(ADDR_CNT_SNAPSHOT, 32'd0);
+            reset_during_request(0, pulse);
+          join
+          aborted_state = 1;
+        end
+
+        // accesses presented while the core is in reset
+        3: begin
+          core_reset_assert();
+          wait_cfg(5);
+          read_check(ADDR_STATUS);
+          reg_read(ADDR_CNT_BASE + 10'(2 * CNT_BEATS_OUT), word);
+          expect_aborted(word, "counter read");
+          reg_write(ADDR_CNT_SNAPSHOT, 32'd0);
+          table_read(other);
+          read_check(ADDR_STATUS);
+          reg_write(ADDR_STATUS, STATUS_ABORTED);
+          read_check(ADDR_STATUS);
+
+          // read-back in the first cycle after the release, aborted or served
+          pattern = make_row(ROW_RANDOM);
+          for (int w = 0; w < 4; w++) begin
+            reg_write(ADDR_TBL_DATA0 + 10'(w), pattern[32*w +: 32]);
+          end
+          core_reset_release(4);
+          reg_write(ADDR_TBL_CMD, CMD_READ | {24'd0, id});
+          for (int w = 0; w < 4; w++) begin
+            reg_read(ADDR_TBL_DATA0 + 10'(w), word);
+            row[32*w +: 32] = word;
+          end
+          if (row != pattern && row != table_row[id] && !(table_unsure[id] && row == table_next[id])) begin
+            fail($sformatf("read-back just after a core reset gave %032x, neither the staged %032x nor the row %032x",
+                           row, pattern, table_row[id]));
+          end
+          staging = row;
+          staging_known = 1'b1;
+          aborted_state = 2;
+        end
+
+        // pulse shorter than a cfg_clk cycle, either outcome
+        4: begin
+          fork
+            reg_read(ADDR_CNT_BASE + 10'(2 * CNT_HV_ACCEPTED), word);
+            reset_during_request(int'($urandom_range(8, 0)), int'($urandom_range(3, 1)));
+          join
+          if (word != 32'd0 && word != snapshot_before_reset[CNT_HV_ACCEPTED][31:0]) begin
+            fail($sformatf("counter read around a short core reset returned %08x, neither 0 nor the snapshot %08x",
+                           word, snapshot_before_reset[CNT_HV_ACCEPTED][31:0]));
+          end
+          aborted_state = (word == 32'd0) ? 1 : 0;
+        end
+
+        // random timing, either outcome
+        default: begin
+          fork
+            reg_read(ADDR_CNT_BASE + 10'(2 * CNT_HV_ACCEPTED), word);
+            reset_during_request(int'($urandom_range(30, 0)), int'($urandom_range(40, 16)));
+          join
+          if (word != 32'd0 && word != snapshot_before_reset[CNT_HV_ACCEPTED][31:0]) begin
+            fail($sformatf("counter read around a core reset returned %08x, neither 0 nor the snapshot %08x",
+                           word, snapshot_before_reset[CNT_HV_ACCEPTED][31:0]));
+          end
+          aborted_state = (word == 32'd0) ? 1 : 0;
+        end
+      endcase
+
+      // back-to-back accesses once the core is out of reset
+      wait_core_out_of_reset();
+      pattern = make_row(ROW_RANDOM);
+      table_read(id);
+      read_check(ADDR_CNT_BASE + 10'(2 * CNT_BEATS_IN));
+      counter_snapshot();
+      read_check(ADDR_CNT_BASE + 10'(2 * CNT_HV_ACCEPTED));
+      table_read(other);
+      read_check(ADDR_TBL_CMD);
+      read_check(ADDR_STATUS);
+      reg_write(ADDR_STATUS, STATUS_ABORTED);
+      read_check(ADDR_STATUS);
+      table_write(id, pattern);
+      table_read(id);
+    end
+    drain(20000);
+    final_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: register map and counters
+  // ---------------------------------------------------------------------------
+  task automatic test_registers();
+    bit [9:0]   unmapped[$];
+    bit [31:0]  patterns[4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h0123_4567};
+    bit [7:0]   ids[$];
+    bit [127:0] rows[$];
+
+    // staging words
+    for (int p = 0; p < 4; p++) begin
+      for (int w = 0; w < 4; w++) begin
+        reg_write(ADDR_TBL_DATA0 + 10'(w), patterns[(p + w) % 4] ^ $urandom());
+      end
+      staging_known = 1'b1;
+      for (int w = 0; w < 4; w++) begin
+        read_check(ADDR_TBL_DATA0 + 10'(w));
+      end
+    end
+
+    // read-only and unmapped addresses
+    reg_write(ADDR_ID, $urandom());
+    read_check(ADDR_ID);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    read_check(ADDR_STATUS);
+    read_check(ADDR_CNT_SNAPSHOT);
+    for (int k = 0; k < 2 * COUNTERS; k++) begin
+      reg_write(ADDR_CNT_BASE + 10'(k), $urandom());
+      read_check(ADDR_CNT_BASE + 10'(k));
+    end
+    unmapped = '{10'h002, 10'h003, 10'h009, 10'h00A, 10'h00B, 10'h00D, 10'h00E, 10'h00F, 10'h01E, 10'h01F,
+                 10'h020, 10'h3FF, 10'h3F0};
+    for (int b = 5; b < 10; b++) begin
+      unmapped.push_back(ADDR_TBL_DATA0 | 10'(1 << b));
+      unmapped.push_back(ADDR_TBL_CMD | 10'(1 << b));
+      unmapped.push_back(ADDR_STATUS | 10'(1 << b));
+      unmapped.push_back(ADDR_CNT_BASE | 10'(1 << b));
+    end
+    for (int w = 0; w < 4; w++) begin
+      reg_write(ADDR_TBL_DATA0 + 10'(w), $urandom());
+    end
+    staging_known = 1'b1;
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], $urandom() | 32'h8000_0002);
+      read_check(unmapped[i]);
+    end
+    for (int w = 0; w < 4; w++) begin
+      read_check(ADDR_TBL_DATA0 + 10'(w));
+    end
+    read_check(ADDR_STATUS);
+    read_check(ADDR_TBL_CMD);
+
+    // every template address bit
+    ids = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80, 8'hFF, 8'h5A};
+    foreach (ids[i]) begin
+      rows.push_back(make_row(ROW_RANDOM));
+      table_write(ids[i], rows[i]);
+      read_check(ADDR_TBL_CMD);
+    end
+    foreach (ids[i]) begin
+      table_read(ids[i]);
+      read_check(ADDR_TBL_CMD);
+    end
+    foreach (ids[i]) begin
+      active_templates.push_back(ids[i]);
+    end
+
+    // counters against known traffic
+    pl_malformed_percent = 25;
+    set_traffic(30, 30, EG_RANDOM, 60);
+    hv_credit = 60;
+    pl_credit = 60;
+    wait_core(500);
+    drain(20000);
+    final_counters();
+
+    // snapshot during traffic, held while traffic goes on
+    set_traffic(5, 5, EG_RANDOM, 80);
+    start_traffic();
+    wait_core(300);
+    counter_snapshot();
+    wait_core(200);
+    for (int k = 0; k < 2 * COUNTERS; k++) begin
+      read_check(ADDR_CNT_BASE + 10'(k));
+    end
+    counter_snapshot();
+    drain(20000);
+    final_counters();
+
+    // a core reset clears counters and snapshots
+    core_reset_assert();
+    wait_cfg(6);
+    read_check(ADDR_STATUS);
+    read_check(ADDR_ID);
+    reg_write(ADDR_TBL_DATA0, $urandom());
+    read_check(ADDR_TBL_DATA0);
+    read_check(ADDR_TBL_CMD);
+    core_reset_release(10);
+    wait_core_out_of_reset();
+    for (int k = 0; k < 2 * COUNTERS; k++) begin
+      read_check(ADDR_CNT_BASE + 10'(k));
+    end
+    set_traffic(10, 10, EG_RANDOM, 80);
+    hv_credit = 30;
+    pl_credit = 30;
+    wait_core(300);
+    drain(20000);
+    final_counters();
+    foreach (ids[i]) begin
+      table_read(ids[i]);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+  initial begin
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    init_state();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.909;
+    end
+    core_drive = core_period / 4.0;
+    trace_from = 0;
+    trace_to = -1;
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    fork
+      core_clock_loop();
+      cfg_clock_loop();
+      watchdog(60000.0);
+    join_none
+    power_on();
+    case (test_name)
+      "workload":   test_workload();
+      "single":     test_single_beat();
+      "random":     test_random();
+      "extremes":   test_extremes();
+      "latency":    test_latency();
+      "table":      test_table();
+      "core_reset": test_core_reset();
+      "cfg_reset":  test_cfg_reset();
+      "abort":      test_abort();
+      "registers":  test_registers();
+      default:      fail({"unknown test ", test_name});
+    endcase
+    if (latency_count > 0) begin
+      $display("latency probe: %0d idle packets, %0d to %0d cycles", latency_count, latency_min, latency_max);
+    end
+    end_run();
+  end
+
+endmodule
