@@ -135,7 +135,7 @@ module dpr_cfg_cdc (
   localparam logic [2:0] ANSWER   = 3'd5;
 
   logic       request_seen;
-  logic [1:0] core_settle;
+  logic [3:0] core_settle;
   logic [2:0] state;
   logic       withdrawn;
   logic       finish;
@@ -150,11 +150,16 @@ module dpr_cfg_cdc (
     .q     (request_seen)
   );
 
+  // WAIT_LOW lasts at least 15 cycles after the reset ends. Until restart has
+  // passed the cfg side's synchronizer, up to three cfg_clk cycles after the
+  // reset began, that side can still start a crossing. Its request must be
+  // seen here before WAIT_LOW ends, or it would be served here and aborted
+  // there. The count covers this for core_clk up to 1.3 GHz.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_settle <= 2'b00;
-    end else begin
-      core_settle <= {core_settle[0], 1'b1};
+      core_settle <= '0;
+    end else if (!(&core_settle)) begin
+      core_settle <= core_settle + 4'd1;
     end
   end
 
@@ -216,7 +221,7 @@ module dpr_cfg_cdc (
       snapshot <= 1'b0;
 
       if (state == WAIT_LOW) begin
-        if (core_settle[1] && !request_seen) begin
+        if ((&core_settle) && !request_seen) begin
           state   <= IDLE;
           restart <= 1'b0;
         end

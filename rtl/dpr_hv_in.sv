@@ -31,8 +31,8 @@ module dpr_hv_in (
   // Handshake
   // ---------------------------------------------------------------------------
 
-  // admit_next promises that the path advances in the cycle after a capture,
-  // so a captured vector always reads the emit table in its first cycle.
+  // admit_next promises that stage 1 takes the vector in the cycle after its
+  // capture, so a captured vector always reads the emit table at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_reg <= 1'b0;

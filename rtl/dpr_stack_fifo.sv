@@ -20,60 +20,76 @@ module dpr_stack_fifo #(
   output logic [6:0]            stk_length
 );
 
-  // The head and three slots: admit_next does not see stk_pop, and two
-  // stacks can be in flight, so this is the least depth that still keeps
-  // one stack per cycle moving while the head is popped every cycle.
-  localparam WIDTH = 64 * ENTRIES + 7;
-  localparam SLOTS = 3;
+  // The head and three slots. stk_pop comes late, so neither the admission
+  // nor the stage flow uses it in its own cycle, and a full buffer takes no
+  // stack even in a cycle that pops the head. Three slots are the least that
+  // still admit a vector every cycle while the head is popped every cycle.
+  localparam WIDTH    = 64 * ENTRIES + 7;
+  localparam SLOTS    = 3;
+  localparam CAPACITY = 5 + 1 + SLOTS;
 
   // ---------------------------------------------------------------------------
-  // Advance control
+  // Stage flow
   // ---------------------------------------------------------------------------
 
-  // admit_next in cycle c becomes advance in cycle c+2, and stacks can still
-  // be pushed at the end of cycles c and c+1. Counting those pushes exactly,
-  // instead of assuming both, lets the path restart without a gap after a
-  // long hold.
-  logic       advance_early;
-  logic       advance;
+  // Each stage loads when the stage ahead is empty or moves on in the same
+  // cycle. A held path therefore closes up its empty stages, so the stacks
+  // behind a gap reach the buffer as fast as the assembler takes them.
   logic [5:0] stage_valid;
+  logic [6:1] stage_free;
+  logic       room;
   logic       push;
-  logic       push_next;
-  logic [2:0] occupancy;
-  logic       head_valid;
-  logic [1:0] slot_count;
 
   assign stage_valid[0] = capture_valid;
-  assign push           = advance & stage_valid[5];
-  assign push_next      = advance_early & (advance ? stage_valid[4] : stage_valid[5]);
-  assign occupancy      = 3'(head_valid) + 3'(slot_count);
-  assign admit_next     = (occupancy + 3'(push) + 3'(push_next)) <= 3'(SLOTS);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      advance_early <= 1'b0;
-      advance       <= 1'b0;
-    end else begin
-      advance_early <= admit_next;
-      advance       <= advance_early;
+  always_comb begin
+    stage_free[6] = room;
+    for (int stage = 5; stage >= 1; stage--) begin
+      stage_free[stage] = ~stage_valid[stage] | stage_free[stage+1];
     end
   end
+
+  assign stage_load = stage_valid[4:0] & stage_free[5:1];
+  assign push       = stage_valid[5] & room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid[5:1] <= '0;
-    end else if (advance) begin
-      stage_valid[5:1] <= stage_valid[4:0];
+    end else begin
+      stage_valid[5:1] <= stage_load | (stage_valid[5:1] & ~stage_free[6:2]);
     end
   end
 
-  assign stage_load = {5{advance}} & stage_valid[4:0];
+  // ---------------------------------------------------------------------------
+  // Admission
+  // ---------------------------------------------------------------------------
+
+  // A vector admitted in cycle c is captured in cycle c+2 and must then move
+  // into stage 1. That stage refuses it only when stages 1 to 5 and the buffer
+  // are all full, so the count of stacks held there, plus the captures that
+  // can still come in cycles c and c+1, must stay below CAPACITY.
+  logic       pop;
+  logic       admitted;
+  logic [3:0] held;
+
+  assign admit_next = (held + 4'(capture_valid) + 4'(admitted)) < 4'(CAPACITY);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admitted <= 1'b0;
+      held     <= '0;
+    end else begin
+      admitted <= admit_next;
+      held     <= held + 4'(capture_valid) - 4'(pop);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Buffer slots and head
   // ---------------------------------------------------------------------------
 
-  logic             pop;
+  logic             head_valid;
+  logic [1:0]       slot_count;
   logic             head_free;
   logic             head_from_slot;
   logic             head_from_input;
@@ -85,6 +101,7 @@ module dpr_stack_fifo #(
   logic [SLOTS-1:0] slot_clk;
   logic             head_clk;
 
+  assign room            = ~head_valid | (slot_count != 2'(SLOTS));
   assign pop             = stk_pop & head_valid;
   assign head_free       = ~head_valid | pop;
   assign head_from_slot  = head_free & (slot_count != 2'd0);
@@ -130,8 +147,8 @@ module dpr_stack_fifo #(
     assign slot_data[slot] = data;
   end
 
-  // stk_pop reaches only the head clock gate and the pointers, not the
-  // data path, since it comes late from the assembler.
+  // stk_pop reaches only the head clock gate and the counters, not the
+  // data path or the stage flow, since it comes late from the assembler.
   dpr_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (head_load),
@@ -153,10 +170,20 @@ module dpr_stack_fifo #(
   // Checks
   // ---------------------------------------------------------------------------
 
+  logic [3:0] held_count;
+
+  always_comb begin
+    held_count = 4'(head_valid) + 4'(slot_count);
+    for (int stage = 1; stage <= 5; stage++) begin
+      held_count = held_count + 4'(stage_valid[stage]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      capture_moves : assert (!capture_valid || advance);
+      capture_moves : assert (!capture_valid || stage_load[1]);
       slot_room     : assert (!slot_write || slot_count < 2'(SLOTS));
+      held_matches  : assert (held == held_count);
     end
   end
 
