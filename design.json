@@ -52,7 +52,7 @@
   "model": "model/dpr_model.py",
   "macros": ["fakeram_256x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dpr_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dpr_flow.sdc"]},
   "goal": {"figure": "bench_egress_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Design Principles for Packet Deparsers on FPGAs"]}
 }

@@ -24,6 +24,9 @@ source [file join $constraints_dir dpr_func_ports.sdc]
 # repaired with the functional ones. They change only between shift and
 # capture at the 100 MHz test clock, so their bound is that period less the
 # 3000 ps shift budget.
+set core_reference [at_mean_arrival core_clk]
+set_input_delay {*}$core_reference -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_reference -min 0 [get_ports {scan_en test_mode}]
 set_max_delay 7000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
 
 # Note that hold between cfg_clk and core_clk is not cut here. Both clocks start

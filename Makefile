@@ -1,0 +1,191 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Build of the deparser block from RTL to GDS
+# -----------------------------------------------------------------------------
+
+SHELL        := /usr/bin/env bash
+.SHELLFLAGS  := -o pipefail -ec
+.DEFAULT_GOAL := place
+
+FLOW_HOME    ?= /opt/orfs/flow
+PYTHON       ?= python3
+NUM_CORES    := 8
+FLOW_WORK    ?= build/flow
+STAMPS        = $(FLOW_WORK)/stamps
+RESULTS       = $(FLOW_WORK)/results/asap7/dpr/base
+REPORTS       = $(FLOW_WORK)/reports/asap7/dpr/base
+KIT_LIB       = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES     = $(or $(VERILOG_FILES),$(DESIGN_FILES))
+SDC_FILE     ?= constraints/dpr_flow.sdc
+SDC_FILES     = $(SDC_FILE) $(wildcard constraints/*.sdc)
+FLOW_LIB      = $(wildcard flow/lib/*.tcl)
+
+# -----------------------------------------------------------------------------
+# Don't-use list
+# -----------------------------------------------------------------------------
+
+# The platform's own list is repeated here because a command-line value replaces it.
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN.
+PLATFORM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+FLOW_DONT_USE     = DFFHQx4_ASAP7_75t_*
+BANNED_LIST       = $(FLOW_WORK)/dont_use.txt
+BANNED_LIBERTY    = $(wildcard $(KIT_LIB)/asap7sc7p5t_[AOSI]*_*VT_SS_nldm_2*.lib*)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(PLATFORM_DONT_USE) $(FLOW_DONT_USE) $$(tr "\n" " " < $(BANNED_LIST))"
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage runs again only when the hash of its inputs differs from its stamp.
+# The hash covers file contents, the settings of config.mk up to the stage's own
+# section, the stamp of the stage before and the tool versions. The constraints
+# count from the floorplan on: synthesis takes only the period from config.mk,
+# and the floorplan stage starts from a fresh copy of the SDC.
+# $(1) stage, $(2) input files, $(3) config section that ends the stage's part,
+# $(4) stage before, $(5) result that must exist, $(6) commands
+define run_stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { sha256sum $(2); sed '/^# $(3)$$/,$$d' flow/config.mk; \
+	            cat $(if $(4),$(STAMPS)/$(4)) /dev/null; \
+	            echo "$(PLATFORM_DONT_USE) $(FLOW_DONT_USE) $(RTL_FILES) $(SDC_FILE)"; \
+	            openroad -version; yosys -V; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(5) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, kept $(5)"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  ( $(6) ) || exit 1; \
+	  echo "$$hash" > $(STAMPS)/$(1); \
+	fi
+endef
+
+# -----------------------------------------------------------------------------
+# Flow stages
+# -----------------------------------------------------------------------------
+
+.PHONY: dont-use macro-views synth floorplan place ci-flow cts route final views clean-flow
+
+dont-use:
+	$(call run_stage,dont_use,flow/dont_use.py $(BANNED_LIBERTY),Synthesis,,$(BANNED_LIST), \
+	  $(PYTHON) flow/dont_use.py $(BANNED_LIBERTY) --output $(BANNED_LIST))
+
+macro-views:
+	$(call run_stage,macro_views,scripts/make_views.py $(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeregfile_128x64.lib,Synthesis,,$(FLOW_WORK)/views/fakeregfile_128x64_slow.lib, \
+	  for macro in fakeram_256x64 fakeregfile_128x64; do \
+	    $(PYTHON) scripts/make_views.py --liberty $(KIT_LIB)/$$macro.lib \
+	      --corners slow fast typ --output-dir $(FLOW_WORK)/views; \
+	  done)
+
+synth: dont-use macro-views
+	$(call run_stage,synth,design.json $(RTL_FILES) flow/report_synth.tcl $(BANNED_LIST) $(FLOW_WORK)/views/*.lib,Floorplan,macro_views,$(RESULTS)/1_synth.odb, \
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	  $(ORFS) run RUN_SCRIPT=flow/report_synth.tcl RUN_LOG_NAME_STEM=1_3_report)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(SDC_FILES) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl flow/rc.tcl $(FLOW_LIB),Placement,synth,$(RESULTS)/2_floorplan.odb, \
+	  cp $(SDC_FILE) $(RESULTS)/1_synth.sdc && $(ORFS) do-floorplan)
+
+# CI stops after global placement, with every check of the hooks armed
+ci-flow: floorplan
+	$(call run_stage,global_place,flow/place.tcl flow/scan_stitch.tcl,Clock tree,floorplan,$(RESULTS)/3_3_place_gp.odb, \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: ci-flow
+	$(call run_stage,place,flow/report_place.tcl flow/kit_update_rc.tcl flow/image.tcl,Clock tree,global_place,$(RESULTS)/3_place.odb, \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	  $(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_6_report && \
+	  $(ORFS) run RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=3_7_image OR_ARGS=-gui \
+	    DPR_IMAGE_ODB=3_place.odb DPR_IMAGE_PNG=$(FLOW_WORK)/place.png)
+
+cts: place
+	$(call run_stage,cts,flow/clock_pre.tcl flow/clock_post.tcl,Routing and finishing,place,$(RESULTS)/4_cts.odb, \
+	  $(ORFS) do-cts)
+
+route: cts
+	$(call run_stage,route,flow/config.mk,End,cts,$(RESULTS)/5_route.odb, \
+	  $(ORFS) do-route)
+
+final: route
+	$(call run_stage,final,flow/config.mk,End,route,$(RESULTS)/6_final.gds, \
+	  $(ORFS) do-finish && $(ORFS) do-gds)
+
+views: final
+	$(call run_stage,views,flow/config.mk,End,final,$(RESULTS)/dpr.lef, \
+	  $(ORFS) do-generate_abstract)
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(STAMPS)
+
+# -----------------------------------------------------------------------------
+# Four-state run and cell checks
+# -----------------------------------------------------------------------------
+
+.PHONY: fourstate fourstate-bad check-cells check-cells-bad
+
+DB ?= $(RESULTS)/3_place.odb
+
+fourstate:
+	FLOW_HOME=$(FLOW_HOME) scripts/fourstate/run_fourstate.sh own
+
+# Passes only when the kit's RAM model makes the four-state check fail
+fourstate-bad:
+	FLOW_HOME=$(FLOW_HOME) scripts/fourstate/run_fourstate.sh kit-ram
+
+check-cells:
+	DPR_DONT_USE=$(BANNED_LIST) scripts/check_cells.sh $(DB) check
+
+# Passes only when the check fails on a copy of $(DB) with planted faults
+check-cells-bad:
+	DPR_DONT_USE=$(BANNED_LIST) CHECK_WORK=build/checks scripts/check_cells.sh $(DB) case
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+.PHONY: ci test-model function early check-floorplan check-floorplan-bad check-cells-ci check-cells-bad-ci
+
+GP_ODB = $(RESULTS)/3_3_place_gp.odb
+
+ci:
+	scripts/ci.sh
+
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+function:
+	signoff run signoff/dpr.toml --only lock,design,bench,mutants --out build/ci/signoff_function -j $(NUM_CORES)
+
+early:
+	signoff run signoff/dpr.toml --early $(GP_ODB) --out build/ci/signoff_early -j $(NUM_CORES)
+
+check-floorplan:
+	scripts/check_floorplan.sh $(GP_ODB) check
+
+# Passes only when the check fails on a misplaced copy of the database
+check-floorplan-bad:
+	CHECK_WORK=build/ci/floorplan_case scripts/check_floorplan.sh $(GP_ODB) case
+
+check-cells-ci:
+	$(MAKE) --no-print-directory check-cells DB=$(GP_ODB)
+
+check-cells-bad-ci:
+	$(MAKE) --no-print-directory check-cells-bad DB=$(GP_ODB)
+
+# -----------------------------------------------------------------------------
+# Scan shift simulation
+# -----------------------------------------------------------------------------
+
+.PHONY: scan-shift scan-shift-bad
+
+NETLIST ?= $(RESULTS)/6_final.v
+
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift/run_scan_shift.sh $(NETLIST)
+
+# Passes only when the flush fails on a copy of $(NETLIST) with one link cut
+scan-shift-bad:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift/run_scan_shift.sh --break $(NETLIST)
