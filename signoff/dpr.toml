@@ -151,3 +151,15 @@ lib   = { slow = "build/flow/views/fakeram_256x64_slow.lib", typical = "build/fl
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 lib   = { slow = "build/flow/views/fakeregfile_128x64_slow.lib", typical = "build/flow/views/fakeregfile_128x64_typ.lib", fast = "build/flow/views/fakeregfile_128x64_fast.lib" }
+
+# =============================================================================
+# Function
+# =============================================================================
+
+# The table port holds RELEASE while tbl_req stays high, as its protocol
+# allows. The crossing drops tbl_req at the edge that ends the tbl_done cycle,
+# so RELEASE always sees it low and the hold is never taken.
+[[coverage.exclude]]
+module = "dpr_emit_table"
+text   = ["if (!tbl_req) begin"]
+reason = "the crossing, the only requester, drops tbl_req with tbl_done, one cycle before RELEASE tests it"

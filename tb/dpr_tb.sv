@@ -275,6 +275,7 @@ module dpr_tb;
   int            pl_small_max;
   int            pl_malformed_percent;
   int            pl_malformed_kind;
+  bit            pl_malformed_tail;
   bit            pl_fired;
   bit            pl_restart;
 
@@ -553,6 +554,9 @@ module dpr_tb;
       end
       if (header_queue.size() == 0) begin
         fail("eg_tvalid high with no header vector waiting");
+      end else if (!out_started && payload_queue.size() == 0) begin
+        fail($sformatf("beat 0 of packet %0d presented before its first payload beat was accepted",
+                       header_queue[0].number));
       end
     end
     eg_was_held = (eg_tvalid === 1'b1) && (eg_tready !== 1'b1);
@@ -578,6 +582,17 @@ module dpr_tb;
     header = header_queue[0];
     packet = (payload_queue.size() > 0) ? payload_queue[0] : null;
     ready_cycle = header.cycle;
+
+    // Beat 0 waits for the first payload beat, even when it holds header bytes only.
+    if (!out_started) begin
+      if (packet == null || packet.beat_cycle.size() == 0) begin
+        return;
+      end
+      if (packet.beat_cycle[0] > ready_cycle) begin
+        ready_cycle = packet.beat_cycle[0];
+      end
+    end
+
     for (int candidate = 0; candidate < 2; candidate++) begin
       if (candidate == 1 && !header.two_rows) begin
         break;
@@ -978,7 +993,7 @@ module dpr_tb;
     int         run;
     bit [63:0]  keep;
     last = packet.data.size() - 1;
-    case (pl_malformed_kind % 6)
+    case (pl_malformed_tail ? 2 + 3 * (pl_malformed_kind % 2) : pl_malformed_kind % 6)
       0: begin
         if (last == 0) begin
           packet.data.push_front(random_beat());
@@ -1844,6 +1859,7 @@ module dpr_tb;
     pl_small_max = 64;
     pl_malformed_percent = 0;
     pl_malformed_kind = 0;
+    pl_malformed_tail = 1'b0;
     pl_fired = 1'b0;
     pl_restart = 1'b0;
     eg_kind = EG_ALWAYS;
@@ -2007,6 +2023,49 @@ module dpr_tb;
     end
     drain(5000);
     final_counters();
+    long_count();
+  endtask
+
+  // Counters 0 to 3 and 6 pass 2^16 at full rate, so that the upper segments,
+  // their carries and the HI words are seen nonzero. A core reset must then
+  // clear them. Every payload beat is a malformed one-byte last beat.
+  task automatic long_count();
+    int packets;
+    packets = 32'h1_0000 + 40 - int'(count_low[CNT_MALFORMED]);
+    pl_malformed_percent = 100;
+    pl_malformed_tail = 1'b1;
+    hv_credit = packets;
+    pl_credit = packets;
+    wait_core(100);
+    @(negedge core_clk);
+    full_rate_check = 1'b1;
+    wait_core(packets - 400);
+    @(negedge core_clk);
+    full_rate_check = 1'b0;
+    while (hv_credit != 0 || pl_credit != 0) begin
+      @(posedge core_clk);
+    end
+    drain(5000);
+    final_counters();
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (k != CNT_STALLS_IN && k != CNT_STALLS_OUT && snapshot_value[k] < 64'h1_0000) begin
+        fail($sformatf("counter %0d reached only %0d in the long run", k, snapshot_value[k]));
+      end
+    end
+
+    // core reset clears every segment and snapshot
+    core_reset_assert();
+    core_reset_release(8);
+    wait_core_out_of_reset();
+    for (int k = 0; k < 2 * COUNTERS; k++) begin
+      read_check(ADDR_CNT_BASE + 10'(k));
+    end
+    pl_malformed_percent = 0;
+    hv_credit = 20;
+    pl_credit = 20;
+    wait_core(100);
+    drain(5000);
+    final_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2102,8 +2161,11 @@ module dpr_tb;
   // Run: latency limit on an idle block
   // ---------------------------------------------------------------------------
   task automatic test_latency();
-    int probes_before;
-    add_template(unused_template(), make_row(ROW_FULL));
+    int       probes_before;
+    bit [7:0] full;
+    bit [7:0] templates[$];
+    full = unused_template();
+    add_template(full, make_row(ROW_FULL));
     add_template(unused_template(), make_row(ROW_ONE));
     add_template(unused_template(), make_row(ROW_EMPTY));
     add_template(unused_template(), make_row(ROW_RANDOM));
@@ -2113,6 +2175,7 @@ module dpr_tb;
     for (int i = 0; i < 36; i++) begin
       wait_idle(25);
       probes_before = latency_count;
+      templates = active_templates;
       case (i % 3)
         0: begin
           pl_credit = 1;
@@ -2124,14 +2187,21 @@ module dpr_tb;
           hv_credit = 1;
         end
         default: begin
+          // long header-only first beat, payload late
+          if (i % 2 == 0) begin
+            active_templates = '{full};
+            hv_kind = HDR_ALL;
+          end
           hv_credit = 1;
-          wait_core(int'($urandom_range(12, 1)));
+          wait_core(int'($urandom_range(20, 1)));
           pl_credit = 1;
         end
       endcase
       while (hv_credit != 0 || pl_credit != 0) begin
         @(posedge core_clk);
       end
+      active_templates = templates;
+      hv_kind = HDR_EXTREME;
       wait_idle(1);
       if (i % 3 != 2 && latency_count == probes_before) begin
         fail($sformatf("latency probe did not arm on an idle block (case %0d)", i % 3));
@@ -2201,9 +2271,16 @@ module dpr_tb;
       end
       set_traffic(0, 0, eg_kind, eg_ready_percent);
       low_cycles = int'($urandom_range(60, 16));
+
+      // The bypass is switched only while the pin and the synchronizer output
+      // agree, so that the switch itself makes no reset edge.
+      if (i == 3) begin
+        test_mode = 1'b1;
+      end
       core_reset_assert();
       core_reset_release(low_cycles);
       wait_core(12);
+      test_mode = 1'b0;
       set_traffic(20, 20, EG_RANDOM, 70);
       read_check(ADDR_STATUS);
     end
@@ -2596,7 +2673,7 @@ module dpr_tb;
     fork
       core_clock_loop();
       cfg_clock_loop();
-      watchdog(60000.0);
+      watchdog(test_name == "single" ? 150000.0 : 60000.0);
     join_none
     power_on();
     case (test_name)
