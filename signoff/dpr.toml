@@ -163,3 +163,15 @@ lib   = { slow = "build/flow/views/fakeregfile_128x64_slow.lib", typical = "buil
 module = "dpr_emit_table"
 text   = ["if (!tbl_req) begin"]
 reason = "the crossing, the only requester, drops tbl_req with tbl_done, one cycle before RELEASE tests it"
+
+# Lockup latches of the scan chains
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where scan chain 0 passes between cfg_clk and core_clk flops; each is open while its launching clock is low"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+modes  = ["shift"]
+reason = "scan chain 0 crosses between the two test clocks through lockup latches; in shift both clocks run at 100 MHz in phase"
