@@ -157,7 +157,7 @@ test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 function:
-	signoff run signoff/dpr.toml --only lock,design,bench,mutants --out build/ci/signoff_function -j $(NUM_CORES)
+	signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function -j $(NUM_CORES)
 
 early:
 	signoff run signoff/dpr.toml --early $(GP_ODB) --out build/ci/signoff_early -j $(NUM_CORES)
@@ -189,3 +189,16 @@ scan-shift:
 # Passes only when the flush fails on a copy of $(NETLIST) with one link cut
 scan-shift-bad:
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift/run_scan_shift.sh --break $(NETLIST)
+
+# -----------------------------------------------------------------------------
+# Whole sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-run
+
+# Rebuilds the layout to GDS, then runs the sign-off command and the own checks
+signoff: final
+	scripts/signoff_all.sh
+
+signoff-run:
+	signoff run signoff/dpr.toml --out build/signoff/dpr -j $(NUM_CORES)

@@ -18,9 +18,8 @@ the Specification took its present form.
 
 The faults are listed below with the test or run that covers each. Bench runs
 are named by their +test= argument. The testbench checks the recirculation
-delay and the reset gating of the handshake outputs in every run. No run has
-been recorded yet, so each entry names the check and says whether it exists.
-Results are recorded in runs/ as the runs are made.
+delay and the reset gating of the handshake outputs in every run. Section 3
+states which of these checks have been run and with what result.
 
 .. list-table::
    :header-rows: 1
@@ -38,10 +37,11 @@ Results are recorded in runs/ as the runs are made.
        read-back of another template replaces that output, and packet n is
        built from the wrong template. With chip enable low instead, the output
        becomes unknown.
-     - The macro output is loaded into the row register in the cycle after
-       every read, whatever the enable. A lookup reads only when the path
-       advances, and a table access takes the port only in a cycle without a
-       lookup read (Specification, section 3.3).
+     - The macro output is copied into a hold register in the cycle after
+       every read, whatever the stage flow does. A vector is admitted only when
+       it can move on at once, so every lookup reads in the cycle after
+       capture, and a table access takes the port only in a cycle without a
+       lookup read (Specification, sections 3.2 and 3.3).
      - +test=table, table writes and read-backs during long egress holds,
        with every packet checked against the row in force when its vector was
        accepted.
@@ -52,8 +52,8 @@ Results are recorded in runs/ as the runs are made.
        same cycle as the access.
      - The bubble is made by dropping the hv_ready register in the cycle
        before the access.
-     - +test=table, as for R1, whose header source offers vectors back to
-       back.
+     - +test=table, as for R1, and +test=single, which counts the cycles with
+       hv_ready low against the table accesses made during traffic.
    * - R3
      - medium
      - A core reset alone in mid-traffic, with both sources running on,
@@ -84,8 +84,10 @@ Results are recorded in runs/ as the runs are made.
        unknown, and eg_tvalid with them.
      - The project has its own models of both macros with a plain write, named
        as the macros' models in the sign-off configuration.
-     - Four-state simulation (Icarus) after reset and a table load, in which
-       no control output is unknown (to come).
+     - ``make fourstate``, a four-state simulation (Icarus) after reset and a
+       table load in which no control output may be unknown, and
+       ``make fourstate-bad``, which passes only when the kit's
+       fakeram_256x64 model makes that check fail.
    * - R6
      - medium
      - A core reset pulse arrives during a counter read. The core serves the
@@ -104,10 +106,12 @@ Results are recorded in runs/ as the runs are made.
        with plain flops at synthesis the start works out near 38%
        utilization.
      - Utilization is counted at placement entry with the scan flops in, at
-       46%, which gives about 215 um x 144 um and about 51% at the end.
-     - The floorplan check of CI (scripts/check_floorplan.tcl), which measures
-       utilization at placement entry and the outline ratio, and the sign-off
-       goal on the die aspect ratio (1.49 to 1.51).
+       46%, which gives about 227 um x 151 um at the counts of run 001 and
+       about 51% at the end.
+     - ``scripts/check_floorplan.sh`` in CI, which holds utilization at
+       placement entry to 46% within one point and the die ratio to 1.5
+       within 0.01, and the sign-off goal on the die aspect ratio (1.49 to
+       1.51).
    * - R8
      - medium
      - All pins of both macro types lie on one M4 edge, and each macro blocks
@@ -117,8 +121,10 @@ Results are recorded in runs/ as the runs are made.
      - Macros in mirrored pairs facing a shared channel of about 16 um, at
        least 15 um from the core edge or flush with it, and recirculation pins
        at heights below the macros on M4 and M6.
-     - The floorplan check of CI (macro clearance and orientation, pin sides
-       and heights, layers) and the layout picture in the README (to come).
+     - ``scripts/check_floorplan.sh`` in CI (macro quadrants, clearance,
+       mirrored pairs and channel width, pin sides and heights, layers), its
+       failing case ``make check-floorplan-bad``, and the layout picture of
+       the README.
    * - R9
      - medium
      - The kit's macro Liberty carries about 3 mW (emit table) and 6 mW
@@ -126,8 +132,8 @@ Results are recorded in runs/ as the runs are made.
        power on top, so the IR check would not use 1.2 mW per SRAM.
      - Run-time copies of the macro Liberty views with their power tables
        removed, still typical only, so that each SRAM counts as 1.2 mW.
-     - The sign-off power report, in which macro power is 10 x 1.2 mW =
-       12 mW (to come).
+     - The power check of the sign-off on the routed database, in which
+       macro power is 10 x 1.2 mW = 12 mW.
    * - R10
      - medium
      - Synthesis uses four-input AOI and OAI cells freely, and the kit update
@@ -137,12 +143,36 @@ Results are recorded in runs/ as the runs are made.
      - The first sign-off uses none of the cells that the kit update bans, in
        synthesis and in every repair step. The cost of the updated capacitance
        is measured at the trial placement and kept as setup margin.
-     - The count of banned-on-update instances that the flow reports for each
-       stage, zero at first sign-off, and the trial placement timed with the
-       updated capacitance (to come).
+     - ``make check-cells`` (banned-on-update instances and SLVT share of a
+       database, zero banned at first sign-off) with its failing case
+       ``make check-cells-bad``, the counts of flow/report_synth.tcl, and the
+       placement timed with the updated capacitance (flow/report_place.tcl).
 
-3 Later changes
+3 State of the checks
+=====================
+
+The bench check of the sign-off on the RTL of commit 3bef4ce passes all twelve
+bench runs of design.json, which covers R1 to R4 and R6. It was run as
+``signoff run signoff/dpr.toml --only design,bench``. On the same RTL,
+``make fourstate`` passes (1,888 core_clk and 429 cfg_clk cycles checked, 70
+packets), and ``make fourstate-bad`` fails the check with 8 unknown control
+outputs as it should, which covers R5. Both syntheses of run 001 hold no banned
+cell (R10).
+
+Run 002 placed the netlist at 46.11% utilization at placement entry on a die
+ratio of 1.500 (R7), and timed the trial placement with the updated
+capacitance, with no banned cell (R10). It ran on RTL before commit 3bef4ce.
+The checks of R8 and R9 and ``make check-cells`` have no run record yet. The
+open items of the sign-off, the floorplan check among them, stand in
+signoff/pending.
+
+4 Later changes
 ===============
 
-A later change to the architecture is checked in the same way before it is
-built, and its faults are added to the table above.
+The built design differs from the reviewed plan in two points. The header path
+advances stage by stage under an admission count instead of on one registered
+enable (Specification, section 3.2), and a packet starts only once its first
+payload beat has been accepted (Specification, section 3.5). The bench runs
++test=single and +test=extremes cover the first, and every bench run checks the
+second. These changes have not been through the review of section 1. Such a
+change is reviewed in the same way, and its faults are added to the table above.

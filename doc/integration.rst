@@ -6,12 +6,13 @@ Nitratine-DPR Integration Notes
 =======
 
 Nitratine-DPR is a flat hard block in ASAP7, a rectangle with a ratio of 1.5 to
-1 and its long side east-west. The chip places one block for each 400 GbE port
-group. Header vectors and payload enter at the north edge, the egress stream
-leaves at the south edge, and the recirculation bus crosses the block from east
-to west. The block routes its signals on M1 to M7 and leaves M8 and M9 to the
-power grid of the chip. Its ports and their behaviour are specified in the
-Interface, and the floorplan in the Specification, section 7.
+1 and its long side east-west, about 227 um x 151 um at the size of its first
+synthesis (Specification, section 12.1). The chip places one block for each
+400 GbE port group. Header vectors and payload enter at the north edge, the
+egress stream leaves at the south edge, and the recirculation bus crosses the
+block from east to west. The block routes its signals on M1 to M7 and leaves M8 and M9
+to the power grid of the chip. Its ports and their behavior are specified in
+the Interface, and the floorplan in the Specification, section 7.
 
 2 Reset
 =======
@@ -56,12 +57,29 @@ with the block as its pin order, together with its LEF.
 4 Power
 =======
 
-The supply pins of the block are its vertical M7 straps. The horizontal M8
-straps of the chip feed them where they cross, and these crossings are the power
-sources of the static IR analysis of the block. The limit is a static drop of 3%
-per rail from these feed points, with each SRAM taken as 1.2 mW (an estimate).
-The drop in the M8 and M9 grid of the chip comes on top of it and must fit in
-the share of the supply budget that the chip keeps for its own grid.
+The supply pins of the block are its vertical M7 straps. The straps of each rail
+lie every 10.8 um, the first VSS strap 4.16 um and the first VDD strap 5.216 um
+from the west edge of the die. The static IR analysis of the block takes its
+power sources where the chip's M8 straps cross these straps, and it assumes the
+M8 grid below.
+
+==========================  ==================================================
+Item                        Assumed M8 grid of the chip
+==========================  ==================================================
+Direction                   east-west, across every M7 strap of the block
+Pitch of each rail          21.6 um
+VDD straps                  10.8 um from the south edge of the die, then every
+                            21.6 um
+VSS straps                  21.6 um from the south edge of the die, then every
+                            21.6 um
+==========================  ==================================================
+
+The chip grid must feed the block at least at these points. A sparser M8 grid,
+or one at other heights, voids the IR result of the block, which must then be
+run again with the real feed points. The limit is a static drop of 3% per rail
+from the feed points, with each SRAM taken as 1.2 mW (an estimate). The drop in
+the M8 and M9 grid of the chip comes on top of it and must fit in the share of
+the supply budget that the chip keeps for its own grid.
 
 5 Clocks
 ========
@@ -72,15 +90,19 @@ clock tree starts, and cfg_clk at the west end near the register port. The
 block has no other clock and divides neither. In the shift mode both clocks run
 at 100 MHz from their own pins, in phase.
 
+The register crossing recovers from a core reset only within a range of clock
+rates, so the func mode must keep cfg_clk at 250 MHz and core_clk faster than
+cfg_clk and at no more than 1.3 GHz (Specification, section 6).
+
 In the func mode scan_en and test_mode must be tied to 0. scan_in may be left
 at any value and scan_out left open.
 
 6 Port drivers and loads
 ========================
 
-The block is constrained for the drivers and loads below, which hold in every
-mode. The chip must not drive the pins more weakly or load them more heavily
-than this.
+The constraints of every mode and the sign-off configuration assume the
+drivers and loads below on every port. The chip must not drive the pins more
+weakly or load them more heavily than this.
 
 ==========================  ==================================================
 Item                        Value
@@ -98,10 +120,10 @@ block.
 ===============
 
 The two input links are independent, and the sources must keep them so. The
-payload queue holds 128 beats (8,192 bytes), and a longer payload packet can
-only drain once its header vector has arrived. The payload source must
-therefore not wait for a header vector to be accepted, and the header source
-must not wait for pl_tready, or the two can lock each other.
+payload queue and its prefetch buffer hold 131 beats (8,384 bytes), and a
+longer payload packet can only drain once its header vector has arrived. The
+payload source must therefore not wait for a header vector to be accepted, and
+the header source must not wait for pl_tready, or the two can lock each other.
 
 The egress MAC must accept packets back to back, because the first beat of a
 packet can follow the last beat of the previous one in the next cycle. The emit

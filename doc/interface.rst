@@ -55,9 +55,10 @@ scan_out        out  24     core_clk  south  273 ps (section 8)
 
 core_clk runs at 1.1 GHz (909 ps) and cfg_clk at 250 MHz (4 ns). The two clocks
 are asynchronous. In the func mode each output of a stream or of the register
-port is driven from a flop, and the only logic between that flop and the pin of
-hv_ready, pl_tready, eg_tvalid and cfg_ack is the AND with the synchronized
-reset (section 6). No input reaches an output in the same cycle.
+port is driven from a flop. The only logic between that flop and the pin is the
+AND with the synchronized reset on hv_ready, pl_tready, eg_tvalid and cfg_ack
+(section 6), and the AND with cfg_ack on cfg_rdata. No input other than a reset
+pin reaches an output in the same cycle.
 
 1.2 Byte and lane order
 -----------------------
@@ -74,9 +75,9 @@ slot is its bytes 2h and 2h+1.
 ------------------
 
 Each value of hv_template selects one 128-bit row of the emit table, which
-software writes through the register port (section 5.4). ENTRIES is 10, 11 or 12
-and is read from the ID register. Entry k of the row, for k from 0 to
-ENTRIES - 1, occupies bits [10k+9:10k] as shown in the table below.
+software writes through the register port (section 5.4). The block is built
+with ENTRIES = 10, which the ID register reports. Entry k of the row, for k from
+0 to ENTRIES - 1, occupies bits [10k+9:10k] as shown in the table below.
 
 =================  ====================  ==========================================
 Row bits           Field                 Meaning
@@ -88,9 +89,10 @@ Row bits           Field                 Meaning
 all other bits                           stored and read back, no function
 =================  ====================  ==========================================
 
-With ENTRIES = 10 or 11, the bit positions of the missing entries count among
-the other bits. The table content is undefined after power-up, so each template
-in use must be written before its first header vector arrives.
+The row format keeps room for 12 entries. At ENTRIES = 10 the bits of entries
+10 and 11 ([119:100]) count among the other bits, so they are stored and read
+back but ignored. The table content is undefined after power-up, so each
+template in use must be written before its first header vector arrives.
 
 2.2 Header stack
 ----------------
@@ -102,10 +104,10 @@ surviving entry emits halfwords 0 to halfwords_minus_one of its slot, which is
 
 The header stack is the sequence of the surviving entries' halfwords in
 increasing k. Its length H is its byte count, which is even and lies between 0
-and 8 x ENTRIES. For example, a row with count 2, entry 0 = (slot 3,
-valid_select 0, halfwords_minus_one 3) and entry 1 = (slot 7, valid_select 5,
-halfwords_minus_one 0) gives, with hv_hdr_valid[0] = 1 and
-hv_hdr_valid[5] = 0, a stack of the eight bytes of slot 3 and H = 8.
+and 80. For example, a row with count 2, entry 0 = (slot 3, valid_select 0,
+halfwords_minus_one 3) and entry 1 = (slot 7, valid_select 5,
+halfwords_minus_one 0) gives, with hv_hdr_valid[0] = 1 and hv_hdr_valid[5] = 0,
+a stack of the eight bytes of slot 3 and H = 8.
 
 2.3 Output packet and pairing
 -----------------------------
@@ -190,13 +192,22 @@ cycle t + 11 at the latest.
 3.5 Back-pressure
 -----------------
 
-The payload queue holds 128 beats. A payload beat is waiting from its acceptance
-until the last of its bytes has left on the egress. pl_tready is low only while
-128 or more accepted beats are waiting, during a core reset and in the first 4
-core_clk cycles after it (section 6).
+The payload queue holds 128 beats, and a prefetch buffer ahead of the assembler
+holds 3 more. A payload beat is waiting from its acceptance until the last of
+its bytes has left on the egress. pl_tready is low only while at least 128
+accepted beats are waiting, during a core reset and in the first 4 core_clk
+cycles after it (section 6). While no beat can leave (no header vector accepted
+yet), pl_tready stays low from the 131st accepted beat on. pl_tready comes from
+a register, so the block counts a beat as arriving in every cycle in which
+pl_tready is high. With gaps in pl_tvalid it can therefore fall for single
+cycles once 130 beats are waiting.
 
-hv_ready is low only while the header path is full, in the one bubble cycle of a
-table access, during a core reset and in the first 4 core_clk cycles after it.
+The header path holds 9 header vectors between the pins and the assembler. A
+header vector is waiting from its acceptance until the last beat of its packet
+has left on the egress. hv_ready is low only while at least 8 accepted header
+vectors are waiting, in the one bubble cycle of a table access, during a core
+reset and in the first 4 core_clk cycles after it. While no packet can start (no
+payload beat accepted yet), hv_ready stays low from the 9th accepted vector on.
 The header path fills when the output falls behind the header vectors, which
 happens under egress back-pressure, with packets longer than one output beat, or
 when payload is late.
@@ -231,12 +242,13 @@ to an unmapped address completes normally, a read of it returns zero, and a
 write to it does nothing. A write to a read-only register also completes and
 does nothing.
 
-ID, STATUS, TBL_DATA0 to TBL_DATA3, a read of TBL_CMD and a read of
-CNT_SNAPSHOT are served in the cfg_clk domain. They complete within a fixed
-small number of cfg_clk cycles, also while the core is in reset. A write of
-TBL_CMD, a write of CNT_SNAPSHOT and a read of a CNT word cross to core_clk.
-Such an access is acknowledged when the core has done it, within a few tens of
-core_clk cycles plus the crossing time, whatever the streams do.
+A write of TBL_CMD, a write of CNT_SNAPSHOT and a read of a CNT word cross to
+core_clk. Every other access, including those to unmapped addresses, is served
+in the cfg_clk domain, and its cfg_ack comes in the second cycle of the request,
+also while the core is in reset. A crossing access is acknowledged when the
+core has done it, within 24 cfg_clk cycles of its first cycle while the core is
+out of reset, whatever the streams do. Section 7 gives the outcome when a core
+reset meets a crossing access.
 
 5.2 Address map
 ---------------
@@ -247,7 +259,7 @@ the register to zero.
 =============  =============  ======  ==========  ==================================================
 Address        Name           Access  Reset       Contents
 =============  =============  ======  ==========  ==================================================
-0x000          ID             RO                  0x4450_5200 + ENTRIES (0x4450_520C at 12)
+0x000          ID             RO                  0x4450_520A (0x4450_5200 + ENTRIES)
 0x001          STATUS         RO/W1C  cfg_rst_n   reset and error flags (section 5.3)
 0x004          TBL_DATA0      RW      cfg_rst_n   staging word, row bits [31:0]
 0x005          TBL_DATA1      RW      cfg_rst_n   staging word, row bits [63:32]
@@ -277,7 +289,10 @@ Bit    Name        Access  Meaning
                            by writing 1 or by a cfg reset
 =====  ==========  ======  ==============================================================
 
-CORE_RESET follows the core domain whatever the cfg reset does.
+CORE_RESET rises a few cfg_clk cycles after core_rst_n falls. It falls only
+after the core side of the crossing has resumed, at least 15 core_clk cycles
+after core_rst_n rises, so every core reset shows in it. It follows the core
+domain whatever the cfg reset does.
 
 5.4 Table access
 ----------------
@@ -287,9 +302,9 @@ TBL_CMD with bit 31 = 0 and the template in bits [7:0]. A row is read back by
 writing TBL_CMD with bit 31 = 1 and the template in bits [7:0]. The block then
 copies the row into TBL_DATA0 to TBL_DATA3, from where it is read. In both cases
 cfg_ack for the TBL_CMD write comes when the core has done the access, so a
-following read of the staging words returns the row. Bits [30:8] of TBL_CMD
-have no function, are not stored, and read as zero. The staging words are ordinary read and write registers
-outside a read-back.
+following read of the staging words returns the row. Bits [30:8] of TBL_CMD have
+no function, are not stored, and read as zero. The staging words are ordinary
+read and write registers outside a read-back.
 
 5.5 Counters
 ------------
@@ -328,9 +343,8 @@ transfer completes on the header, payload or egress stream. A core reset drops
 every header vector, payload beat and packet in the block. An output packet that
 it cuts is not completed, and no eg_tlast is sent for it. The counters and their
 snapshot clear, and pairing restarts at zero. The emit table keeps its content,
-because the macros have no reset. STATUS CORE_RESET shows the core reset a few
-cfg_clk cycles late, and a core reset shorter than one cfg_clk cycle may not
-show in it at all.
+because the macros have no reset. STATUS CORE_RESET shows the core reset
+(section 5.3).
 
 hv_ready and pl_tready rise within 4 core_clk cycles after core_rst_n rises.
 The register port and the recirculation bus keep working through a core reset,
@@ -376,11 +390,10 @@ time at the ports, across the two clocks.
      - The read-back returns the row as last written. Lookups are not affected.
    * - Table access and a held header path
      - With eg_tready low for any time, a table write or read-back still
-       completes within a few tens of core_clk cycles. Every packet uses the
-       row that was in force when its header vector was accepted.
+       completes within the time of section 5.1. Every packet uses the row
+       that was in force when its header vector was accepted.
    * - Table access and back-to-back header vectors
-     - The access takes one bubble cycle, in which hv_ready is low. No bubble
-       is needed while the header path is held.
+     - Each access takes one bubble cycle, in which hv_ready is low.
    * - Snapshot and counter events
      - A snapshot includes every event before cfg_req rose for the
        CNT_SNAPSHOT write and no event after its cfg_ack. Events in between
@@ -448,5 +461,5 @@ scan_in is unread, scan_en drives only the test enables of the clock gates, and
 test_mode acts only on the reset synchronizers. Chain i runs from scan_in[i] to
 scan_out[i], and the chains are balanced so that the shortest holds at least 90%
 of the flops of the longest. Shift runs at 100 MHz with scan_en and test_mode at
-1 and both clocks from their own ports in phase. In the shift mode every port
-of either clock has 3 ns (30% of the 10 ns period) outside the block.
+1 and both clocks from their own ports in phase. The port budgets of the shift
+mode are given in the Specification, section 12.4.

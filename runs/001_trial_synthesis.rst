@@ -17,7 +17,7 @@ ENTRIES       Cells    Flops   Cell area (um2)   SLVT share   Banned
 10            68,497   17,769  10,097.4          17.9%        0
 ============  =======  ======  ================  ===========  =========
 
-The cell counts include the ten macros and about 7,000 inverters that
+The cell counts leave out the ten macros and include about 7,000 inverters that
 follow the flops' inverted outputs. Both sizes lie above the planned
 52,000 cells, which the specification gives as an estimate. ENTRIES = 10
 comes nearest, so it is the default from commit c963917 on. The

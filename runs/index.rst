@@ -1,0 +1,15 @@
+Run table
+=========
+
+Every run that decided something has a record beside this table. Slack is at
+SS with 5% derates, in picoseconds; a dash marks a figure that the run did not
+reach. Area is the standard-cell area in square microns, macros excluded.
+
+===  =========  ======================  ========  =======  ========  ========  =====  ========  ==========================
+Run  Commit     Stage reached           WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Area      Record
+===  =========  ======================  ========  =======  ========  ========  =====  ========  ==========================
+001  c963917    synthesis, ENTRIES 12   --        --       --        --        --     11,253    001_trial_synthesis.rst
+001  c963917    synthesis, ENTRIES 10   --        --       --        --        --     10,097    001_trial_synthesis.rst
+002  a1f2b03    placement, ENTRIES 12   -20.4     --       --        --        --     12,948    002_trial_placement.rst
+002  c963917    placement, ENTRIES 10   +49.6     0.0      --        --        --     11,593    002_trial_placement.rst
+===  =========  ======================  ========  =======  ========  ========  =====  ========  ==========================

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# signoff_all.sh
+# Sign-off command and the project's own checks on the final layout
+# -----------------------------------------------------------------------------
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+results=build/flow/results/asap7/dpr/base
+logs=build/signoff_all
+mkdir -p "$logs"
+
+# Own checks, each with its failing case. A miss that signoff/pending lists
+# under the step's name stays open, and any other miss fails the run.
+steps=(
+  "signoff-run"
+  "fourstate"
+  "fourstate-bad"
+  "scan-shift NETLIST=$results/6_final.v"
+  "scan-shift-bad NETLIST=$results/6_final.v"
+  "check-cells DB=$results/6_final.odb"
+  "check-cells-bad DB=$results/6_final.odb"
+  "check-floorplan"
+)
+
+unlisted=0
+for step in "${steps[@]}"; do
+  name=${step%% *}
+  if make --no-print-directory $step > "$logs/$name.log" 2>&1; then
+    echo "PASS  $name"
+  elif grep -q "^$name[[:space:]]" signoff/pending; then
+    echo "OPEN  $name (listed in signoff/pending)"
+  else
+    echo "FAIL  $name, see $logs/$name.log"
+    unlisted=$((unlisted + 1))
+  fi
+done
+
+grep -E "^SIGNOFF " "$logs/signoff-run.log" || echo "signoff-run: no verdict line"
+exit "$unlisted"
