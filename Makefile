@@ -202,3 +202,8 @@ signoff: final
 
 signoff-run:
 	signoff run signoff/dpr.toml --out build/signoff/dpr -j $(NUM_CORES)
+
+# IR-drop feed points for the sign-off configuration, from the floorplan
+power-sources:
+	DPR_ODB=$(RESULTS)/2_floorplan.odb DPR_POWER_TOML=signoff/dpr_power.toml \
+	  openroad -no_init -exit scripts/power_sources.tcl

@@ -2,7 +2,7 @@
 # dpr.toml
 # Sign-off configuration of the flat deparser block
 # -----------------------------------------------------------------------------
-include = "signoff/dpr.limits.toml"
+include = ["signoff/dpr.limits.toml", "signoff/dpr_power.toml"]
 design = "design.json"
 
 [files]
@@ -86,46 +86,10 @@ reason = "answer row held while the acknowledge is up, loaded in cfg_clk only on
 # Power
 # =============================================================================
 
-# Feed points where the chip's M8 straps cross the block's M7 straps. The M7
-# straps of each rail lie every 10.8 um, VSS from 4.16 um and VDD from 5.216 um
-# of the die's west edge. The chip's M8 straps are taken to run east-west, one
-# per rail every 21.6 um, VDD from 10.8 um and VSS from 21.6 um of the die's
-# south edge. The points follow the 236.142 x 157.41 um die and must be
-# recomputed when the outline changes.
-[power]
-mode = "func"
-sources.VDD = [
-  ["M7", 5.216, 10.8], ["M7", 16.016, 10.8], ["M7", 26.816, 10.8], ["M7", 37.616, 10.8], ["M7", 48.416, 10.8], ["M7", 59.216, 10.8], ["M7", 70.016, 10.8], ["M7", 80.816, 10.8], ["M7", 91.616, 10.8], ["M7", 102.416, 10.8], ["M7", 113.216, 10.8],
-  ["M7", 124.016, 10.8], ["M7", 134.816, 10.8], ["M7", 145.616, 10.8], ["M7", 156.416, 10.8], ["M7", 167.216, 10.8], ["M7", 178.016, 10.8], ["M7", 188.816, 10.8], ["M7", 199.616, 10.8], ["M7", 210.416, 10.8], ["M7", 221.216, 10.8], ["M7", 232.016, 10.8],
-  ["M7", 5.216, 32.4], ["M7", 16.016, 32.4], ["M7", 26.816, 32.4], ["M7", 37.616, 32.4], ["M7", 48.416, 32.4], ["M7", 59.216, 32.4], ["M7", 70.016, 32.4], ["M7", 80.816, 32.4], ["M7", 91.616, 32.4], ["M7", 102.416, 32.4], ["M7", 113.216, 32.4],
-  ["M7", 124.016, 32.4], ["M7", 134.816, 32.4], ["M7", 145.616, 32.4], ["M7", 156.416, 32.4], ["M7", 167.216, 32.4], ["M7", 178.016, 32.4], ["M7", 188.816, 32.4], ["M7", 199.616, 32.4], ["M7", 210.416, 32.4], ["M7", 221.216, 32.4], ["M7", 232.016, 32.4],
-  ["M7", 5.216, 54], ["M7", 16.016, 54], ["M7", 26.816, 54], ["M7", 37.616, 54], ["M7", 48.416, 54], ["M7", 59.216, 54], ["M7", 70.016, 54], ["M7", 80.816, 54], ["M7", 91.616, 54], ["M7", 102.416, 54], ["M7", 113.216, 54],
-  ["M7", 124.016, 54], ["M7", 134.816, 54], ["M7", 145.616, 54], ["M7", 156.416, 54], ["M7", 167.216, 54], ["M7", 178.016, 54], ["M7", 188.816, 54], ["M7", 199.616, 54], ["M7", 210.416, 54], ["M7", 221.216, 54], ["M7", 232.016, 54],
-  ["M7", 5.216, 75.6], ["M7", 16.016, 75.6], ["M7", 26.816, 75.6], ["M7", 37.616, 75.6], ["M7", 48.416, 75.6], ["M7", 59.216, 75.6], ["M7", 70.016, 75.6], ["M7", 80.816, 75.6], ["M7", 91.616, 75.6], ["M7", 102.416, 75.6], ["M7", 113.216, 75.6],
-  ["M7", 124.016, 75.6], ["M7", 134.816, 75.6], ["M7", 145.616, 75.6], ["M7", 156.416, 75.6], ["M7", 167.216, 75.6], ["M7", 178.016, 75.6], ["M7", 188.816, 75.6], ["M7", 199.616, 75.6], ["M7", 210.416, 75.6], ["M7", 221.216, 75.6], ["M7", 232.016, 75.6],
-  ["M7", 5.216, 97.2], ["M7", 16.016, 97.2], ["M7", 26.816, 97.2], ["M7", 37.616, 97.2], ["M7", 48.416, 97.2], ["M7", 59.216, 97.2], ["M7", 70.016, 97.2], ["M7", 80.816, 97.2], ["M7", 91.616, 97.2], ["M7", 102.416, 97.2], ["M7", 113.216, 97.2],
-  ["M7", 124.016, 97.2], ["M7", 134.816, 97.2], ["M7", 145.616, 97.2], ["M7", 156.416, 97.2], ["M7", 167.216, 97.2], ["M7", 178.016, 97.2], ["M7", 188.816, 97.2], ["M7", 199.616, 97.2], ["M7", 210.416, 97.2], ["M7", 221.216, 97.2], ["M7", 232.016, 97.2],
-  ["M7", 5.216, 118.8], ["M7", 16.016, 118.8], ["M7", 26.816, 118.8], ["M7", 37.616, 118.8], ["M7", 48.416, 118.8], ["M7", 59.216, 118.8], ["M7", 70.016, 118.8], ["M7", 80.816, 118.8], ["M7", 91.616, 118.8], ["M7", 102.416, 118.8], ["M7", 113.216, 118.8],
-  ["M7", 124.016, 118.8], ["M7", 134.816, 118.8], ["M7", 145.616, 118.8], ["M7", 156.416, 118.8], ["M7", 167.216, 118.8], ["M7", 178.016, 118.8], ["M7", 188.816, 118.8], ["M7", 199.616, 118.8], ["M7", 210.416, 118.8], ["M7", 221.216, 118.8], ["M7", 232.016, 118.8],
-  ["M7", 5.216, 140.4], ["M7", 16.016, 140.4], ["M7", 26.816, 140.4], ["M7", 37.616, 140.4], ["M7", 48.416, 140.4], ["M7", 59.216, 140.4], ["M7", 70.016, 140.4], ["M7", 80.816, 140.4], ["M7", 91.616, 140.4], ["M7", 102.416, 140.4], ["M7", 113.216, 140.4],
-  ["M7", 124.016, 140.4], ["M7", 134.816, 140.4], ["M7", 145.616, 140.4], ["M7", 156.416, 140.4], ["M7", 167.216, 140.4], ["M7", 178.016, 140.4], ["M7", 188.816, 140.4], ["M7", 199.616, 140.4], ["M7", 210.416, 140.4], ["M7", 221.216, 140.4], ["M7", 232.016, 140.4],
-]
-sources.VSS = [
-  ["M7", 4.16, 21.6], ["M7", 14.96, 21.6], ["M7", 25.76, 21.6], ["M7", 36.56, 21.6], ["M7", 47.36, 21.6], ["M7", 58.16, 21.6], ["M7", 68.96, 21.6], ["M7", 79.76, 21.6], ["M7", 90.56, 21.6], ["M7", 101.36, 21.6], ["M7", 112.16, 21.6],
-  ["M7", 122.96, 21.6], ["M7", 133.76, 21.6], ["M7", 144.56, 21.6], ["M7", 155.36, 21.6], ["M7", 166.16, 21.6], ["M7", 176.96, 21.6], ["M7", 187.76, 21.6], ["M7", 198.56, 21.6], ["M7", 209.36, 21.6], ["M7", 220.16, 21.6], ["M7", 230.96, 21.6],
-  ["M7", 4.16, 43.2], ["M7", 14.96, 43.2], ["M7", 25.76, 43.2], ["M7", 36.56, 43.2], ["M7", 47.36, 43.2], ["M7", 58.16, 43.2], ["M7", 68.96, 43.2], ["M7", 79.76, 43.2], ["M7", 90.56, 43.2], ["M7", 101.36, 43.2], ["M7", 112.16, 43.2],
-  ["M7", 122.96, 43.2], ["M7", 133.76, 43.2], ["M7", 144.56, 43.2], ["M7", 155.36, 43.2], ["M7", 166.16, 43.2], ["M7", 176.96, 43.2], ["M7", 187.76, 43.2], ["M7", 198.56, 43.2], ["M7", 209.36, 43.2], ["M7", 220.16, 43.2], ["M7", 230.96, 43.2],
-  ["M7", 4.16, 64.8], ["M7", 14.96, 64.8], ["M7", 25.76, 64.8], ["M7", 36.56, 64.8], ["M7", 47.36, 64.8], ["M7", 58.16, 64.8], ["M7", 68.96, 64.8], ["M7", 79.76, 64.8], ["M7", 90.56, 64.8], ["M7", 101.36, 64.8], ["M7", 112.16, 64.8],
-  ["M7", 122.96, 64.8], ["M7", 133.76, 64.8], ["M7", 144.56, 64.8], ["M7", 155.36, 64.8], ["M7", 166.16, 64.8], ["M7", 176.96, 64.8], ["M7", 187.76, 64.8], ["M7", 198.56, 64.8], ["M7", 209.36, 64.8], ["M7", 220.16, 64.8], ["M7", 230.96, 64.8],
-  ["M7", 4.16, 86.4], ["M7", 14.96, 86.4], ["M7", 25.76, 86.4], ["M7", 36.56, 86.4], ["M7", 47.36, 86.4], ["M7", 58.16, 86.4], ["M7", 68.96, 86.4], ["M7", 79.76, 86.4], ["M7", 90.56, 86.4], ["M7", 101.36, 86.4], ["M7", 112.16, 86.4],
-  ["M7", 122.96, 86.4], ["M7", 133.76, 86.4], ["M7", 144.56, 86.4], ["M7", 155.36, 86.4], ["M7", 166.16, 86.4], ["M7", 176.96, 86.4], ["M7", 187.76, 86.4], ["M7", 198.56, 86.4], ["M7", 209.36, 86.4], ["M7", 220.16, 86.4], ["M7", 230.96, 86.4],
-  ["M7", 4.16, 108], ["M7", 14.96, 108], ["M7", 25.76, 108], ["M7", 36.56, 108], ["M7", 47.36, 108], ["M7", 58.16, 108], ["M7", 68.96, 108], ["M7", 79.76, 108], ["M7", 90.56, 108], ["M7", 101.36, 108], ["M7", 112.16, 108],
-  ["M7", 122.96, 108], ["M7", 133.76, 108], ["M7", 144.56, 108], ["M7", 155.36, 108], ["M7", 166.16, 108], ["M7", 176.96, 108], ["M7", 187.76, 108], ["M7", 198.56, 108], ["M7", 209.36, 108], ["M7", 220.16, 108], ["M7", 230.96, 108],
-  ["M7", 4.16, 129.6], ["M7", 14.96, 129.6], ["M7", 25.76, 129.6], ["M7", 36.56, 129.6], ["M7", 47.36, 129.6], ["M7", 58.16, 129.6], ["M7", 68.96, 129.6], ["M7", 79.76, 129.6], ["M7", 90.56, 129.6], ["M7", 101.36, 129.6], ["M7", 112.16, 129.6],
-  ["M7", 122.96, 129.6], ["M7", 133.76, 129.6], ["M7", 144.56, 129.6], ["M7", 155.36, 129.6], ["M7", 166.16, 129.6], ["M7", 176.96, 129.6], ["M7", 187.76, 129.6], ["M7", 198.56, 129.6], ["M7", 209.36, 129.6], ["M7", 220.16, 129.6], ["M7", 230.96, 129.6],
-  ["M7", 4.16, 151.2], ["M7", 14.96, 151.2], ["M7", 25.76, 151.2], ["M7", 36.56, 151.2], ["M7", 47.36, 151.2], ["M7", 58.16, 151.2], ["M7", 68.96, 151.2], ["M7", 79.76, 151.2], ["M7", 90.56, 151.2], ["M7", 101.36, 151.2], ["M7", 112.16, 151.2],
-  ["M7", 122.96, 151.2], ["M7", 133.76, 151.2], ["M7", 144.56, 151.2], ["M7", 155.36, 151.2], ["M7", 166.16, 151.2], ["M7", 176.96, 151.2], ["M7", 187.76, 151.2], ["M7", 198.56, 151.2], ["M7", 209.36, 151.2], ["M7", 220.16, 151.2], ["M7", 230.96, 151.2],
-]
+# The IR-drop feed points are the crossings of the chip's M8 straps with the
+# block's M7 supply straps. scripts/power_sources.tcl writes them, with the rest
+# of the power settings, into signoff/dpr_power.toml from the floorplan
+# database (make power-sources).
 
 # =============================================================================
 # Scan
