@@ -26,10 +26,11 @@ steps=(
 unlisted=0
 for step in "${steps[@]}"; do
   name=${step%% *}
+  key=${name//-/_}
   if make --no-print-directory $step > "$logs/$name.log" 2>&1; then
     echo "PASS  $name"
-  elif grep -q "^$name[[:space:]]" signoff/pending; then
-    echo "OPEN  $name (listed in signoff/pending)"
+  elif grep -q "^$key[[:space:]]" signoff/pending; then
+    echo "OPEN  $name (listed in signoff/pending as $key)"
   else
     echo "FAIL  $name, see $logs/$name.log"
     unlisted=$((unlisted + 1))
