@@ -12,4 +12,6 @@ Run  Commit     Stage reached           WNS (ps)  TNS (ns)  Hold (ps)  Overflow 
 001  c963917    synthesis, ENTRIES 10   --        --       --        --        --     10,097    001_trial_synthesis.rst
 002  a1f2b03    placement, ENTRIES 12   -20.4     --       --        --        --     12,948    002_trial_placement.rst
 002  c963917    placement, ENTRIES 10   +49.6     0.0      --        --        --     11,593    002_trial_placement.rst
+003  3bef4ce    placement               +16.7     0.0      --        --        --     11,604    003_placement_and_clock_tree.rst
+003  3bef4ce    clock tree              -33.4     -0.03    -24.4     --        --     13,183    003_placement_and_clock_tree.rst
 ===  =========  ======================  ========  =======  ========  ========  =====  ========  ==========================
