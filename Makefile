@@ -67,7 +67,7 @@ endef
 # Flow stages
 # -----------------------------------------------------------------------------
 
-.PHONY: dont-use macro-views synth floorplan place ci-flow cts route final views clean-flow
+.PHONY: dont-use macro-views synth floorplan place ci-flow cts grt route final views clean-flow
 
 dont-use:
 	$(call run_stage,dont_use,flow/dont_use.py $(BANNED_LIBERTY),Synthesis,,$(BANNED_LIST), \
@@ -102,16 +102,29 @@ place: ci-flow
 	    DPR_IMAGE_ODB=3_place.odb DPR_IMAGE_PNG=$(FLOW_WORK)/place.png)
 
 cts: place
-	$(call run_stage,cts,flow/clock_pre.tcl flow/clock_post.tcl,Routing and finishing,place,$(RESULTS)/4_cts.odb, \
+	$(call run_stage,cts,flow/clock_pre.tcl flow/clock_post.tcl flow/clock_latency.tcl,Routing and finishing,place,$(RESULTS)/4_cts.odb, \
 	  $(ORFS) do-cts)
 
-route: cts
-	$(call run_stage,route,flow/config.mk,End,cts,$(RESULTS)/5_route.odb, \
-	  $(ORFS) do-route)
+# Global routing is a stage of its own, so that congestion and timing can be
+# read before detailed routing starts
+grt: cts
+	$(call run_stage,grt,flow/report_route.tcl,End,cts,$(RESULTS)/5_1_grt.odb, \
+	  $(ORFS) do-5_1_grt && \
+	  $(ORFS) run RUN_SCRIPT=flow/report_route.tcl RUN_LOG_NAME_STEM=5_1_report \
+	    DPR_REPORT_ODB=5_1_grt.odb DPR_REPORT_STAGE=grt)
+
+route: grt
+	$(call run_stage,route,flow/report_route.tcl,End,grt,$(RESULTS)/5_route.odb, \
+	  $(ORFS) do-5_2_route && $(ORFS) do-5_3_fillcell && \
+	  $(ORFS) do-5_route && $(ORFS) do-5_route.sdc)
 
 final: route
-	$(call run_stage,final,flow/config.mk,End,route,$(RESULTS)/6_final.gds, \
-	  $(ORFS) do-finish && $(ORFS) do-gds)
+	$(call run_stage,final,flow/report_route.tcl flow/image.tcl,End,route,$(RESULTS)/6_final.gds, \
+	  $(ORFS) do-finish && $(ORFS) do-gds && \
+	  $(ORFS) run RUN_SCRIPT=flow/report_route.tcl RUN_LOG_NAME_STEM=6_2_report \
+	    DPR_REPORT_ODB=6_final.odb DPR_REPORT_STAGE=final && \
+	  $(ORFS) run RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=6_3_image OR_ARGS=-gui \
+	    DPR_IMAGE_ODB=6_final.odb DPR_IMAGE_PNG=$(FLOW_WORK)/final.png)
 
 views: final
 	$(call run_stage,views,flow/config.mk,End,final,$(RESULTS)/dpr.lef, \

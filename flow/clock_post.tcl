@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # clock_post.tcl
-# Macro clocks onto the tree, constraints again, repair
+# Macro clocks onto the tree, cfg_clk delay, repair
 # -----------------------------------------------------------------------------
 
 source [file join $::env(DPR_FLOW_DIR) lib dpr.tcl]
@@ -9,8 +9,20 @@ source [file join $::env(DPR_FLOW_DIR) lib dpr.tcl]
 # Macro clock pins
 # -----------------------------------------------------------------------------
 
-# Each pin joins the leaf net, below its own clock root, whose driver is nearest
+# The pins of each macro get a buffer of their own, fed from the net above the
+# nearest register-tree leaf. Hung on the leaf itself, a macro's pin load slows
+# every flop of that leaf. In the trial tree the payload input registers beside
+# two payload macros arrived 64 ps after the core_clk mean at SS, against a
+# port skew limit of 30 ps.
+set macro_pins {}
 foreach { iterm root } $::dpr_macro_clocks {
+  dict lappend macro_pins [[$iterm getInst] getName] [list $iterm $root]
+}
+
+set block [ord::get_db_block]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+dict for { macro pins } $macro_pins {
+  lassign [lindex $pins 0] iterm root
   set pin_box [$iterm getBBox]
   set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
   set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
@@ -18,23 +30,105 @@ foreach { iterm root } $::dpr_macro_clocks {
   set best_distance 1e18
   foreach leaf [dpr::clock_leaves $root] {
     set driver [$leaf getFirstOutput]
-    if { $driver eq "NULL" } {
+    if { $driver eq "NULL" || ![dpr::is_repeater [[$driver getInst] getMaster]] } {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
     if { $distance < $best_distance } {
-      set best $leaf
+      set best $driver
       set best_distance $distance
     }
   }
   if { $best eq "" } {
-    error "dpr: no register-tree leaf under [$root getName] for [[$iterm getInst] getName]"
+    error "dpr: no register-tree leaf under [$root getName] for $macro"
   }
-  $iterm connect $best
-  puts [format "dpr: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [dpr::um $best_distance]]
+
+  set leaf_buffer [$best getInst]
+  set parent ""
+  foreach input [$leaf_buffer getITerms] {
+    if { [$input isInputSignal] } {
+      set parent [$input getNet]
+    }
+  }
+  set name [string map {. _ / _ [ _ ] _ \\ {}} $macro]
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_$name]
+  set net [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  lassign [$leaf_buffer getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [lindex $pin 0] connect $net
+  }
+  puts [format "dpr: %s clock from %s beside %s, %.1f um from the pin" $macro \
+    [$parent getName] [$leaf_buffer getName] [dpr::um $best_distance]]
 }
+
+# -----------------------------------------------------------------------------
+# cfg_clk insertion delay
+# -----------------------------------------------------------------------------
+
+# In shift and capture both clocks come from the tester in phase, and the
+# crossings between them are checked for hold at zero offset. The small cfg_clk
+# tree arrives 90 to 250 ps ahead of the core_clk tree, and in the trial tree
+# hold repair stalled at -167 ps on the crossing into u_cfg_cdc. A chain of
+# tree buffers at the cfg_clk root brings its flops to the core_clk flops' mean
+# latency instead.
+
+source [file join $::env(DPR_FLOW_DIR) clock_latency.tcl]
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+set core_latency [dpr::mean_clock_latency core_clk]
+set cfg_latency [dpr::mean_clock_latency cfg_clk]
+puts [format "dpr: mean latency before, core_clk %.1f / %.1f ps, cfg_clk %.1f / %.1f ps (SS late / FF early)" \
+  {*}$core_latency {*}$cfg_latency]
+
+set root_port [[ord::get_db_block] findBTerm cfg_clk]
+set port_box [$root_port getBBox]
+set chain_x [dpr::um [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]]
+set chain_y [expr { [dpr::um [$port_box yMin]] - 4.0 }]
+set chain_buffer BUFx12_ASAP7_75t_L
+
+# The first stage mostly takes over the port's long wire, so the stage delay
+# is measured on the second and the rest of the chain follows from it
+proc dpr::add_delay_stages { port buffer x y first count } {
+  for { set stage $first } { $stage < $first + $count } { incr stage } {
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $buffer \
+      -location [list $x [expr { $y - 1.5 * $stage }]] -buffer_name dpr_cfg_clk_delay_$stage
+  }
+  estimate_parasitics -placement
+}
+
+set stage_count 0
+if { [lindex $core_latency 0] - [lindex $cfg_latency 0] > 0 } {
+  dpr::add_delay_stages $root_port $chain_buffer $chain_x $chain_y 0 1
+  set first_latency [dpr::mean_clock_latency cfg_clk]
+  dpr::add_delay_stages $root_port $chain_buffer $chain_x $chain_y 1 1
+  set cfg_latency [dpr::mean_clock_latency cfg_clk]
+  set stage_count 2
+  set stage_delay [expr { [lindex $cfg_latency 0] - [lindex $first_latency 0] }]
+  if { $stage_delay < 5.0 } {
+    error "dpr: a delay stage on cfg_clk added only $stage_delay ps"
+  }
+  set needed [expr { round(([lindex $core_latency 0] - [lindex $cfg_latency 0]) / $stage_delay) }]
+  if { $needed > 30 } {
+    error "dpr: cfg_clk would need $needed more delay stages of $stage_delay ps"
+  }
+  if { $needed > 0 } {
+    dpr::add_delay_stages $root_port $chain_buffer $chain_x $chain_y 2 $needed
+    incr stage_count $needed
+    set cfg_latency [dpr::mean_clock_latency cfg_clk]
+  }
+}
+if { $stage_count } {
+  set_dont_touch [get_cells dpr_cfg_clk_delay_*]
+}
+puts [format "dpr: %d delay stages on cfg_clk, mean latency cfg_clk %.1f / %.1f ps against core_clk %.1f / %.1f ps" \
+  $stage_count {*}$cfg_latency {*}$core_latency]
 
 # -----------------------------------------------------------------------------
 # Constraints against the built tree, then repair
@@ -42,6 +136,16 @@ foreach { iterm root } $::dpr_macro_clocks {
 
 set ::clock_tree_built 1
 read_sdc $::env(DPR_SDC_FILE)
+
+# The reset pins carry an input delay at the mean clock arrival, and their
+# set_max_delay -ignore_clock_latency counts the tree latency in the arrival but
+# not in the required time, which takes about 390 ps off core_rst_n's bound.
+# The flow drops that bound and times the reset pins as ordinary inputs of
+# their clocks, with latency at both ends, so that repair does not chase paths
+# that cannot close.
+foreach port { core_rst_n cfg_rst_n } {
+  unset_path_exceptions -setup -from [get_ports $port]
+}
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
