@@ -14,4 +14,5 @@ Run  Commit     Stage reached           WNS (ps)  TNS (ns)  Hold (ps)  Overflow 
 002  c963917    placement, ENTRIES 10   +49.6     0.0      --        --        --     11,593    002_trial_placement.rst
 003  3bef4ce    placement               +16.7     0.0      --        --        --     11,604    003_placement_and_clock_tree.rst
 003  3bef4ce    clock tree              -33.4     -0.03    -24.4     --        --     13,183    003_placement_and_clock_tree.rst
+004  3bef4ce    global routing          -99.6     -0.30    -30.3     0         --     13,183    004_global_route.rst
 ===  =========  ======================  ========  =======  ========  ========  =====  ========  ==========================

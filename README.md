@@ -47,7 +47,28 @@ has been made yet (see Status).
 
 ## Status
 
-STATUS_TEXT
+The RTL, testbench, reference model, constraints, floorplan and flow through
+the clock tree and global routing are in place, and CI holds the function
+checks, the flow through global placement and the floorplan to their
+targets. What is open:
+
+- No whole sign-off run has been made. Detailed routing of run 003's database
+  had not finished when this was written, so the GDS, DRC, LVS, antenna, power
+  and IR-drop figures do not exist yet. Every check that needs them stands in
+  `signoff/pending`.
+- After global routing the slow corner misses setup by up to 99.6 ps on the
+  enables of five clock gates (egress, payload prefetch, stack buffer) and
+  hold by up to 30.3 ps on short scan hops and payload inputs. The clock
+  gates' clock pins sit near the root of the tree, ahead of the registers
+  they gate, so their enables have less of the cycle.
+- The lower row of payload macros lies 2.8 um south of the die's middle, so
+  the floorplan check's quadrant item fails (listed in `signoff/pending`).
+- Four mutants survive (29 of 30 and 17 of 20 caught, above the bars); the
+  reasons are in the CI log of the function step.
+- The design is flat, so no flat-timing script across a hierarchy is needed.
+- The RTL is frozen at commit 3bef4ce. Later changes go in through the ECO.
+
+The kit update and its ECO (level dpr_eco) have not been started.
 
 ## Tools
 
