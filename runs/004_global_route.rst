@@ -2,8 +2,9 @@ Run 004: global routing of the frozen RTL
 =========================================
 
 The clock-tree database of run 003 was routed globally on M2 to M7 with the
-flow of commit dc22717, which makes global routing a stage of its own (``make grt``, 8 threads, 4 minutes 36 seconds of routing after 7 minutes
-of pin access). The reports are ``grt_*.txt`` under
+flow of commit dc22717, which makes global routing a stage of its own
+(``make grt``, 8 threads, 4 minutes 36 seconds of routing after 7 minutes of
+pin access). The reports are ``grt_*.txt`` under
 ``build/flow/reports/asap7/dpr/base/``.
 
 Routing
