@@ -1,5 +1,5 @@
-Run 003: placement and clock tree of the frozen RTL
-===================================================
+Run 003: placement and clock tree of the RTL of 3bef4ce
+=======================================================
 
 The RTL of commit 3bef4ce was taken through synthesis, floorplan, scan
 stitching, placement and the clock tree with the flow of commit e91f22d and
@@ -29,8 +29,8 @@ The update's capacitance costs 24 ps on the worst path, which is the
 synchronized core reset gating eg_tvalid. That path leaves the reset
 synchronizer through the test-mode bypass and the buffer tree that also
 resets every flop. A copy of the synchronized reset for the handshake
-outputs alone would shorten it; the change is left for the ECO, since the RTL
-is frozen here.
+outputs alone would shorten it. That change waits for the end of the first full pass,
+together with any others it calls for.
 
 Clock tree
 ----------

@@ -1,5 +1,5 @@
-Run 004: global routing of the frozen RTL
-=========================================
+Run 004: global routing of the RTL of 3bef4ce
+=============================================
 
 The clock-tree database of run 003 was routed globally on M2 to M7 with the
 flow of commit dc22717, which makes global routing a stage of its own
@@ -49,7 +49,7 @@ an enable that comes from a register of the same tree has that much less of
 the cycle. The worst one also carries the synchronized core reset through
 the test-mode bypass and its buffer tree. The fix that follows is in two
 parts: a register stage (or a reset copy) ahead of each gate's enable in the
-RTL, which the ECO must carry since the RTL is frozen, and a delay on each
+RTL, the last change before the RTL freeze, and a delay on each
 gate's clock pin after the tree, so that the gate sits at the same latency as
 its registers.
 

@@ -20,8 +20,8 @@ rules [doc/integration.rst](doc/integration.rst). Runs are recorded in
 ## Targets and results
 
 The table below holds the specification's targets against what has been
-measured so far, each with the run and commit that produced it. The RTL is
-frozen at commit 3bef4ce. The block is not signed off: no whole sign-off run
+measured so far, each with the run and commit that produced it. The layout
+runs use the RTL of commit 3bef4ce. The block is not signed off: no whole sign-off run
 has been made yet (see Status).
 
 | Target | Specification | Measured | Run, commit |
@@ -66,7 +66,9 @@ targets. What is open:
 - Four mutants survive (29 of 30 and 17 of 20 caught, above the bars); the
   reasons are in the CI log of the function step.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
-- The RTL is frozen at commit 3bef4ce. Later changes go in through the ECO.
+- RTL freeze is not declared yet. The first full pass calls for one more RTL
+  change, a register stage (or a reset copy) ahead of each clock-gate enable
+  that misses setup in run 004, and the freeze follows it.
 
 The kit update and its ECO (level dpr_eco) have not been started.
 
