@@ -174,5 +174,116 @@ advances stage by stage under an admission count instead of on one registered
 enable (Specification, section 3.2), and a packet starts only once its first
 payload beat has been accepted (Specification, section 3.5). The bench runs
 +test=single and +test=extremes cover the first, and every bench run checks the
-second. These changes have not been through the review of section 1. Such a
-change is reviewed in the same way, and its faults are added to the table above.
+second. Section 5 records their review.
+
+5 Review of the later changes
+=============================
+
+The two changes of section 4 were reviewed in the same way as the plan, against
+the requirements, the Interface and the Specification, and worked through the
+RTL of commit 3bef4ce. The cases were run as directed Verilator 5.046
+simulations of that RTL, which are not kept in the repository. The twelve bench
+runs were also rebuilt with assertions enabled (``--assert``), so that the
+three assertions of the stack buffer were evaluated, and all of them passed.
+``signoff run signoff/dpr.toml --only design,bench`` on the same RTL passed all
+twelve runs with 563.3 Gb/s and a latency of 8 cycles.
+
+5.1 Header path
+---------------
+
+No fault was found in the stage flow, the admission count or the emit-table
+port. The cases below were worked cycle by cycle.
+
+- A table write of a template in use, with back-to-back vectors after a gap of
+  three cycles and the egress held. The bubble and the write fell in the same
+  cycle, which had no capture, while the lookup stage took the previous row
+  from the macro and the hold register copied it at the end of that cycle.
+  Every vector accepted before the write used the old row and every vector
+  after it the new row. The path then closed up to nine held stacks (five
+  stages, the head and three slots).
+- A table access while the path held 8 stacks and no vector was offered. It
+  took the port in the cycle in which its request arrived.
+- The admission count with hv_valid in gaps. An admission that brings no
+  vector is still counted for one cycle, and by the count hv_ready then falls
+  only with at least 8 vectors waiting, as the Interface (section 3.5) states. With no payload
+  the block accepted exactly 9 vectors.
+- A core reset with stages 2 and 4 and the head loaded and the egress held,
+  then a vector and a payload beat offered in the first cycle after it. Both
+  were accepted 4 cycles after core_rst_n rose, and the packet carried the new
+  vector's stack and nothing from before the reset.
+- Sustained one-beat packets whose payload stream starts 100 cycles after the
+  headers, or pauses for 100 cycles at packet 150. The header path filled to 9
+  vectors, the output lost the 98 cycles of the gap, and it then ran at one
+  beat per cycle with every packet carrying its own stack.
+
+5.2 Packet start and register crossing
+--------------------------------------
+
+The 15-cycle wait of the crossing was counted again. With the three cfg_clk
+cycles that the Specification (section 6) allows for a late start and two
+core_clk cycles for the request synchronizer, the wait holds for core_clk up to
+1.33 GHz, so the stated limit of 1.3 GHz holds and the chip's 1.1 GHz and
+250 MHz lie inside it. In simulation, a counter read was presented at 160
+offsets around a one-cycle core reset, at 16 phases of the two clocks. No read
+that the cfg side aborted was served by the core for core_clk periods from
+0.909 ns down to 0.5 ns. At 0.45 ns, 110 of the 2,560 trials were, which marks
+where the wait runs out. Nothing was found against the clock ratio.
+
+The faults that could be shown are listed below. None of them is fixed yet, and
+none is covered by a bench run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R11
+     - medium
+     - A packet with H = 8 and three payload beats, whose header vector and
+       first payload beat are accepted in the same cycle and whose second beat
+       comes 100 cycles later. Beat 0 leaves 7 cycles after the header vector,
+       and eg_tvalid is then low for 98 cycles inside the packet. With H = 80 two beats leave
+       and the gap is 97 cycles. Waiting for the first payload beat does not
+       keep the egress MAC from starting a frame that the payload cannot
+       follow, as the Interface (section 3.4) claims, and no integration rule
+       covers a gap inside a packet.
+     - The Interface (section 3.4) now says that only the first payload beat
+       is waited for and that a gap inside a payload packet reaches the egress
+       as a gap inside the output packet, and the Integration Notes require an
+       egress MAC that accepts such gaps, or a packet buffer that sends the
+       beats of a packet back to back. Waiting for whole
+       packets is no fix, because a 9,216-byte frame needs 144 beats and the
+       queue and prefetch buffer hold 131.
+     - None yet. A bench run needs a payload source that pauses inside
+       packets, with a check that the egress gaps match the payload gaps.
+   * - R12
+     - medium
+     - Both resets are low at power-up, and cfg_rst_n rises while core_rst_n
+       stays low. A STATUS read presented in the first cycle after cfg_rst_n
+       rises returns CORE_RESET 0, because the synchronizer of the core reset
+       state is cleared by the cfg reset and has not yet shown the core.
+       Software that waits for CORE_RESET 0 then writes TBL_CMD, and the write
+       ends aborted (STATUS 0x3) with the core still in reset. The Interface
+       (sections 5.3 and 7) promises that the first crossing access after
+       CORE_RESET reads 0 is served normally.
+     - Open. CORE_RESET should read 1 while the cfg side settles after its
+       reset, for example as the OR of restart_seen and the inverted cfg_ready
+       of dpr_cfg_cdc.
+     - None yet. +test=cfg_reset needs a step with core_rst_n held low, a
+       STATUS read in the first cycle after cfg_rst_n rises that must read
+       CORE_RESET 1, and a TBL_CMD write after CORE_RESET reads 0 that must
+       not be aborted.
+   * - R13
+     - low
+     - A core reset pulse of 1 ns that begins and ends within a cfg reset of
+       41 ns. CORE_RESET never reads 1 afterwards, although the core domain
+       was reset. The Interface (section 5.3) states that every core reset
+       shows in CORE_RESET whatever the cfg reset does.
+     - The Interface (section 5.3) now says that a core reset which begins
+       and ends while the cfg domain is in reset may not show in CORE_RESET.
+     - None yet. A step in +test=cfg_reset with a core reset inside a cfg
+       reset, after which STATUS reads 0.

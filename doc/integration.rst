@@ -126,7 +126,11 @@ payload source must therefore not wait for a header vector to be accepted, and
 the header source must not wait for pl_tready, or the two can lock each other.
 
 The egress MAC must accept packets back to back, because the first beat of a
-packet can follow the last beat of the previous one in the next cycle. The emit
+packet can follow the last beat of the previous one in the next cycle. A
+packet starts as soon as its header vector and first payload beat are in, so a
+pause of the payload source inside a packet reaches the egress as a gap inside
+the output packet. Either the egress MAC accepts such gaps, or the packet
+buffer sends the beats of each packet back to back. The emit
 table is undefined after power-up, and software must write every template in
 use before its first header vector arrives. Core resets leave the table as it
 is.

@@ -169,9 +169,11 @@ i mod 64.
 The block sustains one output beat per cycle, 512 bits at 909 ps or 563 Gb/s.
 A packet starts only once its header vector and its first payload beat have
 both been accepted, even when its first output beat holds header bytes only.
-This keeps the egress MAC from starting a frame that the payload cannot yet
-follow. From then on the block never holds back an output beat whose bytes
-have arrived. With eg_tready high, the beats of a packet leave in consecutive
+Only the first payload beat is waited for. A gap inside a payload packet
+reaches the egress as a gap inside the output packet, so the egress MAC must
+accept such gaps, or the packet buffer must send the beats of a packet back
+to back (integration notes). From then on the block never holds back an
+output beat whose bytes have arrived. With eg_tready high, the beats of a packet leave in consecutive
 cycles, and the first beat of a packet follows the last beat of the previous
 one in the next cycle, as long as the header vector and the payload beats
 that a beat needs (for the first beat, at least the first payload beat) were
@@ -291,8 +293,8 @@ Bit    Name        Access  Meaning
 
 CORE_RESET rises a few cfg_clk cycles after core_rst_n falls. It falls only
 after the core side of the crossing has resumed, at least 15 core_clk cycles
-after core_rst_n rises, so every core reset shows in it. It follows the core
-domain whatever the cfg reset does.
+after core_rst_n rises. A core reset that begins and ends while the cfg
+domain is in reset may not show in it.
 
 5.4 Table access
 ----------------
