@@ -151,6 +151,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# The combined pass stops with RSZ-0064 while hold endpoints remain. On the
+# clock-tree database of run 003 a second, hold-only pass cleared the 1,784 FF
+# endpoints left (worst hold +10 ps) with 1,619 more buffers.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

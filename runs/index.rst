@@ -1,13 +1,13 @@
 Run table
-===  =======  ============================  ========  ========  =========  ========  ====================  ==========  ================================
-Run  Commit   Stage reached                 WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC                   Area (um2)  Record
-===  =======  ============================  ========  ========  =========  ========  ====================  ==========  ================================
-001  c963917  synthesis, ENTRIES 12         --        --        --         --        --                    11,253      001_trial_synthesis.rst
-001  c963917  synthesis, ENTRIES 10         --        --        --         --        --                    10,097      001_trial_synthesis.rst
-002  a1f2b03  placement, ENTRIES 12         -20.4     --        --         --        --                    12,948      002_trial_placement.rst
-002  c963917  placement, ENTRIES 10         +49.6     0.0       --         --        --                    11,593      002_trial_placement.rst
-003  3bef4ce  placement                     +16.7     0.0       --         --        --                    11,604      003_placement_and_clock_tree.rst
-003  3bef4ce  clock tree                    -33.4     -0.03     -24.4      --        --                    13,183      003_placement_and_clock_tree.rst
-004  3bef4ce  global routing                -99.6     -0.30     -30.3      0         --                    13,183      004_global_route.rst
-005  3bef4ce  detailed routing, unfinished  --        --        --         --        18,815 (iteration 2)  13,183      005_detailed_route.rst
-===  =======  ============================  ========  ========  =========  ========  ====================  ==========  ================================
+===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================
+Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  DRC         Area (um2)  Record
+===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================
+001  c963917  synthesis, ENTRIES 12  --        --        --          --        --          11,253      001_trial_synthesis.rst
+001  c963917  synthesis, ENTRIES 10  --        --        --          --        --          10,097      001_trial_synthesis.rst
+002  a1f2b03  placement, ENTRIES 12  -20.4     --        --          --        --          12,948      002_trial_placement.rst
+002  c963917  placement, ENTRIES 10  +49.6     0.0       --          --        --          11,593      002_trial_placement.rst
+003  3bef4ce  placement              +16.7     0.0       --          --        --          11,604      003_placement_and_clock_tree.rst
+003  3bef4ce  clock tree             -33.4     -0.03     -24.4       --        --          13,183      003_placement_and_clock_tree.rst
+004  3bef4ce  global routing         -99.6     -0.30     -30.3       0         --          13,183      004_global_route.rst
+005  3bef4ce  detailed routing, GDS  -113.3    -0.29     -40.1 (FF)  0         0 (router)  --          005_detailed_route.rst
+===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

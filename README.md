@@ -52,10 +52,10 @@ the clock tree and global routing are in place, and CI holds the function
 checks, the flow through global placement and the floorplan to their
 targets. What is open:
 
-- No whole sign-off run has been made. Detailed routing of run 003's database
-  had not finished when this was written, so the GDS, DRC, LVS, antenna, power
-  and IR-drop figures do not exist yet. Every check that needs them stands in
-  `signoff/pending`.
+- No whole sign-off run has been made. Run 005 routed the design with no
+  router marker and wrote a GDS, but setup (-113.3 ps on clock-gate enables)
+  and hold (-40.1 ps at FF) are open, and DRC, LVS, antenna, power and IR-drop
+  figures do not exist yet. Every such check stands in `signoff/pending`.
 - After global routing the slow corner misses setup by up to 99.6 ps on the
   enables of five clock gates (egress, payload prefetch, stack buffer) and
   hold by up to 30.3 ps on short scan hops and payload inputs. The clock
