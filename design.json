@@ -4,6 +4,7 @@
     "rtl/dpr_sync.sv",
     "rtl/dpr_reset_sync.sv",
     "rtl/dpr_clock_gate.sv",
+    "rtl/dpr_gated_register.sv",
     "rtl/dpr_sram_256x64.sv",
     "rtl/dpr_sram_128x64_2p.sv",
     "rtl/dpr_hv_in.sv",

@@ -70,11 +70,13 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cloc
 # the same way and get the same bound, the shorter of the two periods.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
-# Reset pins, timed from the clock of the domain they reset
-set_input_delay  {*}$core_reference -max 0    [get_ports core_rst_n]
-set_input_delay  {*}$core_reference -min 0    [get_ports core_rst_n]
-set_input_delay  {*}$cfg_reference  -max 1800 [get_ports cfg_rst_n]
-set_input_delay  {*}$cfg_reference  -min 0    [get_ports cfg_rst_n]
+# Reset pins, timed from the clock of the domain they reset. Their bounds below
+# ignore clock latency, so the delays count from the ideal edge and not from the
+# mean arrival, which would add the tree's latency to every reset path.
+set_input_delay  -clock core_clk -max 0    [get_ports core_rst_n]
+set_input_delay  -clock core_clk -min 0    [get_ports core_rst_n]
+set_input_delay  -clock cfg_clk  -max 1800 [get_ports cfg_rst_n]
+set_input_delay  -clock cfg_clk  -min 0    [get_ports cfg_rst_n]
 
 # The reset pins clear the reset synchronizers, which release synchronously, and
 # through them hold the handshake outputs low. core_rst_n is bounded to one

@@ -137,15 +137,6 @@ puts [format "dpr: %d delay stages on cfg_clk, mean latency cfg_clk %.1f / %.1f 
 set ::clock_tree_built 1
 read_sdc $::env(DPR_SDC_FILE)
 
-# The reset pins carry an input delay at the mean clock arrival, and their
-# set_max_delay -ignore_clock_latency counts the tree latency in the arrival but
-# not in the required time, which takes about 390 ps off core_rst_n's bound.
-# The flow drops that bound and times the reset pins as ordinary inputs of
-# their clocks, with latency at both ends, so that repair does not chase paths
-# that cannot close.
-foreach port { core_rst_n cfg_rst_n } {
-  unset_path_exceptions -setup -from [get_ports $port]
-}
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement

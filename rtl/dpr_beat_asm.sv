@@ -139,19 +139,18 @@ module dpr_beat_asm #(
   assign rotated = turn_stage[5];
 
   // carry register
-  logic         carry_clk;
   logic [511:0] carry_data;
 
-  dpr_clock_gate u_carry_gate (
+  dpr_gated_register #(
+    .WIDTH  (512),
+    .SLICES (8)
+  ) u_carry (
     .clk         (clk),
     .enable      (pq_pop),
     .test_enable (scan_en),
-    .gated_clk   (carry_clk)
+    .d           (rotated),
+    .q           (carry_data)
   );
-
-  always_ff @(posedge carry_clk) begin
-    carry_data <= rotated;
-  end
 
   // ---------------------------------------------------------------------------
   // Beat splice
@@ -202,21 +201,18 @@ module dpr_beat_asm #(
   // Egress register and skid
   // ---------------------------------------------------------------------------
 
-  // eg_tready reaches only the egress clock gate and the valid and event
+  // eg_tready reaches only the egress clock gates and the valid and event
   // flops. The assembler stalls on the registered skid state alone.
   logic         out_valid;
   logic         out_free;
   logic         out_load;
-  logic         out_clk;
-  logic         skid_clk;
+  logic [576:0] skid_beat;
   logic [511:0] skid_data;
   logic [63:0]  skid_keep;
   logic         skid_last;
 
-  // The gate also opens in reset so that eg_tkeep and eg_tlast are never
-  // unknown, while eg_tdata keeps no reset.
   assign out_free = ~out_valid | eg_tready;
-  assign out_load = (out_free & (skid_valid | fire)) | ~rst_n;
+  assign out_load = out_free & (skid_valid | fire);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -230,44 +226,39 @@ module dpr_beat_asm #(
     end
   end
 
-  dpr_clock_gate u_skid_gate (
+  dpr_gated_register #(
+    .WIDTH  (577),
+    .SLICES (9)
+  ) u_skid (
     .clk         (clk),
     .enable      (fire),
     .test_enable (scan_en),
-    .gated_clk   (skid_clk)
+    .d           ({beat_last, beat_keep, beat_data}),
+    .q           (skid_beat)
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= beat_data;
-    skid_keep <= beat_keep;
-    skid_last <= beat_last;
-  end
+  assign {skid_last, skid_keep, skid_data} = skid_beat;
 
-  dpr_clock_gate u_out_gate (
+  // eg_tdata has no reset. eg_tkeep and eg_tlast are reset on the free clock,
+  // so the synchronized reset reaches no clock gate enable.
+  dpr_gated_register #(
+    .WIDTH  (512),
+    .SLICES (8)
+  ) u_out (
     .clk         (clk),
     .enable      (out_load),
     .test_enable (scan_en),
-    .gated_clk   (out_clk)
+    .d           (skid_valid ? skid_data : beat_data),
+    .q           (eg_tdata)
   );
 
-  always_ff @(posedge out_clk) begin
-    if (skid_valid) begin
-      eg_tdata <= skid_data;
-    end else begin
-      eg_tdata <= beat_data;
-    end
-  end
-
-  always_ff @(posedge out_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       eg_tkeep <= '0;
       eg_tlast <= 1'b0;
-    end else if (skid_valid) begin
-      eg_tkeep <= skid_keep;
-      eg_tlast <= skid_last;
-    end else begin
-      eg_tkeep <= beat_keep;
-      eg_tlast <= beat_last;
+    end else if (out_load) begin
+      eg_tkeep <= skid_valid ? skid_keep : beat_keep;
+      eg_tlast <= skid_valid ? skid_last : beat_last;
     end
   end
 

@@ -100,7 +100,9 @@ module dpr_cfg_cdc (
 
   assign xfer_aborted  = ~(request & acknowledge_seen);
   assign xfer_answer   = core_row;
-  assign core_in_reset = restart_seen;
+  // CORE_RESET reads 1 while the synchronizers settle after a cfg reset,
+  // since they cannot yet show a core that is still in reset.
+  assign core_in_reset = restart_seen | ~cfg_ready;
 
   // request level
   always_ff @(posedge cfg_clk) begin

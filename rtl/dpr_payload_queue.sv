@@ -228,9 +228,6 @@ module dpr_payload_queue (
   logic         head_load;
   logic         second_load;
   logic         third_load;
-  logic         head_clk;
-  logic         second_clk;
-  logic         third_clk;
   logic [511:0] second_data;
   logic         second_last;
   logic [6:0]   second_bytes;
@@ -260,58 +257,39 @@ module dpr_payload_queue (
     end
   end
 
-  // slot clock gates
-  dpr_clock_gate u_head_gate (
+  // slot registers
+  dpr_gated_register #(
+    .WIDTH  (520),
+    .SLICES (8)
+  ) u_head (
     .clk         (clk),
     .enable      (head_load),
     .test_enable (scan_en),
-    .gated_clk   (head_clk)
+    .d           (second_valid ? {second_bytes, second_last, second_data} : {read_bytes, read_last, read_data}),
+    .q           ({pq_bytes, pq_last, pq_data})
   );
 
-  dpr_clock_gate u_second_gate (
+  dpr_gated_register #(
+    .WIDTH  (520),
+    .SLICES (8)
+  ) u_second (
     .clk         (clk),
     .enable      (second_load),
     .test_enable (scan_en),
-    .gated_clk   (second_clk)
+    .d           (third_valid ? {third_bytes, third_last, third_data} : {read_bytes, read_last, read_data}),
+    .q           ({second_bytes, second_last, second_data})
   );
 
-  dpr_clock_gate u_third_gate (
+  dpr_gated_register #(
+    .WIDTH  (520),
+    .SLICES (8)
+  ) u_third (
     .clk         (clk),
     .enable      (third_load),
     .test_enable (scan_en),
-    .gated_clk   (third_clk)
+    .d           ({read_bytes, read_last, read_data}),
+    .q           ({third_bytes, third_last, third_data})
   );
-
-  // slot data
-  always_ff @(posedge head_clk) begin
-    if (second_valid) begin
-      pq_data  <= second_data;
-      pq_last  <= second_last;
-      pq_bytes <= second_bytes;
-    end else begin
-      pq_data  <= read_data;
-      pq_last  <= read_last;
-      pq_bytes <= read_bytes;
-    end
-  end
-
-  always_ff @(posedge second_clk) begin
-    if (third_valid) begin
-      second_data  <= third_data;
-      second_last  <= third_last;
-      second_bytes <= third_bytes;
-    end else begin
-      second_data  <= read_data;
-      second_last  <= read_last;
-      second_bytes <= read_bytes;
-    end
-  end
-
-  always_ff @(posedge third_clk) begin
-    third_data  <= read_data;
-    third_last  <= read_last;
-    third_bytes <= read_bytes;
-  end
 
   // ---------------------------------------------------------------------------
   // Events

@@ -98,8 +98,6 @@ module dpr_stack_fifo #(
   logic [1:0]       read_pointer;
   logic [1:0]       write_pointer;
   logic [WIDTH-1:0] slot_data [SLOTS];
-  logic [SLOTS-1:0] slot_clk;
-  logic             head_clk;
 
   assign room            = ~head_valid | (slot_count != 2'(SLOTS));
   assign pop             = stk_pop & head_valid;
@@ -128,41 +126,34 @@ module dpr_stack_fifo #(
   end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic             slot_load;
-    logic [WIDTH-1:0] data;
+    logic slot_load;
 
     assign slot_load = slot_write & (write_pointer == 2'(slot));
 
-    dpr_clock_gate u_slot_gate (
+    dpr_gated_register #(
+      .WIDTH  (WIDTH),
+      .SLICES (10)
+    ) u_slot (
       .clk         (clk),
       .enable      (slot_load),
       .test_enable (scan_en),
-      .gated_clk   (slot_clk[slot])
+      .d           ({stack_length, stack_data}),
+      .q           (slot_data[slot])
     );
-
-    always_ff @(posedge slot_clk[slot]) begin
-      data <= {stack_length, stack_data};
-    end
-
-    assign slot_data[slot] = data;
   end
 
-  // stk_pop reaches only the head clock gate and the counters, not the
+  // stk_pop reaches only the head clock gates and the counters, not the
   // data path or the stage flow, since it comes late from the assembler.
-  dpr_clock_gate u_head_gate (
+  dpr_gated_register #(
+    .WIDTH  (WIDTH),
+    .SLICES (10)
+  ) u_head (
     .clk         (clk),
     .enable      (head_load),
     .test_enable (scan_en),
-    .gated_clk   (head_clk)
+    .d           ((slot_count != 2'd0) ? slot_data[read_pointer] : {stack_length, stack_data}),
+    .q           ({stk_length, stk_data})
   );
-
-  always_ff @(posedge head_clk) begin
-    if (slot_count != 2'd0) begin
-      {stk_length, stk_data} <= slot_data[read_pointer];
-    end else begin
-      {stk_length, stk_data} <= {stack_length, stack_data};
-    end
-  end
 
   assign stk_valid = head_valid;
 

@@ -11,7 +11,7 @@ namespace eval dpr {
   variable edge_clearance   15.0
   variable pin_channel      16.0
   variable pair_gap         10.8
-  variable row_gap          10.8
+  variable row_gap           5.4
   variable strip_width      10.8
   variable band_margin       2.7
 
