@@ -179,6 +179,7 @@ module dpr_tb;
   bit            table_unsure [256];
   bit            table_known [256];
   bit [7:0]      active_templates[$];
+  int            template_uses [256];
   bit [7:0]      workload_templates[$];
 
   // Header vectors and payload packets waiting for the egress
@@ -223,6 +224,8 @@ module dpr_tb;
   realtime       core_reset_rise_time;
   realtime       cfg_reset_rise_time;
   realtime       core_seen_out_time;
+  realtime       core_fall_time;
+  realtime       core_fall_period;
 
   // Egress rule state
   bit            eg_was_held;
@@ -264,6 +267,11 @@ module dpr_tb;
   int            hv_kind;
   bit            hv_fired;
   bit            hv_restart;
+  header_step    hv_script[$];
+  int            hv_script_wait[$];
+  bit            hv_next_mark;
+  longint        hv_mark_cycle;
+  longint        hv_mark_accepted;
 
   source_packet  pl_packet;
   int            pl_index;
@@ -278,6 +286,9 @@ module dpr_tb;
   bit            pl_malformed_tail;
   bit            pl_fired;
   bit            pl_restart;
+  int            pl_script_length[$];
+  int            pl_pause_beat;
+  int            pl_pause_left;
 
   int            eg_kind;
   int            eg_ready_percent;
@@ -286,6 +297,8 @@ module dpr_tb;
   int            eg_run_max;
   int            eg_phase_left;
   bit            eg_phase_high;
+  int            eg_stall_offset;
+  int            eg_stall_cycles;
 
   int            rc_kind;
 
@@ -301,6 +314,7 @@ module dpr_tb;
   int            access_cycles;
   bit            access_abandoned;
   bit            access_after_cfg_reset;
+  bit [31:0]     access_rdata;
   int            hook_template;
   bit [127:0]    hook_row;
   int            table_access_max;
@@ -385,6 +399,7 @@ module dpr_tb;
     record.cycle = core_cycle;
     record.number = headers_since_reset;
     headers_since_reset++;
+    template_uses[template_id]++;
     if (!table_known[template_id] && !table_unsure[template_id]) begin
       fail($sformatf("bench drove template %02x that was never written", template_id));
     end
@@ -393,6 +408,9 @@ module dpr_tb;
     record.two_rows = table_window[template_id] || table_unsure[template_id];
     record.build(entries);
     header_queue.push_back(record);
+    if (hv_next_mark) begin
+      hv_mark_accepted = core_cycle;
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -866,6 +884,11 @@ module dpr_tb;
     end
   end
 
+  always @(negedge core_clk) begin
+    core_fall_period = $realtime - core_fall_time;
+    core_fall_time = $realtime;
+  end
+
   always @(posedge core_rst_n) begin
     if ($realtime > 0.1) begin
       core_reset_rise_time = $realtime;
@@ -889,7 +912,21 @@ module dpr_tb;
   endfunction
 
   function automatic void make_header();
-    int roll;
+    int         roll;
+    header_step step;
+    hv_next_mark = 1'b0;
+    if (hv_script.size() > 0) begin
+      step = hv_script.pop_front();
+      void'(hv_script_wait.pop_front());
+      hv_next_template = step.template_id;
+      hv_next_valid = step.valid;
+      hv_next_data = random_vector();
+      hv_next_mark = step.mark;
+      if (step.mark) begin
+        hv_mark_cycle = core_cycle + 1;
+      end
+      return;
+    end
     if (hv_kind == HDR_WORKLOAD) begin
       hv_next_template = workload_templates[$urandom_range(workload_templates.size() - 1, 0)];
     end else begin
@@ -925,7 +962,9 @@ module dpr_tb;
       hv_restart = 1'b0;
       hv_created = hv_have ? 1 : 0;
     end
-    if (!hv_have && hv_credit != 0 && percent() >= hv_gap) begin
+    if (!hv_have && hv_credit != 0 && hv_script_wait.size() > 0 && hv_script_wait[0] > 0) begin
+      hv_script_wait[0]--;
+    end else if (!hv_have && hv_credit != 0 && percent() >= hv_gap) begin
       make_header();
       hv_have = 1'b1;
       hv_created++;
@@ -950,6 +989,9 @@ module dpr_tb;
   // ---------------------------------------------------------------------------
   function automatic int packet_length();
     int roll;
+    if (pl_script_length.size() > 0) begin
+      return pl_script_length.pop_front();
+    end
     roll = percent();
     case (pl_kind)
       PKT_SMALL: return int'($urandom_range(pl_small_max, 1));
@@ -1067,7 +1109,9 @@ module dpr_tb;
           pl_credit--;
         end
       end
-      if (pl_packet != null && percent() >= pl_gap) begin
+      if (pl_packet != null && pl_index == pl_pause_beat && pl_pause_left > 0) begin
+        pl_pause_left--;
+      end else if (pl_packet != null && percent() >= pl_gap) begin
         pl_showing = 1'b1;
       end
     end
@@ -1100,6 +1144,12 @@ module dpr_tb;
         eg_tready = eg_phase_high;
       end
     endcase
+
+    // stall placed against the marked header vector
+    if (eg_stall_cycles > 0 && core_cycle + 1 >= hv_mark_cycle + eg_stall_offset
+        && core_cycle + 1 < hv_mark_cycle + eg_stall_offset + eg_stall_cycles) begin
+      eg_tready = 1'b0;
+    end
   endtask
 
   task automatic drive_recirculation();
@@ -1227,6 +1277,7 @@ module dpr_tb;
       access_cycles++;
       if (cfg_ack === 1'b1) begin
         rdata = cfg_rdata;
+        access_rdata = cfg_rdata;
         break;
       end
       if (access_cycles > ACCESS_TIMEOUT) begin
@@ -1328,7 +1379,11 @@ module dpr_tb;
     expect_reset = 2;
     if (core_rst_n !== 1'b1 && access_request_time - core_reset_fall_time > 4.0 * CFG_PERIOD) begin
       expect_reset = 1;
-    end else if (core_rst_n === 1'b1 && access_request_time - core_reset_rise_time > 10.0 * CFG_PERIOD) begin
+
+    // Just after a cfg reset the cfg side has not yet seen the core, so either
+    // value is taken there.
+    end else if (core_rst_n === 1'b1 && access_request_time - core_reset_rise_time > 10.0 * CFG_PERIOD
+                 && access_request_time - cfg_reset_rise_time > 10.0 * CFG_PERIOD) begin
       expect_reset = 0;
     end
     if (value[31:2] != 30'd0) begin
@@ -1636,6 +1691,10 @@ module dpr_tb;
   task automatic cfg_reset_assert();
     @(posedge cfg_clk);
     #(CFG_DRIVE);
+    cfg_reset_now();
+  endtask
+
+  function automatic void cfg_reset_now();
     cfg_rst_n = 1'b0;
     cfg_req = 1'b0;
     aborted_state = 0;
@@ -1643,7 +1702,27 @@ module dpr_tb;
     staging_known = 1'b1;
     command_shadow = 32'd0;
     command_known = 1'b1;
+  endfunction
+
+  // A pulse edge on the falling edge of core_clk, where the monitor samples,
+  // is moved 50 ps later, because the sample would then race the reset.
+  task automatic core_reset_pulse(input real width);
+    while (on_core_fall()) begin
+      #(0.05);
+    end
+    core_rst_n = 1'b0;
+    #(width);
+    while (on_core_fall()) begin
+      #(0.05);
+    end
+    core_rst_n = 1'b1;
   endtask
+
+  function automatic bit on_core_fall();
+    realtime since;
+    since = $realtime - core_fall_time;
+    return since < 0.02 || (since > core_fall_period - 0.02 && since < core_fall_period + 0.02);
+  endfunction
 
   // The caller may present a request in the same step, so it lands in the first cycle
   task automatic cfg_reset_release(input int cycles);
@@ -1744,6 +1823,20 @@ module dpr_tb;
     eg_ready_percent = ready_percent;
   endtask
 
+  // Queues one header vector, offered after wait_cycles cycles with hv_valid low
+  function automatic void script_header(input bit [7:0] template_id, input int wait_cycles, input bit mark);
+    header_step step;
+    step = new(template_id, 16'hFFFF, mark);
+    hv_script.push_back(step);
+    hv_script_wait.push_back(wait_cycles);
+  endfunction
+
+  function automatic int stack_bytes(input bit [127:0] row);
+    byte_queue_t stack;
+    stack = header_stack(row, '0, 16'hFFFF, entries);
+    return stack.size();
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Bring-up
   // ---------------------------------------------------------------------------
@@ -1778,6 +1871,7 @@ module dpr_tb;
       table_window[t] = 1'b0;
       table_unsure[t] = 1'b0;
       table_known[t] = 1'b0;
+      template_uses[t] = 0;
     end
     active_templates.delete();
     workload_templates.delete();
@@ -1822,6 +1916,8 @@ module dpr_tb;
     core_reset_rise_time = 0.0;
     cfg_reset_rise_time = -100.0;
     core_seen_out_time = 0.0;
+    core_fall_time = 0.0;
+    core_fall_period = 1.0;
     eg_was_held = 1'b0;
     eg_held_data = '0;
     eg_held_keep = '0;
@@ -1849,6 +1945,11 @@ module dpr_tb;
     hv_kind = HDR_RANDOM;
     hv_fired = 1'b0;
     hv_restart = 1'b0;
+    hv_script.delete();
+    hv_script_wait.delete();
+    hv_next_mark = 1'b0;
+    hv_mark_cycle = -1000;
+    hv_mark_accepted = -1000;
     pl_packet = null;
     pl_index = 0;
     pl_showing = 1'b0;
@@ -1862,6 +1963,9 @@ module dpr_tb;
     pl_malformed_tail = 1'b0;
     pl_fired = 1'b0;
     pl_restart = 1'b0;
+    pl_script_length.delete();
+    pl_pause_beat = -1;
+    pl_pause_left = 0;
     eg_kind = EG_ALWAYS;
     eg_ready_percent = 100;
     eg_hold_cycles = 200;
@@ -1869,6 +1973,8 @@ module dpr_tb;
     eg_run_max = 100;
     eg_phase_left = 0;
     eg_phase_high = 1'b0;
+    eg_stall_offset = 0;
+    eg_stall_cycles = 0;
     rc_kind = RC_RANDOM;
     cfg_busy = 1'b0;
     cfg_first_cycle = 1'b0;
@@ -1879,6 +1985,7 @@ module dpr_tb;
     access_cycles = 0;
     access_abandoned = 1'b0;
     access_after_cfg_reset = 1'b0;
+    access_rdata = 32'd0;
     hook_template = -1;
     hook_row = '0;
     table_access_max = 0;
@@ -2154,7 +2261,102 @@ module dpr_tb;
     if (pl_malformed_kind < 12) begin
       fail($sformatf("only %0d malformed packets were sent", pl_malformed_kind));
     end
+    header_stall_steps();
     final_counters();
+  endtask
+
+  // Vectors of two templates back to back, then eg_tready low for 1 to 3 cycles
+  // starting 0 to 6 cycles after the first is accepted. In the busy variant a
+  // long packet ahead of them is still leaving, so that the stall holds beats
+  // while the two vectors are in the header path.
+  task automatic header_stall_steps();
+    bit [7:0]   first;
+    bit [7:0]   second;
+    bit [7:0]   front;
+    bit [127:0] row_first;
+    bit [127:0] row_second;
+    bit [127:0] row_front;
+    longint     packets_before;
+    int         packets;
+    int         cases;
+    int         held_cases;
+    bit         held;
+
+    // templates
+    first = unused_template();
+    row_first = make_row(ROW_FULL);
+    table_write(first, row_first);
+    second = unused_template();
+    row_second = row_maker::random_bits();
+    row_second[29:0] = {row_maker::entry(14, 0, 3), row_maker::entry(2, 7, 2), row_maker::entry(9, 3, 1)};
+    row_second[123:120] = 4'd3;
+    table_write(second, row_second);
+    front = unused_template();
+    row_front = make_row(ROW_ONE);
+    table_write(front, row_front);
+    $display("header stall: templates %02x (%0d header bytes) and %02x (%0d header bytes)", first,
+             stack_bytes(row_first), second, stack_bytes(row_second));
+
+    pl_malformed_percent = 0;
+    set_traffic(0, 0, EG_ALWAYS, 100);
+    cases = 0;
+    held_cases = 0;
+    for (int busy = 0; busy < 2; busy++) begin
+      for (int offset = 0; offset <= 6; offset++) begin
+        for (int length = 1; length <= 3; length++) begin
+          wait_idle(25);
+          packets_before = count_low[CNT_PACKETS_OUT];
+          packets = busy ? 3 : 2;
+
+          // payload first, so that each packet may start at once
+          if (busy) begin
+            pl_script_length.push_back(512);
+          end
+          pl_script_length.push_back(int'($urandom_range(200, 1)));
+          pl_script_length.push_back(int'($urandom_range(200, 1)));
+          pl_credit = packets;
+          while (pl_credit != 0 || pl_packet != null) begin
+            @(posedge core_clk);
+          end
+
+          // vectors and the stall
+          if (busy) begin
+            script_header(front, 0, 1'b0);
+          end
+          script_header(first, busy ? 7 : 0, 1'b1);
+          script_header(second, 0, 1'b0);
+          eg_stall_offset = offset;
+          eg_stall_cycles = length;
+          hv_credit = packets;
+          held = 1'b0;
+          while (hv_credit != 0 || hv_have || core_cycle <= hv_mark_cycle + offset + length) begin
+            @(negedge core_clk);
+            if (eg_tvalid === 1'b1 && eg_tready !== 1'b1) begin
+              held = 1'b1;
+            end
+          end
+          eg_stall_cycles = 0;
+          wait_idle(25);
+
+          if (hv_mark_accepted != hv_mark_cycle) begin
+            fail($sformatf("header stall: vector of template %02x accepted in cycle %0d, not in cycle %0d where it was offered",
+                           first, hv_mark_accepted, hv_mark_cycle));
+          end
+          if (count_low[CNT_PACKETS_OUT] - packets_before != packets) begin
+            fail($sformatf("header stall (offset %0d, %0d cycles): %0d packets left, expected %0d", offset, length,
+                           count_low[CNT_PACKETS_OUT] - packets_before, packets));
+          end
+          cases++;
+          if (held) begin
+            held_cases++;
+          end
+        end
+      end
+    end
+    $display("header stall: %0d cases, %0d of them held an output beat", cases, held_cases);
+    if (held_cases < 21) begin
+      fail($sformatf("header stall: only %0d cases held an output beat", held_cases));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2209,7 +2411,106 @@ module dpr_tb;
     end
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("latency: %0d packets, %0d to %0d cycles", latency_count, latency_min, latency_max);
+    payload_pause_steps();
     final_counters();
+  endtask
+
+  // A payload pause of 100 cycles after the first beat of a three-beat packet.
+  // The packet starts with its first payload beat, so the pause must show as
+  // eg_tvalid low inside the output packet.
+  task automatic payload_pause_steps();
+    bit [7:0]   short_template;
+    bit [7:0]   long_template;
+    bit [127:0] short_row;
+    bit [127:0] long_row;
+    bit [7:0]   template_id;
+    int         header_bytes;
+    int         expected_beats;
+    int         cycle;
+    int         header_cycle;
+    int         beat_cycles[$];
+    int         first_out;
+    int         last_out;
+    int         beats;
+    int         low;
+    int         span;
+
+    short_row = row_maker::random_bits();
+    short_row[9:0] = row_maker::entry(6, 2, 4);
+    short_row[123:120] = 4'd1;
+    short_template = unused_template();
+    table_write(short_template, short_row);
+    long_row = make_row(ROW_FULL);
+    long_template = unused_template();
+    table_write(long_template, long_row);
+    set_traffic(0, 0, EG_ALWAYS, 100);
+
+    for (int i = 0; i < 2; i++) begin
+      template_id = (i == 0) ? short_template : long_template;
+      header_bytes = stack_bytes((i == 0) ? short_row : long_row);
+      expected_beats = (header_bytes + 148 + 63) / 64;
+      wait_idle(25);
+
+      // header vector and first payload beat in the same cycle
+      pl_script_length.push_back(148);
+      pl_pause_beat = 1;
+      pl_pause_left = 100;
+      script_header(template_id, 0, 1'b1);
+      pl_credit = 1;
+      hv_credit = 1;
+      cycle = 0;
+      header_cycle = -1;
+      beat_cycles.delete();
+      first_out = -1;
+      last_out = -1;
+      beats = 0;
+      low = 0;
+      while (last_out < 0 && cycle < 1000) begin
+        @(negedge core_clk);
+        cycle++;
+        if (hv_valid === 1'b1 && hv_ready === 1'b1) begin
+          header_cycle = cycle;
+        end
+        if (pl_tvalid === 1'b1 && pl_tready === 1'b1) begin
+          beat_cycles.push_back(cycle);
+        end
+        if (eg_tvalid === 1'b1 && eg_tready === 1'b1) begin
+          beats++;
+          if (first_out < 0) begin
+            first_out = cycle;
+          end
+          if (eg_tlast === 1'b1) begin
+            last_out = cycle;
+          end
+        end else if (first_out >= 0) begin
+          low++;
+        end
+      end
+      pl_pause_beat = -1;
+
+      if (last_out < 0 || beat_cycles.size() != 3 || header_cycle != beat_cycles[0]) begin
+        fail($sformatf("payload pause (H %0d): no complete packet, or the header vector (cycle %0d) and first payload beat did not meet (%0d beats in)",
+                       header_bytes, header_cycle, beat_cycles.size()));
+        continue;
+      end
+      span = beat_cycles[2] - header_cycle;
+      $display("payload pause: H %0d, payload beat 1 accepted %0d cycles after beat 0, output beat 0 after %0d cycles, %0d cycles with eg_tvalid low inside the packet",
+               header_bytes, beat_cycles[1] - beat_cycles[0], first_out - header_cycle, low);
+      if (beats != expected_beats) begin
+        fail($sformatf("payload pause (H %0d): %0d output beats, expected %0d", header_bytes, beats, expected_beats));
+      end
+      if (first_out - header_cycle > LATENCY_LIMIT || first_out >= beat_cycles[1]) begin
+        fail($sformatf("payload pause (H %0d): first output beat %0d cycles after the header vector, it must not wait for the paused beats",
+                       header_bytes, first_out - header_cycle));
+      end
+
+      // The first beat leaves 1 to 11 cycles after the header vector and the
+      // last 1 to 11 cycles after the last payload beat.
+      if (low < span - 9 - expected_beats || low > span + 11 - expected_beats) begin
+        fail($sformatf("payload pause (H %0d): %0d cycles with eg_tvalid low inside the packet, expected %0d to %0d",
+                       header_bytes, low, span - 9 - expected_beats, span + 11 - expected_beats));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2248,7 +2549,91 @@ module dpr_tb;
     eg_kind = EG_RANDOM;
     eg_ready_percent = 80;
     drain(20000);
+    table_hold_steps();
     final_counters();
+  endtask
+
+  // Template 5 is rewritten while the egress is held and a vector of it waits.
+  // The vector accepted before the request keeps the old row, the three offered
+  // with the request may take either, and the three after cfg_ack take the new.
+  task automatic table_hold_steps();
+    bit [7:0]     id;
+    bit [127:0]   rows[2];
+    bit [127:0]   row_old;
+    bit [127:0]   row_new;
+    bit [7:0]     templates[$];
+    int           delays[3] = '{0, 6, 20};
+    header_record first;
+    int           write_cycles;
+
+    id = 8'h05;
+    rows[0] = row_maker::random_bits();
+    rows[0][19:0] = {row_maker::entry(11, 1, 4), row_maker::entry(3, 0, 4)};
+    rows[0][123:120] = 4'd2;
+    rows[1] = row_maker::random_bits();
+    rows[1][49:0] = {row_maker::entry(15, 5, 4), row_maker::entry(0, 4, 3), row_maker::entry(7, 3, 2),
+                     row_maker::entry(12, 2, 1), row_maker::entry(4, 1, 4)};
+    rows[1][123:120] = 4'd5;
+    table_write(id, rows[0]);
+    templates = active_templates;
+    active_templates = '{id};
+    hv_kind = HDR_ALL;
+    pl_kind = PKT_SMALL;
+    pl_small_max = 100;
+
+    for (int i = 0; i < 3; i++) begin
+      row_old = rows[i % 2];
+      row_new = rows[(i + 1) % 2];
+      wait_idle(25);
+
+      // stage the new row, so that the command follows the vector closely
+      for (int w = 0; w < 4; w++) begin
+        reg_write(ADDR_TBL_DATA0 + 10'(w), row_new[32*w +: 32]);
+      end
+      staging_known = 1'b1;
+
+      // vector V under a held egress
+      set_traffic(0, 0, EG_NEVER, 0);
+      pl_credit = 7;
+      hv_credit = 1;
+      while (hv_credit != 0 || hv_have) begin
+        @(posedge core_clk);
+      end
+      first = header_queue[0];
+      wait_core(delays[i]);
+
+      // rewrite with vectors offered as the request rises
+      fork
+        table_write(id, row_new);
+        begin
+          wait (cfg_busy && cfg_write && cfg_addr == ADDR_TBL_CMD);
+          hv_credit = 3;
+        end
+      join
+      write_cycles = access_cycles;
+      hv_credit = 3;
+      while (hv_credit != 0 || hv_have) begin
+        @(posedge core_clk);
+      end
+      if (first.two_rows || first.row_old != row_old) begin
+        fail("table hold: the vector accepted before the request was not recorded with the old row only");
+      end
+      if (write_cycles > CROSS_ACCESS_LIMIT) begin
+        fail($sformatf("table hold: TBL_CMD write with eg_tready low took %0d cfg cycles, limit %0d", write_cycles,
+                       CROSS_ACCESS_LIMIT));
+      end
+      if (eg_tready !== 1'b0 || eg_tvalid !== 1'b1) begin
+        fail("table hold: the egress was not held through the write");
+      end
+      $display("table hold: write %0d cfg cycles after %0d cycles of hold, %0d vectors waiting", write_cycles,
+               delays[i], header_queue.size());
+
+      // release
+      eg_kind = EG_ALWAYS;
+      wait_idle(25);
+    end
+    active_templates = templates;
+    hv_kind = HDR_RANDOM;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2364,8 +2749,151 @@ module dpr_tb;
       end
       counter_snapshot();
     end
+    cfg_reset_write_steps();
+    core_reset_inside_cfg_reset();
     drain(20000);
     final_counters();
+    cfg_release_in_core_reset();
+    hv_credit = 20;
+    pl_credit = 20;
+    drain(5000);
+    final_counters();
+  endtask
+
+  // A cfg reset 0 to 8 ns after cfg_req rose for a write of row 37. Row 37 then
+  // holds the old or the new row, and every other row written keeps its value.
+  task automatic cfg_reset_write_steps();
+    bit [7:0]   target;
+    bit [7:0]   neighbours[$];
+    bit [7:0]   written[$];
+    bit [127:0] previous;
+    bit [127:0] row;
+    int         kept;
+    int         replaced;
+    int         uses_zero;
+    int         uses_target;
+
+    // row 0, the neighbours of 37 by one address bit, and 37 itself
+    target = 8'd37;
+    neighbours = '{8'h00, 8'h24, 8'h27, 8'h21, 8'h2D, 8'h35, 8'h05, 8'h65, 8'hA5, 8'hFF};
+    foreach (neighbours[i]) begin
+      table_write(neighbours[i], make_row(ROW_RANDOM));
+      active_templates.push_back(neighbours[i]);
+    end
+    table_write(target, make_row(ROW_RANDOM));
+    active_templates.push_back(target);
+    for (int t = 0; t < 256; t++) begin
+      if (table_known[t] && t != int'(target)) begin
+        written.push_back(8'(t));
+      end
+    end
+
+    kept = 0;
+    replaced = 0;
+    uses_zero = template_uses[0];
+    uses_target = template_uses[target];
+    for (int half = 0; half <= 16; half++) begin
+      previous = table_row[target];
+      for (int w = 0; w < 4; w++) begin
+        do begin
+          row[32*w +: 32] = $urandom();
+        end while (row[32*w +: 32] == previous[32*w +: 32] || row[32*w +: 32] == 32'd0);
+      end
+      fork
+        table_write(target, row);
+        begin
+          wait (cfg_busy && cfg_write && cfg_addr == ADDR_TBL_CMD);
+          #(0.5 * real'(half));
+          cfg_reset_now();
+        end
+      join
+      cfg_reset_release(2 + half % 3);
+      wait_cfg(24);
+
+      // read back every row written, then row 37
+      foreach (written[i]) begin
+        table_read(written[i]);
+      end
+      table_read(target);
+      if (table_row[target] == previous) begin
+        kept++;
+      end else begin
+        replaced++;
+      end
+    end
+    $display("cfg reset in a table write: row %0d kept the old row %0d times and took the new %0d times, %0d other rows checked",
+             target, kept, replaced, written.size());
+    $display("cfg reset in a table write: %0d vectors of template 0 and %0d of template %0d accepted meanwhile",
+             template_uses[0] - uses_zero, template_uses[target] - uses_target, target);
+    if (template_uses[0] == uses_zero || template_uses[target] == uses_target) begin
+      fail("cfg reset in a table write: templates 0 and 37 were not both used by traffic");
+    end
+  endtask
+
+  // A 1 ns core reset inside a 41 ns cfg reset. It may not show in STATUS, but
+  // CORE_RESET must read 0 afterwards and the next table access must be served.
+  task automatic core_reset_inside_cfg_reset();
+    real        starts[3] = '{2.0, 19.5, 38.0};
+    bit [7:0]   id;
+    id = active_templates[0];
+    foreach (starts[i]) begin
+      @(posedge cfg_clk);
+      #(CFG_DRIVE);
+      cfg_reset_now();
+      #(starts[i]);
+      core_reset_pulse(1.0);
+      #(40.0 - starts[i]);
+      cfg_rst_n = 1'b1;
+      cfg_reset_rise_time = $realtime;
+      wait_core_out_of_reset();
+      table_write(id, make_row(ROW_RANDOM));
+      read_check(ADDR_STATUS);
+      table_read(id);
+    end
+  endtask
+
+  // Both resets low, then cfg_rst_n rises while core_rst_n stays low for 200
+  // core cycles. STATUS must show the core reset from the first cfg cycle, and
+  // a TBL_CMD write issued once CORE_RESET reads 0 must be served.
+  task automatic cfg_release_in_core_reset();
+    bit [31:0]  status;
+    bit [7:0]   id;
+    bit [127:0] row;
+    int         polls;
+    id = active_templates[0];
+    row = make_row(ROW_RANDOM);
+    core_reset_assert();
+    cfg_reset_assert();
+    wait_cfg(4);
+    fork
+      core_reset_release(200);
+    join_none
+    cfg_reset_release(2);
+    reg_read(ADDR_STATUS, status);
+    if (!status[0]) begin
+      fail($sformatf("STATUS read in the first cfg cycle after cfg_rst_n rose, with core_rst_n low, returned %08x (CORE_RESET 0)",
+                     status));
+    end
+
+    // software waits for CORE_RESET 0, then writes the table
+    polls = 0;
+    while (status[0] && polls < 100) begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end
+    table_write(id, row);
+    reg_read(ADDR_STATUS, status);
+    if (status[1]) begin
+      fail($sformatf("TBL_CMD write issued once STATUS read CORE_RESET 0 ended aborted (STATUS %08x, core_rst_n %s)",
+                     status, core_rst_n === 1'b1 ? string'("high") : string'("low")));
+    end else begin
+      table_row[id] = row;
+      table_known[id] = 1'b1;
+      table_unsure[id] = 1'b0;
+    end
+    aborted_state = status[1];
+    wait_core_out_of_reset();
+    table_read(id);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2532,8 +3060,117 @@ module dpr_tb;
       table_write(id, pattern);
       table_read(id);
     end
+    short_reset_steps();
     drain(20000);
     final_counters();
+  endtask
+
+  // Core reset pulses of 1 to 3 ns while a TBL_CMD write or read-back waits for
+  // cfg_ack, started 0 to 15.3 ns after cfg_req rose (phases against both clocks).
+  task automatic pulse_core_reset(input real delay, input real width);
+    wait (cfg_busy && cfg_write && cfg_addr == ADDR_TBL_CMD);
+    #(delay);
+    core_reset_pulse(width);
+  endtask
+
+  task automatic short_reset_steps();
+    localparam int HANG_LIMIT = CROSS_ACCESS_LIMIT + IN_RESET_ACK_LIMIT;
+    bit [7:0]   id;
+    bit [127:0] row;
+    bit [127:0] staged;
+    bit [127:0] read_row;
+    bit [31:0]  status;
+    bit [31:0]  word;
+    bit [31:0]  rdata;
+    int         cycles;
+    real        delay;
+    int         pending;
+    int         aborted;
+    int         cases;
+
+    id = active_templates[0];
+    table_read(id);
+    pending = 0;
+    aborted = 0;
+    cases = 0;
+    for (int width = 1; width <= 3; width++) begin
+      for (int readback = 0; readback < 2; readback++) begin
+        for (int k = 0; k < 10; k++) begin
+          delay = 1.7 * real'(k);
+          reg_write(ADDR_STATUS, STATUS_ABORTED);
+          aborted_state = 0;
+          row = make_row(ROW_RANDOM);
+
+          // access with the pulse
+          if (readback) begin
+            staged = make_row(ROW_RANDOM);
+            for (int w = 0; w < 4; w++) begin
+              reg_write(ADDR_TBL_DATA0 + 10'(w), staged[32*w +: 32]);
+            end
+            fork
+              reg_write(ADDR_TBL_CMD, CMD_READ | {24'd0, id});
+              pulse_core_reset(delay, real'(width));
+            join
+          end else begin
+            fork
+              table_write(id, row);
+              pulse_core_reset(delay, real'(width));
+            join
+          end
+          cycles = access_cycles;
+          rdata = access_rdata;
+          if (core_reset_fall_time < access_ack_time - CFG_PERIOD) begin
+            pending++;
+          end
+          reg_read(ADDR_STATUS, status);
+          if (cycles > HANG_LIMIT) begin
+            fail($sformatf("short core reset: TBL_CMD %s took %0d cfg cycles, limit %0d",
+                           readback ? string'("read-back") : string'("write"), cycles, HANG_LIMIT));
+          end
+          if (status[1] && rdata != 32'd0) begin
+            fail($sformatf("short core reset: aborted TBL_CMD access returned cfg_rdata %08x", rdata));
+          end
+          aborted += status[1];
+
+          // a served write is in the table, an aborted one may be
+          if (!readback && !status[1]) begin
+            table_row[id] = row;
+            table_known[id] = 1'b1;
+            table_unsure[id] = 1'b0;
+          end
+          if (readback) begin
+            for (int w = 0; w < 4; w++) begin
+              reg_read(ADDR_TBL_DATA0 + 10'(w), word);
+              read_row[32*w +: 32] = word;
+            end
+            if (!status[1] && read_row != table_row[id]) begin
+              fail($sformatf("short core reset: read-back served normally returned %032x, expected %032x", read_row,
+                             table_row[id]));
+            end else if (read_row != table_row[id] && read_row != staged) begin
+              fail($sformatf("short core reset: aborted read-back left %032x, neither the row %032x nor the staged %032x",
+                             read_row, table_row[id], staged));
+            end
+            staging = read_row;
+            staging_known = 1'b1;
+          end
+          aborted_state = status[1];
+
+          // the next accesses are served normally
+          wait_core_out_of_reset();
+          table_read(id);
+          reg_write(ADDR_STATUS, STATUS_ABORTED);
+          table_write(id, make_row(ROW_RANDOM));
+          read_check(ADDR_STATUS);
+          table_read(id);
+          cases++;
+        end
+      end
+    end
+    $display("short core reset: %0d accesses, %0d with the reset before cfg_ack, %0d aborted", cases, pending,
+             aborted);
+    if (pending < cases / 2) begin
+      fail($sformatf("short core reset: only %0d of %0d pulses met a pending access", pending, cases));
+    end
   endtask
 
   // ---------------------------------------------------------------------------

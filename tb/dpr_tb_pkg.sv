@@ -280,4 +280,19 @@ package dpr_tb_pkg;
     bit [63:0]  keep[$];
   endclass
 
+  // ---------------------------------------------------------------------------
+  // Header vector offered by a directed step
+  // ---------------------------------------------------------------------------
+  class header_step;
+    bit [7:0]  template_id;
+    bit [15:0] valid;
+    bit        mark;
+
+    function new(input bit [7:0] template_id, input bit [15:0] valid, input bit mark);
+      this.template_id = template_id;
+      this.valid = valid;
+      this.mark = mark;
+    endfunction
+  endclass
+
 endpackage
