@@ -229,8 +229,8 @@ that the cfg side aborted was served by the core for core_clk periods from
 0.909 ns down to 0.5 ns. At 0.45 ns, 110 of the 2,560 trials were, which marks
 where the wait runs out. Nothing was found against the clock ratio.
 
-The faults that could be shown are listed below. None of them is fixed yet, and
-none is covered by a bench run yet.
+The faults that could be shown are listed below, with the bench steps that
+now cover them (commit 04df46e).
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +258,10 @@ none is covered by a bench run yet.
        beats of a packet back to back. Waiting for whole
        packets is no fix, because a 9,216-byte frame needs 144 beats and the
        queue and prefetch buffer hold 131.
-     - None yet. A bench run needs a payload source that pauses inside
-       packets, with a check that the egress gaps match the payload gaps.
+     - +test=latency, a three-beat packet whose second payload beat comes
+       100 cycles after the first. The first beat leaves after 8 cycles, and
+       eg_tvalid is low for 98 cycles inside the packet with H = 8 and 97 with
+       H = 80, inside the range that the 11-cycle rules give at both ends.
    * - R12
      - medium
      - Both resets are low at power-up, and cfg_rst_n rises while core_rst_n
@@ -270,13 +272,13 @@ none is covered by a bench run yet.
        ends aborted (STATUS 0x3) with the core still in reset. The Interface
        (sections 5.3 and 7) promises that the first crossing access after
        CORE_RESET reads 0 is served normally.
-     - Open. CORE_RESET should read 1 while the cfg side settles after its
-       reset, for example as the OR of restart_seen and the inverted cfg_ready
-       of dpr_cfg_cdc.
-     - None yet. +test=cfg_reset needs a step with core_rst_n held low, a
-       STATUS read in the first cycle after cfg_rst_n rises that must read
-       CORE_RESET 1, and a TBL_CMD write after CORE_RESET reads 0 that must
-       not be aborted.
+     - Fixed in commit 3f51766. CORE_RESET is the OR of restart_seen and
+       the inverted cfg_ready of dpr_cfg_cdc, so it reads 1 while the cfg
+       side settles after its reset.
+     - +test=cfg_reset, with core_rst_n low for 200 core cycles after
+       cfg_rst_n rises. The first STATUS read returns CORE_RESET 1, and the
+       TBL_CMD write made once CORE_RESET reads 0 is not aborted. On the RTL
+       before the fix the step failed with STATUS 0x0 and then 0x3.
    * - R13
      - low
      - A core reset pulse of 1 ns that begins and ends within a cfg reset of
@@ -285,5 +287,70 @@ none is covered by a bench run yet.
        shows in CORE_RESET whatever the cfg reset does.
      - The Interface (section 5.3) now says that a core reset which begins
        and ends while the cfg domain is in reset may not show in CORE_RESET.
-     - None yet. A step in +test=cfg_reset with a core reset inside a cfg
-       reset, after which STATUS reads 0.
+     - +test=cfg_reset, with a 1 ns core reset 2, 19.5 and 38 ns into a
+       41 ns cfg reset. CORE_RESET reads 0 afterwards, and the next table
+       write is served and reads back.
+
+6 Second review of the plan
+===========================
+
+Five more cases were raised against the plan by reading it. Each held for the
+plan as written. The built design avoids each of them, so none needed an RTL
+change, and each now has a bench step that was run on the RTL of commit
+04df46e. Every step was seen to fail once with its expected value corrupted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - No.
+     - Case in the plan
+     - Built design
+     - Covered by
+   * - R14
+     - A stall of the header path while the row of the vector in H2 is
+       copied from the macro, so that the next vector's row replaces it.
+     - A captured vector reads the table in its first cycle every time, and
+       the stage that uses the row always moves on when the next capture
+       arrives. The hold copy of the row is therefore always the row of the
+       vector that waits.
+     - +test=extremes, vectors with 80 and 12 header bytes back to back,
+       eg_tready low for 1 to 3 cycles at offsets 0 to 6, on an idle and on
+       a busy block (42 cases).
+   * - R15
+     - A core reset shorter than a cfg_clk period that the cfg side never
+       sees, so that a pending access waits for ever.
+     - The restart state stays high for at least 15 core_clk cycles after
+       the synchronized reset ends, longer than two cfg_clk periods, so the
+       cfg side always sees it and ends the access with ABORTED.
+     - +test=abort, core reset pulses of 1, 2 and 3 ns at ten phases during a
+       table write and a read-back (60 accesses, every one acknowledged).
+   * - R16
+     - A cfg reset during a table write clears the row address while the
+       core still reads it, so the row is written to template 0.
+     - The held command, index and row have no reset, and the core copies
+       them into its own registers in the cycle in which it takes the
+       request, so a cfg reset cannot change what the core writes.
+     - +test=cfg_reset, a write of row 37 cut by cfg_rst_n at 17 phases. The
+       16 other rows written keep their values, and row 37 holds the old or
+       the new row.
+   * - R17
+     - A vector held under back-pressure before its lookup reads a row that
+       a later write has changed.
+     - The lookup is made two cycles after acceptance whatever the egress
+       does, so a vector accepted before cfg_req rose uses the old row. The
+       Interface (section 7) already allows either row, never a mixture, for
+       a vector accepted between cfg_req and cfg_ack. The reference model
+       looks the row up at acceptance, so a caller places the write before or
+       after such a vector, and either order is a valid outcome.
+     - +test=table, three rounds with eg_tready held low and row 5 rewritten
+       0, 6 and 20 cycles after vector V was accepted.
+   * - R18
+     - Latency counted from the lookup cycle rather than from the header
+       transfer, which leaves one spare cycle and not two.
+     - The Specification (section 3) counts from the transfer cycle t, in
+       which hv_valid and hv_ready are both high. The first beat is presented
+       in cycle t + 8, which leaves three cycles under the limit of 11.
+     - +test=latency counts from the transfer cycle and reads 8 cycles for
+       each of 24 packets.
+
