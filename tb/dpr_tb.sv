@@ -246,6 +246,7 @@ module dpr_tb;
 
   // Full-rate check
   bit            full_rate_check;
+  longint        cleared_lane_beats;
   longint        full_rate_misses;
   bit            count_bubbles;
   longint        trace_from;
@@ -287,6 +288,7 @@ module dpr_tb;
   bit            pl_fired;
   bit            pl_restart;
   int            pl_script_length[$];
+  bit [63:0]     pl_script_keep[$];
   int            pl_pause_beat;
   int            pl_pause_left;
 
@@ -440,6 +442,19 @@ module dpr_tb;
   // ---------------------------------------------------------------------------
   // Scoreboard
   // ---------------------------------------------------------------------------
+  // The queue clears the lanes of a last payload beat above its byte count.
+  // Where the output beat holds that beat's first byte and no extra tail
+  // follows, lanes above eg_tkeep therefore leave as zeros.
+  function automatic int last_beat_start(input payload_packet packet);
+    int beats;
+    beats = packet.beat_end.size();
+    return (beats > 1) ? packet.beat_end[beats - 2] : 0;
+  endfunction
+
+  function automatic bit last_beat_starts_here(input int header_bytes, input payload_packet packet);
+    return header_bytes + last_beat_start(packet) >= out_position;
+  endfunction
+
   function automatic string candidate_mismatch(input byte_queue_t stack, input payload_packet packet,
                                                input int bytes);
     int       header_bytes;
@@ -483,6 +498,14 @@ module dpr_tb;
                          header_bytes);
       end
     end
+    if (eg_tlast && complete && last_beat_starts_here(header_bytes, packet)) begin
+      for (int lane = bytes; lane < 64; lane++) begin
+        if (eg_tdata[8*lane +: 8] != 8'h00) begin
+          return $sformatf("lane %0d above eg_tkeep is %02x, expected the cleared lane of a last payload beat of %0d bytes",
+                           lane, eg_tdata[8*lane +: 8], packet.bytes.size() - last_beat_start(packet));
+        end
+      end
+    end
     return "";
   endfunction
 
@@ -505,6 +528,10 @@ module dpr_tb;
       out_beat = 0;
     end
     bytes = eg_tlast ? keep_run(eg_tkeep) : 64;
+    if (eg_tlast && bytes < 64 && packet != null && packet.complete
+        && last_beat_starts_here(header.stack_old.size(), packet)) begin
+      cleared_lane_beats++;
+    end
     reason_old = "";
     reason_new = "";
     if (out_live[0]) begin
@@ -1073,6 +1100,19 @@ module dpr_tb;
     int           length;
     int           beats;
     packet = new();
+
+    // one last beat with a scripted keep, no byte zero
+    if (pl_script_keep.size() > 0) begin
+      packet.data.push_back(random_beat());
+      for (int lane = 0; lane < 64; lane++) begin
+        if (packet.data[0][8*lane +: 8] == 8'h00) begin
+          packet.data[0][8*lane +: 8] = 8'h5A;
+        end
+      end
+      packet.keep.push_back(pl_script_keep.pop_front());
+      return packet;
+    end
+
     length = packet_length();
     beats = (length + 63) / 64;
     for (int b = 0; b < beats; b++) begin
@@ -1932,6 +1972,7 @@ module dpr_tb;
     latency_count = 0;
     full_rate_check = 1'b0;
     full_rate_misses = 0;
+    cleared_lane_beats = 0;
     count_bubbles = 1'b0;
     bubble_count = 0;
     junk_when_idle = 1'b1;
@@ -1964,6 +2005,7 @@ module dpr_tb;
     pl_fired = 1'b0;
     pl_restart = 1'b0;
     pl_script_length.delete();
+    pl_script_keep.delete();
     pl_pause_beat = -1;
     pl_pause_left = 0;
     eg_kind = EG_ALWAYS;
@@ -2136,9 +2178,12 @@ module dpr_tb;
   // Counters 0 to 3 and 6 pass 2^16 at full rate, so that the upper segments,
   // their carries and the HI words are seen nonzero. A core reset must then
   // clear them. Every payload beat is a malformed one-byte last beat.
+  // Counter 0 stops at 0x1_FFFF, so the reset meets its low segment full and
+  // must clear that segment's full flag too, or the first vector after it
+  // also steps the upper segment.
   task automatic long_count();
     int packets;
-    packets = 32'h1_0000 + 40 - int'(count_low[CNT_MALFORMED]);
+    packets = 32'h1_FFFF - int'(count_low[CNT_HV_ACCEPTED]);
     pl_malformed_percent = 100;
     pl_malformed_tail = 1'b1;
     hv_credit = packets;
@@ -2158,6 +2203,9 @@ module dpr_tb;
       if (k != CNT_STALLS_IN && k != CNT_STALLS_OUT && snapshot_value[k] < 64'h1_0000) begin
         fail($sformatf("counter %0d reached only %0d in the long run", k, snapshot_value[k]));
       end
+    end
+    if (snapshot_value[CNT_HV_ACCEPTED] != 64'h1_FFFF) begin
+      fail($sformatf("counter 0 is %0x before the core reset, expected 1ffff", snapshot_value[CNT_HV_ACCEPTED]));
     end
 
     // core reset clears every segment and snapshot
@@ -2262,7 +2310,60 @@ module dpr_tb;
       fail($sformatf("only %0d malformed packets were sent", pl_malformed_kind));
     end
     header_stall_steps();
+    cleared_lane_steps();
     final_counters();
+  endtask
+
+  // One-beat packets behind stacks of 0, 2 and 8 bytes whose last beat drops
+  // lanes at and around lane 55, with and without holes in pl_tkeep. None
+  // needs an extra tail beat, so every lane above eg_tkeep must be zero.
+  task automatic cleared_lane_steps();
+    bit [127:0] rows[3];
+    bit [7:0]   ids[3];
+    bit [63:0]  keeps[$];
+    longint     packets_before;
+    longint     checked_before;
+    int         packets;
+
+    // stacks of 0, 2 and 8 bytes
+    for (int i = 0; i < 3; i++) begin
+      rows[i] = row_maker::random_bits();
+      rows[i][9:0] = row_maker::entry(int'($urandom_range(15, 0)), int'($urandom_range(15, 0)), (i == 2) ? 4 : 1);
+      rows[i][123:120] = (i == 0) ? 4'd0 : 4'd1;
+      ids[i] = unused_template();
+      table_write(ids[i], rows[i]);
+    end
+
+    // kept runs ending below lane 56, then holes at and below lane 55
+    keeps = '{prefix_keep(1), prefix_keep(8), prefix_keep(40), prefix_keep(54), prefix_keep(55),
+              prefix_keep(55) | 64'hFF00_0000_0000_0000, prefix_keep(40) | 64'h0080_0000_0000_0000,
+              prefix_keep(54) | 64'h0080_0000_0000_0000, 64'd0, ~64'd1};
+
+    pl_malformed_percent = 0;
+    set_traffic(0, 0, EG_ALWAYS, 100);
+    wait_idle(25);
+    packets_before = count_low[CNT_PACKETS_OUT];
+    checked_before = cleared_lane_beats;
+    packets = 0;
+    for (int i = 0; i < 3; i++) begin
+      foreach (keeps[k]) begin
+        pl_script_keep.push_back(keeps[k]);
+        script_header(ids[i], 0, 1'b0);
+        packets++;
+      end
+    end
+    pl_credit = packets;
+    hv_credit = packets;
+    while (hv_credit != 0 || pl_credit != 0) begin
+      @(posedge core_clk);
+    end
+    wait_idle(25);
+    if (count_low[CNT_PACKETS_OUT] - packets_before != packets
+        || cleared_lane_beats - checked_before != packets) begin
+      fail($sformatf("cleared lanes: %0d packets left and %0d last beats checked, expected %0d of each",
+                     count_low[CNT_PACKETS_OUT] - packets_before, cleared_lane_beats - checked_before, packets));
+    end
+    $display("cleared lanes: %0d last beats checked, %0d in the run", packets, cleared_lane_beats);
   endtask
 
   // Vectors of two templates back to back, then eg_tready low for 1 to 3 cycles
