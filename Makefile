@@ -10,6 +10,7 @@ SHELL        := /usr/bin/env bash
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 NUM_CORES    := 8
+ROUTE_CORES  := 12
 FLOW_WORK    ?= build/flow
 STAMPS        = $(FLOW_WORK)/stamps
 RESULTS       = $(FLOW_WORK)/results/asap7/dpr/base
@@ -115,7 +116,7 @@ grt: cts
 
 route: grt
 	$(call run_stage,route,flow/report_route.tcl,End,grt,$(RESULTS)/5_route.odb, \
-	  $(ORFS) do-5_2_route && $(ORFS) do-5_3_fillcell && \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route && $(ORFS) do-5_3_fillcell && \
 	  $(ORFS) do-5_route && $(ORFS) do-5_route.sdc)
 
 final: route

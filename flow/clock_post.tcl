@@ -141,12 +141,13 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
-# The combined pass stops with RSZ-0064 while hold endpoints remain. On the
-# clock-tree database of run 003 a second, hold-only pass cleared the 1,784 FF
-# endpoints left (worst hold +10 ps) with 1,619 more buffers.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Every data input is held only to the mean clock arrival (input_ns minimum 0),
+# so each of the 2,100 or so input bits needs about 40 to 60 ps of delay at FF
+# ahead of its capture register. On the tree of commit 3f51766 that took 16,161
+# buffers, past the default limit of 20% of the instances (RSZ-0060).
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
