@@ -5,6 +5,9 @@
 include = ["signoff/dpr.limits.toml", "signoff/dpr_power.toml"]
 design = "design.json"
 
+# About 90,000 cells and 17,800 flops, flat: the tools get three times their time-outs
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/dpr/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/dpr/base/6_final.odb"
