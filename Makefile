@@ -109,7 +109,7 @@ cts: place
 # Global routing is a stage of its own, so that congestion and timing can be
 # read before detailed routing starts
 grt: cts
-	$(call run_stage,grt,flow/report_route.tcl,End,cts,$(RESULTS)/5_1_grt.odb, \
+	$(call run_stage,grt,flow/report_route.tcl flow/route_pre.tcl,End,cts,$(RESULTS)/5_1_grt.odb, \
 	  $(ORFS) do-5_1_grt && \
 	  $(ORFS) run RUN_SCRIPT=flow/report_route.tcl RUN_LOG_NAME_STEM=5_1_report \
 	    DPR_REPORT_ODB=5_1_grt.odb DPR_REPORT_STAGE=grt)

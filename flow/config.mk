@@ -101,8 +101,4 @@ export SETUP_SLACK_MARGIN    = 0
 
 export GDS_ALLOW_EMPTY       = fake.*
 
-# The hold buffers of the 512 recirculation inputs crowd the east strip, where
-# the first global route of commit 5af06a4 left 47 overflows on M2, M4 and M6
-# in a 20 x 40 um corner after 30 iterations. Global routing carries on with
-# them, and detailed routing, which sees every track, clears them.
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL  = $(DPR_FLOW_DIR)/route_pre.tcl

@@ -66,11 +66,12 @@ targets. What is open:
 - Four mutants survive (29 of 30 and 17 of 20 caught, above the bars); the
   reasons are in the CI log of the function step.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
-- RTL freeze is not declared yet. The first full pass calls for two more RTL
-  changes: a register stage (or a reset copy) ahead of each clock-gate enable
-  that misses setup in run 004, and STATUS.CORE_RESET held at 1 while the cfg
-  side settles after its reset (review item R12 in
-  [doc/design_review.rst](doc/design_review.rst)). The freeze follows them.
+- The RTL is frozen at commit 3f51766. Its last changes were the split clock
+  gates (dpr_gated_register), which run 005's misses on seven clock-gate
+  enables called for, the egress reset taken off the gate enable, and
+  CORE_RESET held at 1 while the cfg side settles after its reset (review
+  item R12 in [doc/design_review.rst](doc/design_review.rst)). Later changes
+  are to the testbench, constraints, flow and documents only.
 
 The kit update and its ECO (level dpr_eco) have not been started.
 
