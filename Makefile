@@ -10,7 +10,7 @@ SHELL        := /usr/bin/env bash
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 NUM_CORES    := 8
-ROUTE_CORES  := 12
+ROUTE_CORES  := 14
 FLOW_WORK    ?= build/flow
 STAMPS        = $(FLOW_WORK)/stamps
 RESULTS       = $(FLOW_WORK)/results/asap7/dpr/base
@@ -109,8 +109,8 @@ cts: place
 # Global routing is a stage of its own, so that congestion and timing can be
 # read before detailed routing starts
 grt: cts
-	$(call run_stage,grt,flow/report_route.tcl flow/route_pre.tcl,End,cts,$(RESULTS)/5_1_grt.odb, \
-	  $(ORFS) do-5_1_grt && \
+	$(call run_stage,grt,flow/report_route.tcl flow/global_route.tcl,End,cts,$(RESULTS)/5_1_grt.odb, \
+	  $(ORFS) run RUN_SCRIPT=flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
 	  $(ORFS) run RUN_SCRIPT=flow/report_route.tcl RUN_LOG_NAME_STEM=5_1_report \
 	    DPR_REPORT_ODB=5_1_grt.odb DPR_REPORT_STAGE=grt)
 

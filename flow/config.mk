@@ -100,5 +100,3 @@ export SETUP_SLACK_MARGIN    = 0
 # -----------------------------------------------------------------------------
 
 export GDS_ALLOW_EMPTY       = fake.*
-
-export PRE_GLOBAL_ROUTE_TCL  = $(DPR_FLOW_DIR)/route_pre.tcl
