@@ -68,7 +68,7 @@ endef
 # Flow stages
 # -----------------------------------------------------------------------------
 
-.PHONY: dont-use macro-views synth floorplan place ci-flow cts grt route final views clean-flow
+.PHONY: dont-use macro-views synth floorplan place ci-flow cts grt route final eco views clean-flow
 
 dont-use:
 	$(call run_stage,dont_use,flow/dont_use.py $(BANNED_LIBERTY),Synthesis,,$(BANNED_LIST), \
@@ -126,6 +126,21 @@ final: route
 	    DPR_REPORT_ODB=6_final.odb DPR_REPORT_STAGE=final && \
 	  $(ORFS) run RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=6_3_image OR_ARGS=-gui \
 	    DPR_IMAGE_ODB=6_final.odb DPR_IMAGE_PNG=$(FLOW_WORK)/final.png)
+
+# The last setup misses of the routed database are mended by threshold swaps,
+# which keep every footprint and wire, as the flow variant eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/dpr/eco
+ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/dpr/eco
+
+eco: final
+	$(call run_stage,eco,flow/eco.tcl flow/report_route.tcl,End,final,$(ECO_RESULTS)/6_final.gds, \
+	  mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS) && \
+	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(RESULTS)/5_route.sdc $(ECO_RESULTS)/ && \
+	  cp $(FLOW_WORK)/objects/asap7/dpr/base/klayout.lyt $(FLOW_WORK)/objects/asap7/dpr/base/klayout_tech.lef $(ECO_OBJECTS)/ && \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/report_route.tcl RUN_LOG_NAME_STEM=7_2_report \
+	    DPR_REPORT_ODB=6_final.odb DPR_REPORT_STAGE=final)
 
 views: final
 	$(call run_stage,views,flow/config.mk,End,final,$(RESULTS)/dpr.lef, \
@@ -211,7 +226,7 @@ scan-shift-bad:
 .PHONY: signoff signoff-run
 
 # Rebuilds the layout to GDS, then runs the sign-off command and the own checks
-signoff: final
+signoff: eco
 	scripts/signoff_all.sh
 
 signoff-run:

@@ -2,8 +2,8 @@ Run 006: full pass of the frozen RTL
 ====================================
 
 The RTL of commit 3f51766 was taken from synthesis to GDS with the flow of
-commits 5af06a4 and c2f1f9e (``make grt``, then detailed routing, 8 threads up
-to global routing and 12 for detailed routing). This RTL splits each wide
+commit 5d4eb6e (``make grt route final``, 8 threads up to global routing and
+14 for detailed routing). This RTL splits each wide
 clock gate into gates of about 64 registers (dpr_gated_register), because in
 run 005 seven gates sat about 140 ps ahead of their registers and their
 enables missed setup by up to 113 ps.
@@ -60,8 +60,9 @@ after the mean of all flops, most of which hang on the gated trees.
      -57.2   slack (VIOLATED)
 
 The hold pass was then allowed 40% more buffers (commit 5af06a4). It placed
-17,744 hold buffers (+8.0% cell area) and left -3.8 ps against the 10 ps
-margin, so every endpoint has at least 6 ps of hold slack at the tree.
+17,744 hold buffers (+8.0% cell area, 92,820 cells) and stopped with
+RSZ-0064 at a worst hold slack of -3.8 ps (u_payload_queue.in_stall, a scan
+input), with setup at +5.2 ps.
 
 Global routing
 --------------
@@ -80,9 +81,81 @@ the hold buffers of the 512 recirculation inputs sit:
 
 A second attempt with ``-allow_congestion`` got past the first route but
 stopped at the first incremental route after it (GRT-0116 again, since the
-incremental calls do not take that option), and the incremental route after
-repair_design ran 45 minutes on one thread without finishing before it was
-stopped. The recirculation pins take the M4 and M6 tracks of the side edges
-at a 72 nm pitch, so the horizontal layers have little to spare there. The
-flow now lowers the global router's reserve on M2, M4 and M6 from 25% to 5%
-over each recirculation strip and 20 um inside it (flow/route_pre.tcl).
+incremental calls do not take that option). In a third, the incremental route
+after repair_design ran 45 minutes on one thread without finishing and was
+stopped. A fourth lowered the router's reserve on M2, M4 and M6 from 25% to
+5% over each recirculation strip and 20 um inside it, and the overflow grew
+to 316 by iteration 20, so it was stopped too. The recirculation pins take the
+M4 and M6 tracks of the side edges at a 72 nm pitch, so the horizontal layers
+have little to spare there.
+
+The flow now runs its own global-route step (flow/global_route.tcl), which
+keeps the overflow for the detailed router and leaves out the incremental
+repair, so the tree's repair is the last one before routing.
+
+With that step the route ended as before, with the 47 overflows kept, and
+timing with global-route parasitics read:
+
+.. code-block:: text
+
+   slow     wns_ps -20.9   tns_ps -109.7   failing_endpoints 7
+    -20.9  u_payload_queue.u_head.q[513]/QN   u_stack_fifo.g_slot[2].u_slot.g_slice[7].u_gate.u_icg/ENA
+    -20.6  u_stack_fifo.u_head.q[641]/QN      u_beat_asm.u_out.q[343]/D
+   fast     worst_hold_ps -16.3   tns_ps -1309.9   failing_endpoints 259
+    -16.3  u_stack_fifo.g_slot[0].u_slot.q[438]/QN   u_stack_fifo.u_head.q[569]/SI
+   core_clk  mean_ps 391.2 / 203.0  port_registers 1342  worst_offset_ps 46.4  u_beat_asm.u_out.q[48]
+
+The hold misses are scan hops between the stack buffer's gated slices, and
+the worst port-register offset is now on the egress register, whose eight
+gates put its slices 46 ps from the mean (limit 30 ps).
+
+Detailed routing
+----------------
+
+The detailed router cleared the overflow and every marker in nine
+iterations, in 1 hour 40 minutes at 14 threads with a peak of 37 GB, and the
+flow's antenna check found nothing:
+
+.. code-block:: text
+
+   violations 38095 -> 6079 -> 4643 -> 252 -> 38 -> 24 -> 18 -> 18 -> 0
+   [INFO DRT-0267] cpu time = 19:16:28, elapsed time = 01:34:24, memory = 31870.42 (MB), peak = 37333.25 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+Final report
+------------
+
+The final report, with the extracted SPEF read for each corner, read:
+
+.. code-block:: text
+
+   slow     wns_ps -32.9   tns_ps -177.3   failing_endpoints 18
+    -32.9  u_payload_queue.u_head.q[513]/QN   u_stack_fifo.g_slot[0].u_slot.g_slice[7].u_gate.u_icg/ENA
+    -17.0  u_stack_fifo.u_head.q[641]/QN      u_beat_asm.u_out.q[311]/D
+   fast     worst_hold_ps -16.2   tns_ps -1169.1   failing_endpoints 266
+    -16.2  u_stack_fifo.g_slot[0].u_slot.q[435]/QN   u_stack_fifo.u_head.q[571]/SI
+   core_clk  mean_ps 362.7 / 188.5  port_registers 1342  worst_offset_ps 43.2  u_beat_asm.u_out.q[48]
+
+The setup misses are two logic paths, not gate placement. The payload head's
+byte count (q[513]) decides the pop that steers the stack-slot gate enables,
+and the stack head's length (q[641]) sets the rotation of the output beat.
+The hold misses are scan hops inside the stack buffer at FF. Neither was
+repaired after the tree, since global routing now runs without repair.
+
+.. image:: img/006_final.png
+   :width: 600
+
+The figures across the run are compared below.
+
+======================  =========  ==========  ==============  ==========
+Figure                  Placement  Clock tree  Global routing  Final
+======================  =========  ==========  ==============  ==========
+Setup WNS, SS (ps)      +33.5      +5.2        -20.9           -32.9
+Setup endpoints, SS     0          0           7               18
+Hold WNS (ps)           --         -3.8        -16.3 (FF)      -16.2 (FF)
+Hold endpoints, FF      --         --          259             266
+Port-register offset    --         --          46.4 ps         43.2 ps
+Cells                   72,516     92,820      93,868          93,868
+Overflow or markers     --         --          47              0
+======================  =========  ==========  ==============  ==========

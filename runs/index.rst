@@ -10,4 +10,7 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 003  3bef4ce  clock tree             -33.4     -0.03     -24.4       --        --          13,183      003_placement_and_clock_tree.rst
 004  3bef4ce  global routing         -99.6     -0.30     -30.3       0         --          13,183      004_global_route.rst
 005  3bef4ce  detailed routing, GDS  -113.3    -0.29     -40.1 (FF)  0         0 (router)  --          005_detailed_route.rst
+006  3f51766  placement              +33.5     0.0       --          --        --          11,742      006_full_pass.rst
+006  3f51766  clock tree             +5.2      0.0       -3.8        --        --          --          006_full_pass.rst
+006  3f51766  global routing         -20.9     -0.11     -16.3 (FF)  47        --          13,655      006_full_pass.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

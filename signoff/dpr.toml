@@ -8,10 +8,15 @@ design = "design.json"
 # About 90,000 cells and 17,800 flops, flat: the tools get three times their time-outs
 patience = 3
 
+# The routed database after its ECO (make eco); -D variant=base reads the
+# flow's own result before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/dpr/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/dpr/base/6_final.odb"
-gds   = "build/flow/results/asap7/dpr/base/6_final.gds"
+odb   = "build/flow/results/asap7/dpr/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/dpr/$variant/6_final.gds"
 
 # =============================================================================
 # Modes

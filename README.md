@@ -9,7 +9,7 @@ AXI4-Stream packet, one beat per cycle. It also carries a 512-bit
 recirculation bus across the block through two flop stages. The block is
 flat, in ASAP7, at 1.1 GHz, with ten SRAM macros.
 
-![Placed layout, trial at ENTRIES 10 (run 002)](runs/img/002_trial_place.png)
+![Placed layout of the frozen RTL (run 006)](runs/img/006_place.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour [doc/interface.rst](doc/interface.rst), the plan
@@ -21,27 +21,27 @@ rules [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 The table below holds the specification's targets against what has been
 measured so far, each with the run and commit that produced it. The layout
-runs use the RTL of commit 3bef4ce. The block is not signed off: no whole sign-off run
-has been made yet (see Status).
+figures are from run 006 on the frozen RTL of commit 3f51766. The block is not
+signed off (see Status).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 563 Gb/s | 563.3 Gb/s (4,000 beats in 4,000 cycles) | bench `+test=workload`, CI function step, fbf8d16 |
-| Latency, idle | at most 11 cycles | 8 cycles | bench `+test=latency`, fbf8d16 |
-| Bench | 12 runs, under 40 s | 12 runs pass, 2.3 s | CI function step, fbf8d16 |
-| Coverage | 90% of lines and branches | 100% and 100% (2 points excluded with a reason) | CI function step, fbf8d16 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | CI function step, fbf8d16 |
+| Throughput | at least 563 Gb/s | 563.3 Gb/s (4,000 beats in 4,000 cycles) | bench `+test=workload`, `signoff --only bench`, cbaa47d |
+| Latency, idle | at most 11 cycles | 8 cycles | bench `+test=latency`, cbaa47d |
+| Bench | 12 runs, under 40 s | 12 runs pass | `signoff --only bench`, cbaa47d |
+| Coverage | 90% of lines and branches | 100% (507 lines) and 100% (220 branches), 2 points excluded with a reason | `signoff --only coverage`, cbaa47d |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | `signoff --only mutants`, cbaa47d |
 | Entries per template | 10 to 12, nearest 52,000 cells | 10 (68,497 cells; 76,181 at 12) | run 001, c963917 |
-| Cells after synthesis | about 52,000 | 68,469, 17,774 flops | run 003, 3bef4ce |
-| Macros | 10, at least 3,651 um2 | 10, 3,651.6 um2 | run 003, 3bef4ce |
-| Outline | 1.5 to 1, long side east-west | 226.8 x 151.2 um, 1.500 | run 003, 3bef4ce |
-| Utilization at placement entry | 46% | 46.08% | run 003, 3bef4ce |
-| Placed setup at SS, 909 ps | WNS no worse than -45 ps | +16.7 ps (kit), -7.1 ps (update's capacitance) | run 003, 3bef4ce |
-| Setup after the clock tree, SS | met | -33.4 ps, 1 endpoint | run 003, 3bef4ce |
-| Hold after the clock tree, SS | met | -24.4 ps, 725 endpoints | run 003, 3bef4ce |
-| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops, 2 lockup latches | run 003, 3bef4ce |
-| SLVT share | at most 35% | 6.3% after the clock tree | run 003, 3bef4ce |
-| Banned-on-update cells | 0 | 0 | run 003, 3bef4ce |
+| Cells after synthesis | about 52,000 | 70,296, 17,774 flops | run 006, 3f51766 |
+| Macros | 10, at least 3,651 um2 | 10, 3,651.6 um2 | run 006, 3f51766 |
+| Outline | 1.5 to 1, long side east-west | 227.61 x 151.74 um, 1.500 | run 006, 3f51766 |
+| Utilization at placement entry | 46% | 46.07% | run 006, 3f51766 |
+| Placed setup at SS, 909 ps | WNS no worse than -45 ps | +33.5 ps (kit), +3.4 ps (update's capacitance) | run 006, 3f51766 |
+| Setup and hold after the clock tree | met | setup +5.2 ps; hold -3.8 ps after 17,744 hold buffers | run 006, 3f51766 |
+| Global routing | no overflow on M2 to M7 | 47 overflows beside the east recirculation strip; setup -20.9 ps, hold -16.3 ps at FF | run 006, 3f51766 |
+| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops, 2 lockup latches | run 006, 3f51766 |
+| SLVT share | at most 35% | 5.0% at global routing | run 006, 3f51766 |
+| Banned-on-update cells | 0 | 0 | run 006, 3f51766 |
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Routing, DRC, LVS, antennas | clean on M1 to M7 | not measured yet | |
 
