@@ -124,6 +124,9 @@ if { [lindex $core_latency 0] - [lindex $cfg_latency 0] > 0 } {
     set cfg_latency [dpr::mean_clock_latency cfg_clk]
   }
 }
+# The chain's supply pins are tied before the don't-touch mark, which
+# global_connect skips (ODB-0383)
+global_connect
 if { $stage_count } {
   set_dont_touch [get_cells dpr_cfg_clk_delay_*]
 }

@@ -19,9 +19,13 @@ read_spef -corner fast $spef
 # Supply ties
 # -----------------------------------------------------------------------------
 
-# The cfg_clk delay chain is inserted after the tree's global_connect, so its
-# supply pins are tied here.
+# The cfg_clk delay chain is inserted after the tree's global_connect and
+# marked don't-touch, which global_connect skips (ODB-0383), so its supply pins
+# are tied here with the mark lifted.
+set delay_chain [get_cells dpr_cfg_clk_delay_*]
+unset_dont_touch $delay_chain
 global_connect
+set_dont_touch $delay_chain
 
 # -----------------------------------------------------------------------------
 # Setup by threshold swap
