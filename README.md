@@ -40,38 +40,44 @@ signed off (see Status).
 | Setup and hold after the clock tree | met | setup +5.2 ps; hold -3.8 ps after 17,744 hold buffers | run 006, 3f51766 |
 | Global routing | no overflow on M2 to M7 | 47 overflows beside the east recirculation strip; setup -20.9 ps, hold -16.3 ps at FF | run 006, 3f51766 |
 | Scan | 24 chains within 10% | 24 chains of 740 and 741 flops, 2 lockup latches | run 006, 3f51766 |
-| SLVT share | at most 35% | 5.0% at global routing | run 006, 3f51766 |
+| SLVT share | at most 35% | 5.0% at global routing (70 more cells after the ECO) | run 006, 3f51766 |
 | Banned-on-update cells | 0 | 0 | run 006, 3f51766 |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Routing, DRC, LVS, antennas | clean on M1 to M7 | not measured yet | |
+| Setup at sign-off, SS, 909 ps | met | met after the ECO's 70 SLVT swaps (-32.9 ps before, 18 endpoints) | run 006 ECO, 4706f73 |
+| Hold at sign-off | met at every corner | -16.2 ps at FF (263 endpoints), -9.3 ps at TT (28); removal in shift mode -69.7 ps | run 006 ECO, 4706f73 |
+| Static IR drop | at most 3% per rail | VDD 0.97%, VSS 1.54% | run 006 ECO, 4706f73 |
+| Routing, DRC, LVS, antennas | clean on M1 to M7 | 0 router markers; sign-off drc, lvs, antenna and routing pass | run 006 ECO, 4706f73 |
 
 ## Status
 
-The RTL, testbench, reference model, constraints, floorplan and flow through
-the clock tree and global routing are in place, and CI holds the function
-checks, the flow through global placement and the floorplan to their
-targets. What is open:
+The RTL is frozen at commit 3f51766. Its last changes were the split clock
+gates (dpr_gated_register), which run 005's misses on seven clock-gate enables
+called for, the egress reset taken off the gate enable, and CORE_RESET held at
+1 while the cfg side settles after its reset (review item R12 in
+[doc/design_review.rst](doc/design_review.rst)). Later changes are to the
+testbench, constraints, flow and documents only.
 
-- No whole sign-off run has been made. Run 005 routed the design with no
-  router marker and wrote a GDS, but setup (-113.3 ps on clock-gate enables)
-  and hold (-40.1 ps at FF) are open, and DRC, LVS, antenna, power and IR-drop
-  figures do not exist yet. Every such check stands in `signoff/pending`.
-- After global routing the slow corner misses setup by up to 99.6 ps on the
-  enables of five clock gates (egress, payload prefetch, stack buffer) and
-  hold by up to 30.3 ps on short scan hops and payload inputs. The clock
-  gates' clock pins sit near the root of the tree, ahead of the registers
-  they gate, so their enables have less of the cycle.
-- The lower row of payload macros lies 2.8 um south of the die's middle, so
+Run 006 took the frozen RTL to a routed database and GDS with no router
+marker, and an ECO stage (`make eco`, flow/eco.tcl) then swapped 70 cells to
+SLVT on the paths under 5 ps of setup slack and tied the supplies of the
+cfg_clk delay chain. The whole sign-off run on that database is recorded in
+[runs/006_full_pass.rst](runs/006_full_pass.rst), and every miss stands in
+`signoff/pending` with its figure. What is open:
+
+- Hold at FF and TT: 263 scan hops inside the stack buffer miss by up to
+  16.2 ps, because global routing ran without repair. They need hold buffers
+  and an incremental route, which the ECO stage does not do yet.
+- Clock slew: five clock pins of the scan lockup latches reach 108.9 ps at TT
+  (limit 60 ps). The port-register item passes at sign-off, while the flow's
+  own report puts the egress register's slices 43.2 ps from its mean.
+- Slew: about 170 pins exceed 320 ps at SS, the worst on the recirculation
+  registers' scan enable.
+- Removal in shift mode: cfg_rst_n reaches the cfg reset synchronizer's set
+  pins 70 ps too early against cfg_clk at SS.
+- The lower row of payload macros lies 0.75 um south of the die's middle, so
   the floorplan check's quadrant item fails (listed in `signoff/pending`).
-- Four mutants survive (29 of 30 and 17 of 20 caught, above the bars); the
-  reasons are in the CI log of the function step.
+- Two mutants survive (30 of 30 and 18 of 20 caught). Mutant 103 shows only
+  with core_clk under about 600 MHz, and mutant 109 needs 2^32 events.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
-- The RTL is frozen at commit 3f51766. Its last changes were the split clock
-  gates (dpr_gated_register), which run 005's misses on seven clock-gate
-  enables called for, the egress reset taken off the gate enable, and
-  CORE_RESET held at 1 while the cfg side settles after its reset (review
-  item R12 in [doc/design_review.rst](doc/design_review.rst)). Later changes
-  are to the testbench, constraints, flow and documents only.
 
 The kit update and its ECO (level dpr_eco) have not been started.
 
@@ -105,7 +111,8 @@ cell checks and their failing case. It prints `ci: N passed, N failed`.
 | Command | Result |
 |---|---|
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage under `build/flow/`; a stage reruns only when the content of its inputs changes |
-| `make signoff` | the layout to GDS, the sign-off command and the project's own checks |
+| `make eco` | threshold swaps and supply ties on the routed database, as the flow variant `eco`, which sign-off reads |
+| `make signoff` | the layout to GDS and its ECO, the sign-off command and the project's own checks |
 | `make fourstate`, `make scan-shift`, `make check-cells`, `make check-floorplan` | the own checks, each with a `-bad` target that shows it failing |
 
 `build/` should be a link to a folder outside the checkout, such as
