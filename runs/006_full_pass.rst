@@ -206,6 +206,7 @@ there with their figures.
 
 .. code-block:: text
 
+   slack  setup_slack_ns 0.00566 (SS), power_mw 56.4895 (TT, workload run), wire_length_um 954591
    ir     VDD worst drop 6.82 mV (0.97 %), VSS 10.8 mV (1.54 %), static at TT, 147 and 126 feed points
    drc    the deck ran on 74 of the die's 368 windows; 32415 markers lie in 17 rules that stock blocks break too
    lvs    black boxes with no layout, taken as their LEF pins: fakeram_256x64, fakeregfile_128x64
@@ -223,6 +224,10 @@ synchronizer directly through the test-mode bypass. The lockup latches'
 clock pins hang on slow nets outside the tree. The port-register item of the
 clocks check passed, while the flow's own report puts the egress register's
 slices 43.2 ps from its mean, so the two measure the mean differently.
+
+The main figures were written to runs/signoff.csv by a second run with
+``--record --only design,bench,size,slack,power,routing`` on the same
+database, so that later runs are compared with them.
 
 The project's own checks on the same database all passed (scan shift through
 the 24 chains of the final netlist and its broken-chain case, four-state run

@@ -42,7 +42,7 @@ signed off (see Status).
 | Scan | 24 chains within 10% | 24 chains of 740 and 741 flops, 2 lockup latches | run 006, 3f51766 |
 | SLVT share | at most 35% | 5.0% at global routing (70 more cells after the ECO) | run 006, 3f51766 |
 | Banned-on-update cells | 0 | 0 | run 006, 3f51766 |
-| Setup at sign-off, SS, 909 ps | met | met after the ECO's 70 SLVT swaps (-32.9 ps before, 18 endpoints) | run 006 ECO, 4706f73 |
+| Setup at sign-off, SS, 909 ps | met | +5.7 ps after the ECO's 70 SLVT swaps (-32.9 ps before, 18 endpoints) | run 006 ECO, 4706f73 |
 | Hold at sign-off | met at every corner | -16.2 ps at FF (263 endpoints), -9.3 ps at TT (28); removal in shift mode -69.7 ps | run 006 ECO, 4706f73 |
 | Static IR drop | at most 3% per rail | VDD 0.97%, VSS 1.54% | run 006 ECO, 4706f73 |
 | Routing, DRC, LVS, antennas | clean on M1 to M7 | 0 router markers; sign-off drc, lvs, antenna and routing pass | run 006 ECO, 4706f73 |
