@@ -198,11 +198,21 @@ Sign-off
 --------
 
 The whole sign-off run on the ECO result (``signoff run signoff/dpr.toml``,
-commit 4706f73, 8 jobs, about 55 minutes) gave the verdict below. The checks
-that had no figure before (placement, macros, routing, antennas, power,
-IR drop, DRC, LVS, equivalence, the gate simulation and the crossings) all
-passed, so their rows left signoff/pending, and the misses that remain stand
-there with their figures.
+commit 4706f73, 8 jobs, 52 minutes) ended with SIGNOFF FAIL. It read the
+pending list of run 005, so 20 checks that passed (placement, macros, grid,
+routing, antennas, power, IR drop, DRC, LVS, corners, parasitics, sdc,
+constrained, exceptions, goals, equivalence, rtl, structure, crossings and
+the gate simulation) failed only on their own rows, under which nothing
+failed. Those rows were removed in commit 7424cc8. The misses that remain
+are slack, clocks and electrical, which stand in signoff/pending with their
+figures, and record, which lacks 8 figures (see below). A whole run with the
+new list has not been made, so the verdict SIGNOFF OPEN that it should give
+is not shown here.
+
+.. code-block:: text
+
+   SIGNOFF FAIL dpr (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, goals, record; open: slack, clocks, electrical
+   fail listed: 8 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2, die_area_um2, die_aspect, excepted_endpoints and 3 more
 
 .. code-block:: text
 
@@ -227,7 +237,9 @@ slices 43.2 ps from its mean, so the two measure the mean differently.
 
 The main figures were written to runs/signoff.csv by a second run with
 ``--record --only design,bench,size,slack,power,routing`` on the same
-database, so that later runs are compared with them.
+database, so that later runs are compared with them. The figures of the
+sdc, constrained, exceptions and goals checks are not in it yet, which is the
+record check's miss.
 
 The project's own checks on the same database all passed (scan shift through
 the 24 chains of the final netlist and its broken-chain case, four-state run

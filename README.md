@@ -60,8 +60,11 @@ Run 006 took the frozen RTL to a routed database and GDS with no router
 marker, and an ECO stage (`make eco`, flow/eco.tcl) then swapped 70 cells to
 SLVT on the paths under 5 ps of setup slack and tied the supplies of the
 cfg_clk delay chain. The whole sign-off run on that database is recorded in
-[runs/006_full_pass.rst](runs/006_full_pass.rst), and every miss stands in
-`signoff/pending` with its figure. What is open:
+[runs/006_full_pass.rst](runs/006_full_pass.rst). It ended with SIGNOFF FAIL,
+because it read the pending rows of the run before, under which nothing
+failed any more. With those rows removed, every miss stands in
+`signoff/pending` with its figure, but no whole run has been made with that
+list yet. What is open:
 
 - Hold at FF and TT: 263 scan hops inside the stack buffer miss by up to
   16.2 ps, because global routing ran without repair. They need hold buffers
@@ -77,6 +80,9 @@ cfg_clk delay chain. The whole sign-off run on that database is recorded in
   the floorplan check's quadrant item fails (listed in `signoff/pending`).
 - Two mutants survive (30 of 30 and 18 of 20 caught). Mutant 103 shows only
   with core_clk under about 600 MHz, and mutant 109 needs 2^32 events.
+- runs/signoff.csv lacks the 8 figures of the size, sdc, constrained,
+  exceptions and goals checks, so the record check fails until a whole run
+  with `--record` writes them.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
 
 The kit update and its ECO (level dpr_eco) have not been started.
