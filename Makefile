@@ -127,20 +127,27 @@ final: route
 	  $(ORFS) run RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=6_3_image OR_ARGS=-gui \
 	    DPR_IMAGE_ODB=6_final.odb DPR_IMAGE_PNG=$(FLOW_WORK)/final.png)
 
-# The last setup misses of the routed database are mended by threshold swaps,
-# which keep every footprint and wire, as the flow variant eco
+# The last misses of the routed database (setup, hold, data and clock-pin
+# slew, removal at the reset synchronizers in shift mode) are mended on a
+# copy of it, with incremental routing, as the flow variant eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dpr/eco
 ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/dpr/eco
 
 eco: final
-	$(call run_stage,eco,flow/eco.tcl flow/report_route.tcl,End,final,$(ECO_RESULTS)/6_final.gds, \
-	  mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS) && \
-	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(RESULTS)/5_route.sdc $(ECO_RESULTS)/ && \
+	$(call run_stage,eco,flow/eco.tcl flow/eco_swap.tcl flow/eco_lib.tcl flow/report_route.tcl flow/report_shift.tcl flow/image.tcl constraints/dpr_shift.sdc,End,final,$(ECO_RESULTS)/6_final.gds, \
+	  rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS) && \
+	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(RESULTS)/5_route.sdc $(RESULTS)/2_floorplan.sdc $(ECO_RESULTS)/ && \
 	  cp $(FLOW_WORK)/objects/asap7/dpr/base/klayout.lyt $(FLOW_WORK)/objects/asap7/dpr/base/klayout_tech.lef $(ECO_OBJECTS)/ && \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco && \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report && \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=7_2_swap && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/report_route.tcl RUN_LOG_NAME_STEM=7_2_report \
-	    DPR_REPORT_ODB=6_final.odb DPR_REPORT_STAGE=final)
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/report_route.tcl RUN_LOG_NAME_STEM=7_3_report \
+	    DPR_REPORT_ODB=6_final.odb DPR_REPORT_STAGE=final && \
+	  cp constraints/dpr_shift.sdc $(ECO_RESULTS)/6_shift.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/report_shift.tcl RUN_LOG_NAME_STEM=7_4_shift && \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=7_5_image OR_ARGS=-gui \
+	    DPR_IMAGE_ODB=6_final.odb DPR_IMAGE_PNG=$(FLOW_WORK)/eco.png)
 
 views: final
 	$(call run_stage,views,flow/config.mk,End,final,$(RESULTS)/dpr.lef, \
@@ -229,8 +236,11 @@ scan-shift-bad:
 signoff: eco
 	scripts/signoff_all.sh
 
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	signoff run signoff/dpr.toml --out build/signoff/dpr -j $(NUM_CORES)
+	signoff run signoff/dpr.toml --out build/signoff/dpr -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # IR-drop feed points for the sign-off configuration, from the floorplan
 power-sources:

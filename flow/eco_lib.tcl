@@ -1,0 +1,473 @@
+# -----------------------------------------------------------------------------
+# eco_lib.tcl
+# Procedures of the ECO stage on the routed database
+# -----------------------------------------------------------------------------
+
+namespace eval dpr {}
+
+# -----------------------------------------------------------------------------
+# Threshold swaps
+# -----------------------------------------------------------------------------
+
+# LVT, RVT and SLVT cells share one footprint and one pin layout, so a swap
+# between them needs no placement or routing change. FLAVOUR is L, R or SL.
+# The platform's SDF* and ICG* patterns keep synthesis and repair from
+# mapping to scan flops and clock gates; they do not bar another threshold of
+# a scan flop already placed, so flops are checked against the rest of the
+# list only.
+proc dpr::vt_twin { master_name flavour } {
+  if { ![regsub {_ASAP7_75t_(L|R|SL)$} $master_name "_ASAP7_75t_$flavour" twin] } {
+    return ""
+  }
+  if { $twin eq $master_name } {
+    return ""
+  }
+  set flop [regexp {^(DFF|SDF)} $twin]
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { $flop && $pattern in {SDF* ICG*} } {
+      continue
+    }
+    if { [string match $pattern $twin] } {
+      return ""
+    }
+  }
+  set master [[ord::get_db] findMaster $twin]
+  if { $master eq "NULL" } {
+    return ""
+  }
+  return $master
+}
+
+proc dpr::slvt_twin { master_name } {
+  return [dpr::vt_twin $master_name SL]
+}
+
+# The worst slack through an instance's output pins: setup at the slow
+# corner (max) or hold at the fast corner (min). OpenSTA's slack_max and
+# slack_min pin properties stopped this build (SIGBUS), so a path search
+# through each pin gives the figure.
+proc dpr::output_slack { inst side } {
+  set corner [expr { $side eq "max" ? "slow" : "fast" }]
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    foreach path [find_timing_paths -path_delay $side -corner $corner -through $pin] {
+      set slack [get_property $path slack]
+      if { $slack ne "" && $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Each round swaps every logic cell on the paths under MARGIN ps of setup
+# slack that has an SLVT twin outside the don't-use list, unless its output is
+# within HOLD_GUARD ps of a hold miss. The margin covers the change in pin
+# capacitance, which the extracted parasitics do not see.
+proc dpr::swap_to_slvt { margin rounds { hold_guard -1e9 } } {
+  set swapped 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max $margin]
+    if { [llength $paths] == 0 } {
+      break
+    }
+    set candidates {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [sta::sta_to_db_pin [get_property $point pin]]
+        if { $pin eq "NULL" } {
+          continue
+        }
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        if { [dpr::is_flop $master] || [string match ICG* [$master getName]] } {
+          continue
+        }
+        set twin [dpr::slvt_twin [$master getName]]
+        if { $twin eq "" } {
+          continue
+        }
+        dict set candidates [$inst getName] [list $inst $twin]
+      }
+    }
+    # A new path search frees the paths above, so the guard comes after.
+    dict for { name entry } $candidates {
+      if { [dpr::output_slack [lindex $entry 0] min] < $hold_guard } {
+        dict unset candidates $name
+      }
+    }
+    if { [dict size $candidates] == 0 } {
+      break
+    }
+    dict for { name entry } $candidates {
+      lassign $entry inst twin
+      $inst swapMaster $twin
+      incr swapped
+    }
+    puts [format "dpr: round %d, %d endpoints under %.1f ps, %d cells swapped to SLVT" \
+      $round [llength $paths] $margin [dict size $candidates]]
+  }
+  puts "dpr: $swapped threshold swaps to SLVT"
+  return $swapped
+}
+
+# Each round swaps the logic cells on the paths under MARGIN ps of hold slack
+# at the fast corner to RVT, unless their output is within SETUP_GUARD ps of
+# a setup miss. Flops, latches and clock gates stay LVT, as the plan sets.
+proc dpr::swap_to_rvt { margin rounds setup_guard } {
+  set swapped 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set paths [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max $margin]
+    if { [llength $paths] == 0 } {
+      break
+    }
+    set candidates {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [sta::sta_to_db_pin [get_property $point pin]]
+        if { $pin eq "NULL" } {
+          continue
+        }
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        if { [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]] } {
+          continue
+        }
+        set twin [dpr::vt_twin [$master getName] R]
+        if { $twin eq "" } {
+          continue
+        }
+        dict set candidates [$inst getName] [list $inst $twin]
+      }
+    }
+    # A new path search frees the paths above, so the guard comes after.
+    dict for { name entry } $candidates {
+      if { [dpr::output_slack [lindex $entry 0] max] < $setup_guard } {
+        dict unset candidates $name
+      }
+    }
+    if { [dict size $candidates] == 0 } {
+      break
+    }
+    dict for { name entry } $candidates {
+      lassign $entry inst twin
+      $inst swapMaster $twin
+      incr swapped
+    }
+    puts [format "dpr: round %d, %d endpoints under %.1f ps of hold, %d cells swapped to RVT" \
+      $round [llength $paths] $margin [dict size $candidates]]
+  }
+  puts "dpr: $swapped threshold swaps to RVT"
+  return $swapped
+}
+
+# -----------------------------------------------------------------------------
+# Placement record
+# -----------------------------------------------------------------------------
+
+# The footprint of a master without its threshold flavour
+proc dpr::footprint { master } {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} base
+  return $base
+}
+
+# Name -> {footprint x y orient} of every placed standard cell
+proc dpr::placement_record { } {
+  set record [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [dpr::is_physical_only $master] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict set record [$inst getName] [list [dpr::footprint $master] $x $y [$inst getOrient]]
+  }
+  return $record
+}
+
+# Instances that are new, moved or of another footprint since RECORD
+proc dpr::changed_instances { record } {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [dpr::is_physical_only $master] } {
+      continue
+    }
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set now [list [dpr::footprint $master] $x $y [$inst getOrient]]
+    if { ![dict exists $record $name] || [dict get $record $name] ne $now } {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Legalizes the new and resized cells around the others, which are locked for
+# the call so that only the changed cells move.
+proc dpr::legalize_changed { record } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $record $name] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set now [list [dpr::footprint $master] $x $y [$inst getOrient]]
+    if { [dict get $record $name] eq $now } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "dpr: [llength $locked] cells locked during legalization"
+}
+
+# Standard cells in the row of INST and the rows above and below whose
+# outlines come within GAP microns of it in x
+proc dpr::row_neighbours { rows inst gap } {
+  set box [$inst getBBox]
+  set reach [dpr::dbu $gap]
+  set height [expr { [$box yMax] - [$box yMin] }]
+  set xl [expr { [$box xMin] - $reach }]
+  set xh [expr { [$box xMax] + $reach }]
+  set found {}
+  foreach y [list [expr { [$box yMin] - $height }] [$box yMin] [$box yMax]] {
+    if { ![dict exists $rows $y] } {
+      continue
+    }
+    foreach entry [dict get $rows $y] {
+      lassign $entry other oxl oxh
+      if { $other ne $inst && $oxh >= $xl && $oxl <= $xh } {
+        lappend found $other
+      }
+    }
+  }
+  return $found
+}
+
+# Removes the detailed wires of every signal net on a changed instance and on
+# its neighbours in its own and the adjacent rows, so that the detailed router routes them again
+# from their guides. A neighbour's pin can lose the access point that its old
+# wire ends on once a new cell abuts it, and the router then stops with
+# DRT-1231 on a net that no edit touched (a trial on run 006's database
+# stopped so on a stack-buffer flop's scan enable).
+proc dpr::unroute_changed { record gap } {
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list $inst [$box xMin] [$box xMax]]
+  }
+  set changed [dpr::changed_instances $record]
+  set touched [dict create]
+  foreach inst $changed {
+    dict set touched [$inst getName] $inst
+    foreach other [dpr::row_neighbours $rows $inst $gap] {
+      dict set touched [$other getName] $other
+    }
+  }
+  set nets [dict create]
+  dict for { name inst } $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      if { [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      dict set nets [$net getName] $net
+    }
+  }
+  set unrouted 0
+  dict for { name net } $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts [format "dpr: %d changed cells and %d neighbours, %d nets unrouted" \
+    [llength $changed] [expr { [dict size $touched] - [llength $changed] }] $unrouted]
+  return $unrouted
+}
+
+# -----------------------------------------------------------------------------
+# Clock-pin slew
+# -----------------------------------------------------------------------------
+
+# Register and latch clock pins whose slew at the slow corner exceeds LIMIT
+# ps, grouped by the net that clocks them: {net {iterm ...} ...}
+proc dpr::slow_clock_sinks { limit } {
+  set groups [dict create]
+  foreach clock_pin [get_pins */CLK] {
+    set inst [[sta::sta_to_db_pin $clock_pin] getInst]
+    set master [$inst getMaster]
+    if { ![dpr::is_flop $master] && ![string match {DLL*} [$master getName]] } {
+      continue
+    }
+    if { [get_property $clock_pin slew_max] <= $limit } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  return $groups
+}
+
+# Each net with such sinks gets a clone of its driver, a tree buffer, on the
+# driver's own input net, placed at the centre of those sinks, which move to
+# the clone. The sinks keep their depth in the tree, so their latency stays
+# close, and the long branch that made the slew (a lockup latch hung on a
+# trunk net, a leaf reaching into a recirculation strip) becomes the clone's
+# input wire.
+proc dpr::split_slow_clock_nets { limit } {
+  set block [ord::get_db_block]
+  set count 0
+  dict for { net_name sinks } [dpr::slow_clock_sinks $limit] {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![dpr::is_repeater [$driver getMaster]] } {
+      error "dpr: the clock net $net_name has no buffer driver"
+    }
+    set input_net ""
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input_net [$iterm getNet]
+      }
+    }
+    set xs 0
+    set ys 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      set xs [expr { $xs + $x }]
+      set ys [expr { $ys + $y }]
+    }
+    set x [expr { round($xs / [llength $sinks]) }]
+    set y [expr { round($ys / [llength $sinks]) }]
+    set name [format "dpr_eco_clkbuf_%d" $count]
+    set clone [odb::dbInst_create $block [$driver getMaster] $name]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    set clone_net [odb::dbNet_create $block ${name}_net]
+    $clone_net setSigType CLOCK
+    foreach iterm [$clone getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm connect $input_net
+      } elseif { [$iterm isOutputSignal] } {
+        $iterm connect $clone_net
+      }
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    puts [format "dpr: %d sinks of %s moved to %s at (%.2f, %.2f) on %s" \
+      [llength $sinks] $net_name $name [dpr::um $x] [dpr::um $y] [$input_net getName]]
+    incr count
+  }
+  return $count
+}
+
+# -----------------------------------------------------------------------------
+# Reset synchronizer removal
+# -----------------------------------------------------------------------------
+
+# Puts COUNT buffers of BUFFER_CELL ahead of the asynchronous pins of the
+# reset synchronizer SYNC that the reset port drives (not the tied ones), so
+# that the release reaches the synchronizer after the hold window of the
+# clock edge that launches it.
+proc dpr::delay_reset_sync { sync count buffer_cell } {
+  set loads {}
+  set net_name ""
+  foreach pin [get_pins ${sync}.*/*] {
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    if { [get_property $pin lib_pin_name] ni {SETN RESETN} } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+        set tied 1
+      }
+    }
+    if { $tied } {
+      continue
+    }
+    if { $net_name ne "" && [$net getName] ne $net_name } {
+      error "dpr: the reset pins of $sync are on more than one net"
+    }
+    set net_name [$net getName]
+    lappend loads [get_full_name $pin]
+  }
+  if { [llength $loads] == 0 } {
+    error "dpr: no reset pin of $sync"
+  }
+  set inst [[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getInst]
+  lassign [$inst getLocation] x y
+  set base "dpr_eco_[string map {. _} $sync]_delay"
+  for { set i 0 } { $i < $count } { incr i } {
+    insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $loads \
+      -location [list [dpr::um $x] [dpr::um $y]] -buffer_name ${base}_$i -net_name ${base}_net_$i
+    # insert_buffer numbers the new net, so the next buffer goes on the net
+    # that the loads are on now.
+    set net_name [[[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getNet] getName]
+  }
+  puts "dpr: $count x $buffer_cell ahead of [join $loads {, }]"
+}
+
+# The buffer that drives the asynchronous pins of the reset synchronizer SYNC
+# from its port goes to RVT, which delays the release at the synchronizer by a
+# few ps at every corner without a placement change.
+proc dpr::slow_reset_input { sync } {
+  set drivers [dict create]
+  foreach pin [get_pins ${sync}.*/*] {
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    if { [get_property $pin lib_pin_name] ni {SETN RESETN} } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set inst [$iterm getInst]
+        if { [dpr::is_repeater [$inst getMaster]] } {
+          dict set drivers [$inst getName] $inst
+        }
+      }
+    }
+  }
+  dict for { name inst } $drivers {
+    set twin [dpr::vt_twin [[$inst getMaster] getName] R]
+    if { $twin ne "" } {
+      puts "dpr: $name ([[$inst getMaster] getName]) ahead of $sync to [$twin getName]"
+      $inst swapMaster $twin
+    }
+  }
+}
