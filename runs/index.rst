@@ -15,4 +15,6 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 006  3f51766  global routing         -20.9     -0.11     -16.3 (FF)  47        --          13,655      006_full_pass.rst
 006  3f51766  detailed routing, GDS  -32.9     -0.18     -16.2 (FF)  0         0 (router)  13,655      006_full_pass.rst
 006  4706f73  ECO, sign-off          +7.2      0.0       -16.2 (FF)  --        pass        13,655      006_full_pass.rst
+007  d8a9893  ECO route, GDS         +5.8      0.0       -2.6 (FF)   --        0 (router)  13,712      007_eco_closure.rst
+007  d8a9893  ECO, sign-off          +6.9      0.0       -4.9 shift  --        pass        13,712      007_eco_closure.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

@@ -9,7 +9,7 @@ AXI4-Stream packet, one beat per cycle. It also carries a 512-bit
 recirculation bus across the block through two flop stages. The block is
 flat, in ASAP7, at 1.1 GHz, with ten SRAM macros.
 
-![Placed layout of the frozen RTL (run 006)](runs/img/006_place.png)
+![Routed layout of the frozen RTL after its ECO (run 007)](runs/img/007_eco.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour [doc/interface.rst](doc/interface.rst), the plan
@@ -21,8 +21,8 @@ rules [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 The table below holds the specification's targets against what has been
 measured so far, each with the run and commit that produced it. The layout
-figures are from run 006 on the frozen RTL of commit 3f51766. The block is not
-signed off (see Status).
+figures are from run 006 on the frozen RTL of commit 3f51766 and from run
+007, its ECO (commit d8a9893). The block is not signed off (see Status).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -40,12 +40,17 @@ signed off (see Status).
 | Setup and hold after the clock tree | met | setup +5.2 ps; hold -3.8 ps after 17,744 hold buffers | run 006, 3f51766 |
 | Global routing | no overflow on M2 to M7 | 47 overflows beside the east recirculation strip; setup -20.9 ps, hold -16.3 ps at FF | run 006, 3f51766 |
 | Scan | 24 chains within 10% | 24 chains of 740 and 741 flops, 2 lockup latches | run 006, 3f51766 |
-| SLVT share | at most 35% | 5.0% at global routing (70 more cells after the ECO) | run 006, 3f51766 |
-| Banned-on-update cells | 0 | 0 | run 006, 3f51766 |
-| Setup at sign-off, SS, 909 ps | met | +5.7 ps after the ECO's 70 SLVT swaps (-32.9 ps before, 18 endpoints) | run 006 ECO, 4706f73 |
-| Hold at sign-off | met at every corner | -16.2 ps at FF (263 endpoints), -9.3 ps at TT (28); removal in shift mode -69.7 ps | run 006 ECO, 4706f73 |
-| Static IR drop | at most 3% per rail | VDD 0.97%, VSS 1.54% | run 006 ECO, 4706f73 |
-| Routing, DRC, LVS, antennas | clean on M1 to M7 | 0 router markers; sign-off drc, lvs, antenna and routing pass | run 006 ECO, 4706f73 |
+| SLVT share | at most 35% | 5.08% after the ECO | run 007, d8a9893 |
+| Banned-on-update cells | 0 | 0 | run 007, d8a9893 |
+| Setup at sign-off, SS, 909 ps | met | +6.9 ps | run 007 sign-off, d8a9893 |
+| Hold at sign-off, function mode | met at every corner | +11.5 ps SS, +10.0 ps TT, -0.04 ps FF (1 scan hop) | run 007 sign-off, d8a9893 |
+| Shift mode | met | removal at the core reset synchronizer -4.9 ps SS, -4.6 TT, -4.7 FF; hold -2.6 ps FF on one crossing | run 007 sign-off, d8a9893 |
+| Slew | at most 320 ps | 43 pins over at SS (worst 393.3 ps); TT and FF pass | run 007 sign-off, d8a9893 |
+| Clock-pin slew at TT | at most 60 ps | 50.5 ps | run 007 sign-off, d8a9893 |
+| Port registers against the mean | sign-off: 5% of the period (45.45 ps) | 44.3 ps | run 007 sign-off, d8a9893 |
+| Power, workload at TT | no target | 56.6 mW | run 007 sign-off, d8a9893 |
+| Static IR drop | at most 3% per rail | 1.54% (10.8 mV) | run 007 sign-off, d8a9893 |
+| Routing, DRC, LVS, antennas | clean on M1 to M7 | 0 router markers after the ECO route; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 007 sign-off, d8a9893 |
 
 ## Status
 
@@ -57,32 +62,36 @@ called for, the egress reset taken off the gate enable, and CORE_RESET held at
 testbench, constraints, flow and documents only.
 
 Run 006 took the frozen RTL to a routed database and GDS with no router
-marker, and an ECO stage (`make eco`, flow/eco.tcl) then swapped 70 cells to
-SLVT on the paths under 5 ps of setup slack and tied the supplies of the
-cfg_clk delay chain. The whole sign-off run on that database is recorded in
-[runs/006_full_pass.rst](runs/006_full_pass.rst). It ended with SIGNOFF FAIL,
-because it read the pending rows of the run before, under which nothing
-failed any more. With those rows removed, every miss stands in
-`signoff/pending` with its figure, but no whole run has been made with that
-list yet. What is open:
+marker ([runs/006_full_pass.rst](runs/006_full_pass.rst)). Run 007
+([runs/007_eco_closure.rst](runs/007_eco_closure.rst)) reran the committed
+flow from the clock tree to global routing, which reproduced run 006's
+figures, and took run 006's routed database through the ECO stage (`make
+eco`: flow/eco.tcl, flow/eco_swap.tcl). Its whole sign-off run with `--record`
+ended with SIGNOFF FAIL: 26 checks passed, electrical stood open, and slack
+failed on misses that no pending row listed then. They are now listed in
+`signoff/pending`. What is open:
 
-- Hold at FF and TT: 263 scan hops inside the stack buffer miss by up to
-  16.2 ps, because global routing ran without repair. They need hold buffers
-  and an incremental route, which the ECO stage does not do yet.
-- Clock slew: five clock pins of the scan lockup latches reach 108.9 ps at TT
-  (limit 60 ps). The port-register item passes at sign-off, while the flow's
-  own report puts the egress register's slices 43.2 ps from its mean.
-- Slew: about 170 pins exceed 320 ps at SS, the worst on the recirculation
-  registers' scan enable.
-- Removal in shift mode: cfg_rst_n reaches the cfg reset synchronizer's set
-  pins 70 ps too early against cfg_clk at SS.
+- Shift mode: the release of core_rst_n reaches the core reset synchronizer
+  4.9 ps too early for removal at SS (4.6 TT, 4.7 FF); the cfg synchronizer
+  got six delay buffers and passes with +59.5 ps. One crossing
+  (u_cfg_cdc.acknowledge to its synchronizer) misses hold by 2.6 ps at FF;
+  function mode does not time hold across the two clocks.
+- Hold at FF in function mode: one scan hop (u_cfg_cdc.held_row[50] to
+  u_cfg.aborted) misses by 0.04 ps.
+- Slew: 43 pins over 320 ps at SS, on two-pin nets from east recirculation
+  registers to a load 20 to 40 um west. All four misses need cells placed and
+  another ECO route (about 1 h 20 min at 14 threads).
+- Global routing keeps 47 overflows beside the east recirculation strip,
+  where the hold buffers of the recirculation inputs sit; detailed routing
+  clears them. A fix needs the floorplan or the tree's hold repair changed
+  and a full run.
+- The committed flow has not been run end to end from a clean checkout since
+  commit 4706f73: run 007 reproduced the clock tree and global routing and
+  then used run 006's routed database.
 - The lower row of payload macros lies 0.75 um south of the die's middle, so
   the floorplan check's quadrant item fails (listed in `signoff/pending`).
 - Two mutants survive (30 of 30 and 18 of 20 caught). Mutant 103 shows only
   with core_clk under about 600 MHz, and mutant 109 needs 2^32 events.
-- runs/signoff.csv lacks the 8 figures of the size, sdc, constrained,
-  exceptions and goals checks, so the record check fails until a whole run
-  with `--record` writes them.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
 
 The kit update and its ECO (level dpr_eco) have not been started.
@@ -117,8 +126,8 @@ cell checks and their failing case. It prints `ci: N passed, N failed`.
 | Command | Result |
 |---|---|
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage under `build/flow/`; a stage reruns only when the content of its inputs changes |
-| `make eco` | threshold swaps and supply ties on the routed database, as the flow variant `eco`, which sign-off reads |
-| `make signoff` | the layout to GDS and its ECO, the sign-off command and the project's own checks |
+| `make eco` | the ECO on the routed database (clock-net splits, reset delay cells, slew and hold repair, incremental routing, threshold swaps), as the flow variant `eco`, which sign-off reads |
+| `make signoff` | the layout to GDS and its ECO, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` writes the figures into runs/signoff.csv |
 | `make fourstate`, `make scan-shift`, `make check-cells`, `make check-floorplan` | the own checks, each with a `-bad` target that shows it failing |
 
 `build/` should be a link to a folder outside the checkout, such as
