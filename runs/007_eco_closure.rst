@@ -3,8 +3,9 @@ Run 007: closure ECO with incremental routing
 
 Run 006 left hold, data slew, clock-pin slew and a shift-mode removal check
 open after its threshold-swap ECO (see 006_full_pass.rst). This run extends
-the ECO stage (flow/eco.tcl, flow/eco_swap.tcl and flow/eco_lib.tcl, commit d8a9893) to place
-cells and route again, and runs the whole sign-off on its result.
+the ECO stage (flow/eco.tcl, flow/eco_swap.tcl and flow/eco_lib.tcl,
+commit d8a9893) to place cells and route again, and runs the whole sign-off
+on its result.
 
 Flow up to global routing, again
 --------------------------------
@@ -22,14 +23,17 @@ The tree and global routing reproduced run 006's figures exactly:
    fast     worst_hold_ps    -16.3  tns_ps    -1309.9  failing_endpoints 259
    core_clk  mean_ps 391.2 / 203.0  port_registers 1342  worst_offset_ps 46.4  u_beat_asm.u_out.q\[48\]$_DFF_P_
 
-Detailed routing of that database was stopped at its start. At 14 threads it
-takes 1 hour 40 minutes and, with the same inputs and thread count, gives the
-routing of run 006, so the ECO below starts from run 006's routed database
-(6_final.odb of the flow variant base, commit 5d4eb6e). The only difference
-in that database from the committed flow's is the supply ties of the eight
-delay-chain cells, which the ECO makes first. A make run from a clean
-checkout reruns detailed routing and then this ECO; that has not been done in
-this run.
+Detailed routing of that database was stopped at its start, to leave the
+cores to the ECO. At 14 threads it takes 1 hour 40 minutes, and with the same
+inputs and thread count it should give the routing of run 006, since the
+tree and global routing came out the same; that was not checked. The ECO
+below therefore starts from run 006's routed database (6_final.odb of the
+flow variant base, commit 5d4eb6e). That database differs from the committed
+flow's in the supply ties of the eight delay-chain cells, which the ECO makes
+first. Since the base stages' stamps were not current, the eco stage's
+commands were run by hand in the order of the Makefile's recipe; a make run
+from a clean checkout reruns detailed routing and then this ECO, which has
+not been done.
 
 ECO: placement edits and routing
 --------------------------------
