@@ -167,8 +167,9 @@ same routing:
    net _003640_ driver u_recirc.east_data[95] SDFHx1_ASAP7_75t_L, fanout 2: east_data[98]/SI beside it, _061851_/A 40 um west; wire 26.6 fF
    clock pins, slowest at SS: u_payload_queue.u_second.q[384]/CLK 54.8 ps
 
-The lockup latch's clock pin fell from 118.2 to 11.8 ps and the west
-recirculation registers' from 63.8 to 16.0 ps (SS). The 46 slew misses are
+The lockup latch (118.2 ps at SS before) and the west recirculation
+registers (up to 63.8 ps) are no longer among the slowest clock pins, which
+are now payload-queue registers at 54.8 ps (SS). The 46 slew misses are
 two-pin nets from east recirculation registers, whose x1 scan flops drive a
 scan neighbour and a load 20 to 40 um west; repair_design left them
 unbuffered, and an SLVT scan flop is banned on the update.
