@@ -49,7 +49,9 @@ for item in slvt_share banned lvt_clocked; do
     exit 1
   fi
 done
-if ! grep -q 'case_clock_buffer' "$work/check_case.log"; then
+# The check lists only the first ten cells of an item, so the planted clock
+# buffer is found by the item's count of clock buffers, not by its name.
+if ! grep -Eq '^FAIL  lvt_clocked: .* [1-9][0-9]* of [0-9]+ clock buffers not LVT' "$work/check_case.log"; then
   echo "check_cells.sh: the planted clock buffer was not found" >&2
   exit 1
 fi

@@ -92,10 +92,6 @@ failed on misses that no pending row listed then. They are now listed in
   the floorplan check's quadrant item fails (listed in `signoff/pending`).
 - Two mutants survive (30 of 30 and 18 of 20 caught). Mutant 103 shows only
   with core_clk under about 600 MHz, and mutant 109 needs 2^32 events.
-- The cell check's failing case (`make check-cells-bad`) looks for its
-  planted clock buffer among the first ten cells that the check lists; on a
-  database with more than ten non-LVT clocked cells it fails for that reason
-  alone (seen on a discarded try of run 007 with 21 RVT flops).
 - Sign-off's port-register bar is 5% of the period (45.45 ps); against 30 ps,
   the other figure that the bar names, the 44.3 ps of run 007 is a miss.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
