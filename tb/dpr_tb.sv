@@ -24,6 +24,7 @@ module dpr_tb;
   localparam real CFG_PERIOD         = 4.0;
   localparam real CFG_DRIVE          = 1.0;
   localparam real RESET_MARGIN       = 48.0;
+  localparam real SLOW_CORE_PERIOD   = 3.96;
 
   // Generator kinds
   localparam int HDR_RANDOM   = 0;
@@ -326,17 +327,14 @@ module dpr_tb;
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
+  // The period is read again in every cycle, so that a run can slow the clock.
   task automatic core_clock_loop();
-    int  period_ps;
-    real high;
-    real low;
-    period_ps = int'(core_period * 1000.0 + 0.5);
-    high = real'(period_ps / 2) / 1000.0;
-    low = real'(period_ps - period_ps / 2) / 1000.0;
+    int period_ps;
     forever begin
-      #(low);
+      period_ps = int'(core_period * 1000.0 + 0.5);
+      #(real'(period_ps - period_ps / 2) / 1000.0);
       core_clk = 1'b1;
-      #(high);
+      #(real'(period_ps / 2) / 1000.0);
       core_clk = 1'b0;
     end
   endtask
@@ -1414,6 +1412,15 @@ module dpr_tb;
     end
   endtask
 
+  // CORE_RESET falls once the core side has resumed, about 18 core_clk cycles
+  // after core_rst_n rises, and the cfg side has seen it. At 1.1 GHz ten cfg_clk
+  // cycles cover both.
+  function automatic real resume_time();
+    real core_side;
+    core_side = 20.0 * core_period + 4.0 * CFG_PERIOD;
+    return (core_side > 10.0 * CFG_PERIOD) ? core_side : 10.0 * CFG_PERIOD;
+  endfunction
+
   function automatic void check_status(input bit [31:0] value);
     int expect_reset;
     expect_reset = 2;
@@ -1422,7 +1429,7 @@ module dpr_tb;
 
     // Just after a cfg reset the cfg side has not yet seen the core, so either
     // value is taken there.
-    end else if (core_rst_n === 1'b1 && access_request_time - core_reset_rise_time > 10.0 * CFG_PERIOD
+    end else if (core_rst_n === 1'b1 && access_request_time - core_reset_rise_time > resume_time()
                  && access_request_time - cfg_reset_rise_time > 10.0 * CFG_PERIOD) begin
       expect_reset = 0;
     end
@@ -2181,6 +2188,10 @@ module dpr_tb;
   // Counter 0 stops at 0x1_FFFF, so the reset meets its low segment full and
   // must clear that segment's full flag too, or the first vector after it
   // also steps the upper segment.
+  // The top segment steps only after 2^32 events, about 3.9 s of core_clk at
+  // 1.1 GHz. No register loads or presets a counter and a core reset only
+  // clears it, so no run reaches that carry, and the mutant that holds carry[2]
+  // of counter 5 (STALLS_OUT) at 0 survives.
   task automatic long_count();
     int packets;
     packets = 32'h1_FFFF - int'(count_low[CNT_HV_ACCEPTED]);
@@ -2859,6 +2870,7 @@ module dpr_tb;
     pl_credit = 20;
     drain(5000);
     final_counters();
+    slow_clock_steps();
   endtask
 
   // A cfg reset 0 to 8 ns after cfg_req rose for a write of row 37. Row 37 then
@@ -2995,6 +3007,98 @@ module dpr_tb;
     aborted_state = status[1];
     wait_core_out_of_reset();
     table_read(id);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Slowest core clock
+  // ---------------------------------------------------------------------------
+  // A TBL_CMD write of one template is cut by a cfg reset in the cycle after
+  // its request rises, and a write of zeros to the target template is
+  // presented in the first cycle after the release. At this core_clk the core
+  // may still be busy with the cut write when the next request is loaded.
+  // Vectors of the target run at full rate, and each must use the target's old
+  // row or the zero row, never the cut one.
+  task automatic slow_clock_steps();
+    localparam int TRIALS = 8;
+    bit [7:0]   target;
+    bit [7:0]   cut;
+    bit [127:0] target_row;
+    bit [127:0] cut_row;
+    bit [127:0] previous;
+    bit [7:0]   templates[$];
+    int         uses;
+    int         window_uses;
+    int         taken;
+
+    // core_clk must stay faster than cfg_clk, so 3.96 ns is close to the
+    // slowest allowed. The period is changed while the core is held in reset,
+    // just after a rising edge, so that the drive of that edge keeps its delay.
+    wait_idle(25);
+    core_reset_assert();
+    wait_core(4);
+    #(0.1);
+    core_period = SLOW_CORE_PERIOD;
+    core_drive = core_period / 4.0;
+    core_reset_release(8);
+    wait_core_out_of_reset();
+
+    target = unused_template();
+    cut = unused_template();
+    table_write(cut, make_row(ROW_ONE));
+    templates = active_templates;
+    active_templates = '{target};
+    hv_kind = HDR_ALL;
+    pl_kind = PKT_SMALL;
+    pl_small_max = 32;
+    set_traffic(0, 0, EG_ALWAYS, 100);
+
+    window_uses = 0;
+    taken = 0;
+    for (int i = 0; i < TRIALS; i++) begin
+      target_row = make_row(ROW_ONE);
+      table_write(target, target_row);
+      start_traffic();
+      wait_core(int'($urandom_range(12, 4)));
+
+      // cut write, then the target write in the first cycle after the release.
+      // The request rises at the second cfg_clk edge after cfg_req, 7 ns after
+      // it, and the reset falls within 0.8 ns of that edge, so it is low for a
+      // whole cycle when it is released 1 ns after the next edge.
+      previous = table_row[cut];
+      cut_row = make_row(ROW_FULL);
+      fork
+        table_write(cut, cut_row);
+        begin
+          wait (cfg_busy && cfg_write && cfg_addr == ADDR_TBL_CMD);
+          #(7.1 + 0.1 * real'(i));
+          cfg_reset_now();
+        end
+      join
+      cfg_reset_release(1);
+      uses = template_uses[target];
+      table_write(target, '0);
+      window_uses += template_uses[target] - uses;
+
+      table_read(cut);
+      if (table_row[cut] != previous) begin
+        taken++;
+      end
+      drain(2000);
+    end
+    $display("slow core_clk: %0d cut writes at %0.2f ns, %0d took effect, %0d vectors accepted during the next write",
+             TRIALS, core_period, taken, window_uses);
+    if (window_uses < TRIALS) begin
+      fail($sformatf("slow core_clk: only %0d vectors met the write after a cut write", window_uses));
+    end
+
+    active_templates = templates;
+    hv_kind = HDR_RANDOM;
+    pl_kind = PKT_RANDOM;
+    table_read(target);
+    start_traffic();
+    wait_core(200);
+    drain(5000);
+    final_counters();
   endtask
 
   // ---------------------------------------------------------------------------
