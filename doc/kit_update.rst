@@ -1,0 +1,261 @@
+=============================================
+Nitratine-DPR Kit Update and Its ECO (dpr_eco)
+=============================================
+
+1 Design
+========
+
+Nitratine-DPR is signed off first as the level dpr, whose routed database
+(flow variant ``eco``) is then frozen. Its RTL and build scripts stay as they
+are, so make rebuilds that database at any time. A late update of the kit
+bans some cells and raises wire capacitance. The update is applied at build
+time to run-time files under ``build/``, and the block is closed again by an
+ECO script on a copy of the frozen database. The result is the flow variant
+``kit_eco``, signed off as the level dpr_eco with the same limits as dpr. Both
+databases are handed over with their views.
+
+2 Kit update
+============
+
+2.1 Banned cells
+----------------
+
+The update bans every SLVT flop, latch and clock gate, and every four-input
+AOI and OAI cell at any threshold. The list is derived from the kit's Liberty
+files at SS, not typed in. A cell is sequential when its Liberty group holds
+``ff``, ``ff_bank``, ``latch``, ``latch_bank``, ``statetable`` or
+``clock_gating_integrated_cell``, and SLVT when its name ends in ``_SL`` in an
+SLVT file. A combinational cell is a four-input AOI or OAI when it has exactly
+four inputs and one output whose function is negative unate in every input,
+depends on all four and is neither a NAND4 nor a NOR4. Its name must show the
+same (AOI22, AOI211, AOI31, OAI22, OAI211, OAI31, A2O1A1I, O2A1O1I), or the
+script stops. The list holds the cells below, with the kit of this writing.
+
+==================  =====  ==========================================
+Kind                Cells  Thresholds
+==================  =====  ==========================================
+SLVT flop           26     SLVT (9 of them from the kit's DFFHQN*
+                           libraries, which the flow does not load)
+SLVT latch          6      SLVT
+SLVT clock gate     10     SLVT
+Four-input AOI      32     LVT, RVT, SLVT and SRAM, 8 cells each
+Four-input OAI      32     LVT, RVT, SLVT and SRAM, 8 cells each
+Total               106
+==================  =====  ==========================================
+
+For each banned four-input cell the script also lists every pair of allowed
+cells of the same threshold that gives its function: a gate on its inputs and
+a finishing inverter, NAND2 or NOR2. Each pair is proved equal by truth table
+over the four inputs (AOI22 as AO22 and an inverter, A2O1A1I as AO21 and a
+NAND2 on C, OAI31 as OR3 and a NAND2 on B).
+
+2.2 Wire capacitance
+--------------------
+
+Capacitance rises by the factors below. Resistance is unchanged.
+
+=========  ======
+Layers     Factor
+=========  ======
+M2 to M4   1.12
+M5 to M7   1.08
+=========  ======
+
+In the extraction rules, the coupling and fringe columns of every OVER,
+UNDER, DIAGUNDER and OVER-UNDER table of Metal 2 to Metal 7 are multiplied.
+The RESOVER tables and the resistance column are copied as they are. In the
+estimates of placement, repair and global routing, the ``set_layer_rc``
+capacitance of M2 to M7 is multiplied, and the signal and clock wire averages
+rise by 1.1006, the capacitance-weighted factor over M2 to M7. Clock wires
+then take the values of M5, as in the flow.
+
+2.3 Files
+---------
+
+``eco/kit_update.py`` writes the files below into ``build/flow/kit_update``
+(``make kit-update``). It stops with ``FAIL`` and writes nothing on a missing
+file, a line of Liberty, rules or ``setRC.tcl`` that it cannot parse, an
+unknown layer, a kind of banned cell that it finds none of, or a banned
+compound cell without a proved replacement.
+
+===========================  ====================================================
+File                         Contents
+===========================  ====================================================
+dont_use.txt                 banned cell names, one a line
+banned_cells.tsv             name, kind and threshold of each banned cell
+replacements.tsv             proved gate and finishing-cell pairs, smallest first
+rcx_patterns_update.rules    the kit's extraction rules with raised capacitance
+layer_rc.tcl                 the platform's ``setRC.tcl`` with raised capacitance
+kit_update.txt               inputs with their checksums, and the counts above
+===========================  ====================================================
+
+3 ECO
+=====
+
+``eco/kit_eco.tcl`` runs as an ORFS step of the variant ``kit_eco`` on a copy
+of the frozen ``6_final.odb``, with the update's ``layer_rc.tcl`` as the
+flow's parasitics file and its rules as the flow's extraction rules. Its
+cells and nets are named ``kit_eco_*`` and its reports ``8_*``, apart from the
+closure stage of dpr. It takes these steps:
+
+1. It loads the frozen database and its SDC, and applies the banned list
+   with ``set_dont_use`` on top of the flow's list.
+2. It extracts the database with the kit's rules and then with the update's,
+   and records the wire capacitance of four nets on M2 to M4 and four on M5 to
+   M7 (``8_kit_update_capacitance.txt``).
+3. It reports WNS, TNS and failing endpoints for setup and hold at SS and FF
+   on the update's extraction, before any edit (``8_kit_eco_before.txt``).
+4. It replaces every banned instance. A sequential cell takes its LVT twin
+   (RVT if that is barred) by ``swapMaster``, since the footprints match. A
+   four-input AOI or OAI becomes the first allowed pair of
+   ``replacements.tsv``, placed where it stood.
+5. It repairs setup on the update's extraction, first by threshold swaps to
+   SLVT on paths under 5 ps of slack and then by sizing. Slew, capacitance
+   and hold at FF (5 ps of margin) are then repaired on placement estimates
+   with the update's capacitance. With the extraction loaded, the repair
+   builds its trees from the stored guides, and these no longer match every
+   net that the frozen database's own ECO rerouted. The banned list is in
+   force in every step.
+6. It legalizes the changed cells with every unchanged cell locked, and stops
+   if any banned instance is left.
+7. It routes the changed nets incrementally, global then detailed, places
+   fill and writes ``6_1_fill.odb``, from which ORFS writes ``6_final.odb``,
+   the SPEF (with the update's rules), the netlist and the GDS.
+
+Step 7 runs only with ``DPR_KIT_ECO_ROUTE=1``, which ``make kit-eco`` sets.
+``make kit-eco-trial`` stops after step 6 and writes
+``8_kit_eco_placed.odb``, because the detailed route of this block takes
+about 1.5 hours and 40 GB.
+
+4 Changed and moved instances
+=============================
+
+An instance is a cell of the netlist: fill, tap and decap cells are not
+counted, macros are. The ECO may change at most 5% of the frozen database's
+instances and move at most 2% of the rest. The figures are counted as below.
+
+=========  =========================================================  =====
+Figure     Counted                                                    Limit
+=========  =========================================================  =====
+Added      instances in the ECO's database that the frozen one lacks
+Removed    instances of the frozen database that the ECO's lacks
+Resized    instances in both whose master differs (threshold swaps
+           count)
+Changed    added, removed and resized, against the frozen instances   5%
+Moved      instances in both, with the same master, whose location
+           or orientation differs, against all such instances         2%
+=========  =========================================================  =====
+
+``eco/count_changes.tcl`` compares the two databases and fails above either
+limit (``make kit-eco-count``). The sign-off of dpr_eco computes the same two
+figures from its frozen check (``cells_added``, ``cells_removed``,
+``cells_resized``, ``cells_moved``) and its placement check
+(``placed_cells``). Its ``cells_moved`` also counts a resized cell that
+moved, so its moved figure can only be higher than the script's.
+
+5 Sign-off of dpr_eco
+=====================
+
+``signoff/dpr_eco.toml`` includes the locked ``signoff/dpr_eco.limits.toml``,
+which holds the same limits as dpr, outline included. Its modes, ports,
+crossings, macros and scan entries are those of dpr. Each of the corners SS,
+TT and FF extracts with ``build/flow/kit_update/rcx_patterns_update.rules``.
+Its ``[frozen]`` table compares the ECO's database with the frozen one and
+keeps the ports, the logic, the clock tree, the pin shapes, the pin order and
+the outline. Placement and wires are left out, since the ECO may move and
+reroute within its budget. Two goals bound the changed and moved figures of
+section 4.
+
+No figure of the sign-off command counts banned instances. The cell check
+(``scripts/check_cells.sh``) with the update's list does, and
+``make kit-eco-checks`` runs it on the ECO's database together with the scan
+shift on the ECO's netlist, the four-state run and the change count. The
+four-state run takes the RTL, which the ECO leaves unchanged.
+
+6 Hand-off views
+================
+
+``make views-frozen`` and ``make views-kit-eco`` write the views of each
+delivery under ``build/handoff/eco`` and ``build/handoff/kit_eco``. None of
+them is committed. Each Liberty view is written in an OpenROAD session of its
+own with one corner loaded, from the functional SDC with no driving cell on
+the clock ports, because ``write_timing_model`` would count that cell into
+every arc.
+
+================  ============================================================
+File              Contents
+================  ============================================================
+dpr.gds           the variant's ``6_final.gds``
+dpr.lef           abstract (``write_abstract_lef``)
+dpr.v             the variant's netlist
+dpr_SS.lib,       timing model at each corner
+dpr_TT.lib,
+dpr_FF.lib
+dpr_SS.spef,      extraction at each corner, with the kit's rules for the first
+dpr_TT.spef,      delivery and the update's for the ECO
+dpr_FF.spef
+dpr_func.sdc,     each mode's constraints as read on the layout
+dpr_shift.sdc
+================  ============================================================
+
+7 Commands
+==========
+
+The commands below run from the project's root.
+
+=========================  ===================================================
+Command                    Result
+=========================  ===================================================
+``make kit-update``        the files of section 2.3
+``make kit-update-bad``    passes only when the script fails on a Liberty file
+                           with no SLVT flop and on rules with an unknown layer
+``make kit-eco``           the ECO with routing, on the database of ``make eco``
+``make kit-eco-trial``     the ECO up to legalization, no routing
+``make kit-eco-count``     changed and moved figures against the limits
+``make kit-eco-count-bad`` passes only when the count fails on a copy with 3%
+                           of its cells moved
+``make kit-eco-checks``    cell check, scan shift, four-state run and count
+``make kit-eco-signoff``   ``signoff run signoff/dpr_eco.toml``
+``make views-frozen``,     hand-off views of section 6
+``make views-kit-eco``
+=========================  ===================================================
+
+8 Status
+========
+
+The scripts were tried on a copy of the routed database of run 007, which
+stands in for the frozen database until make rebuilds it. The trial ran the
+update and ``kit_eco.tcl`` up to legalization. Routing, the sign-off of
+dpr_eco and the hand-off views were not run. Before any edit, the update's
+extraction gave the figures below on that database.
+
+=====================  ========  ========  =================
+Check                  WNS (ps)  TNS (ps)  Failing endpoints
+=====================  ========  ========  =================
+Setup at SS            -16.1     -99.4     16
+Hold at SS             0.0       0.0       0
+Setup at FF            0.0       0.0       0
+Hold at FF             -1.5      -1.8      2
+=====================  ========  ========  =================
+
+On the sample nets, extracted wire capacitance rose by exactly 1.12 on nets
+wholly on M2 to M4, and by 1.084 to 1.094 on nets with 87% to 95% of their
+length on M5 to M7. The database holds no banned instance. The trial's edits
+changed the instances below, and legalization moved none of the unchanged
+ones.
+
+==========================================  =====  ======
+Edit                                        Cells  Share
+==========================================  =====  ======
+Threshold swaps to SLVT, 22 setup paths     86
+Sizing, 1 endpoint (1 cell swapped before)  2
+Slew buffers, 5 nets                        9
+Hold buffers at FF, 7 endpoints             7
+Changed (added 16, resized 87)              103    0.109%
+Moved                                       0      0%
+==========================================  =====  ======
+
+After the edits, setup at SS on placement estimates read -19.9 ps on 13
+endpoints, all from ``u_payload_queue.in_keep[56]`` to counter registers,
+a path that met setup on the extraction. The routed and extracted result
+decides, and it has not been made yet.
