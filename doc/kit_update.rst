@@ -29,7 +29,10 @@ SLVT file. A combinational cell is a four-input AOI or OAI when it has exactly
 four inputs and one output whose function is negative unate in every input,
 depends on all four and is neither a NAND4 nor a NOR4. Its name must show the
 same (AOI22, AOI211, AOI31, OAI22, OAI211, OAI31, A2O1A1I, O2A1O1I), or the
-script stops. The list holds the cells below, with the kit of this writing.
+script stops. The thresholds read are LVT, RVT and SLVT, the ones that the
+flow loads. The kit's SRAM flavour is left out, because no flow step can
+place it and the cell check reads no other suffix. The list holds the cells
+below, with the kit of this writing.
 
 ==================  =====  ==========================================
 Kind                Cells  Thresholds
@@ -38,9 +41,9 @@ SLVT flop           26     SLVT (9 of them from the kit's DFFHQN*
                            libraries, which the flow does not load)
 SLVT latch          6      SLVT
 SLVT clock gate     10     SLVT
-Four-input AOI      32     LVT, RVT, SLVT and SRAM, 8 cells each
-Four-input OAI      32     LVT, RVT, SLVT and SRAM, 8 cells each
-Total               106
+Four-input AOI      24     LVT, RVT and SLVT, 8 cells each
+Four-input OAI      24     LVT, RVT and SLVT, 8 cells each
+Total               90
 ==================  =====  ==========================================
 
 For each banned four-input cell the script also lists every pair of allowed
@@ -259,3 +262,9 @@ After the edits, setup at SS on placement estimates read -19.9 ps on 13
 endpoints, all from ``u_payload_queue.in_keep[56]`` to counter registers,
 a path that met setup on the extraction. The routed and extracted result
 decides, and it has not been made yet.
+
+A second trial ran on a copy of the same database with 16 banned instances
+planted (3 SLVT scan flops, 3 SLVT clock gates, 4 AOI22 and 6 OAI211). The
+ECO swapped the 6 sequential cells to LVT and split the 10 compound gates
+into pairs, and the cell check with the banned list found none left. It
+changed 0.17% of the instances and moved none.

@@ -595,18 +595,20 @@ def main():
     parser.add_argument("--set-rc", type=Path, help="default: the platform's setRC.tcl")
     parser.add_argument("--tech-lef", type=Path, help="default: the platform's technology LEF")
     parser.add_argument("--clock-layer", help="layer whose values the clock-wire estimate takes")
+    # The flow loads LVT, RVT and SLVT only, and the cell check reads no other suffix
+    parser.add_argument("--thresholds", nargs="+", default=["LVT", "RVT", "SLVT"])
     parser.add_argument("--output", type=Path, required=True)
     options = parser.parse_args()
 
     platform = options.platform
-    liberty_files = options.liberty or sorted(p for p in (platform / "lib" / "NLDM").glob("asap7sc7p5t_*_SS_nldm_*.lib*"))
     rules = options.rules or platform / "rcx_patterns.rules"
     set_rc = options.set_rc or platform / "setRC.tcl"
     tech_lef = options.tech_lef or next(iter(sorted((platform / "lef").glob("asap7_tech_*.lef"))), platform / "lef" / "missing_tech.lef")
-    if not liberty_files:
-        fail(f"{platform}: no Liberty files")
-
     try:
+        liberty_files = options.liberty or sorted(path for path in (platform / "lib" / "NLDM").glob("asap7sc7p5t_*_SS_nldm_*.lib*")
+                                                  if library_vt(path) in options.thresholds)
+        if not liberty_files:
+            fail(f"{platform}: no Liberty files")
         banned, cells = banned_cells(liberty_files)
         swaps = replacements(banned, cells)
         layers = routing_layers(tech_lef)

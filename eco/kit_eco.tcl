@@ -1,0 +1,452 @@
+# -----------------------------------------------------------------------------
+# kit_eco.tcl
+# ECO of the frozen database on the updated kit
+# -----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(DPR_FLOW_DIR) lib dpr.tcl]
+source [file join $::env(DPR_FLOW_DIR) eco_lib.tcl]
+
+namespace eval kit_eco {}
+
+proc kit_eco::step { text } {
+  puts "kit_eco: [clock format [clock seconds] -format %T] $text"
+}
+
+proc kit_eco::read_lines { path } {
+  if { ![file readable $path] } {
+    error "kit_eco: $path is missing; run make kit-update"
+  }
+  set handle [open $path]
+  set lines {}
+  foreach line [split [read $handle] "\n"] {
+    if { [string trim $line] ne "" && ![string match "#*" $line] } {
+      lappend lines $line
+    }
+  }
+  close $handle
+  if { [llength $lines] == 0 } {
+    error "kit_eco: $path is empty"
+  }
+  return $lines
+}
+
+# -----------------------------------------------------------------------------
+# Frozen database and the update
+# -----------------------------------------------------------------------------
+
+set update_dir $::env(DPR_KIT_UPDATE_DIR)
+set reports $::env(REPORTS_DIR)
+set results $::env(RESULTS_DIR)
+
+set ::clock_tree_built 1
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+source [file join $update_dir layer_rc.tcl]
+
+set banned [kit_eco::read_lines [file join $update_dir dont_use.txt]]
+set banned_set [dict create]
+foreach name $banned {
+  dict set banned_set $name 1
+}
+set loaded [get_lib_cells -quiet $banned]
+set loaded_names [lsort -unique [lmap cell $loaded { get_name $cell }]]
+puts "kit_eco: [llength $banned] banned cells, [llength $loaded_names] of them in the loaded libraries"
+set_dont_use $loaded
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The procedures of eco_lib.tcl read the list from the environment
+set ::env(DONT_USE_CELLS) [concat $::env(DONT_USE_CELLS) $banned]
+
+# -----------------------------------------------------------------------------
+# Extracted capacitance before and after the update
+# -----------------------------------------------------------------------------
+
+# Length in microns of each layer under a routed net
+proc kit_eco::layer_lengths { wire } {
+  set lengths [dict create]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  set paths [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+  set points [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
+  while { [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+    if { $op in $paths } {
+      set last ""
+    } elseif { $op in $points } {
+      set point [lrange [$decoder getPoint] 0 1]
+      if { $last ne "" } {
+        set length [expr { abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1]) }]
+        set layer [[$decoder getLayer] getName]
+        if { ![dict exists $lengths $layer] } {
+          dict set lengths $layer 0.0
+        }
+        dict set lengths $layer [expr { [dict get $lengths $layer] + [dpr::um $length] }]
+      }
+      set last $point
+    }
+  }
+  return $lengths
+}
+
+# Four signal nets of at least 20 um in each layer group, each with the
+# given share of its length on that group. Nets on M5 to M7 keep their pin
+# access on M2 and M3, so their share is set lower.
+set groups [dict create lower {layers {M2 M3 M4} share 0.9} upper {layers {M5 M6 M7} share 0.7}]
+set samples [dict create lower {} upper {}]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set lengths [kit_eco::layer_lengths [$net getWire]]
+  set total [tcl::mathop::+ 0.0 {*}[dict values $lengths]]
+  if { $total < 20.0 } {
+    continue
+  }
+  dict for { group entry } $groups {
+    if { [llength [dict get $samples $group]] >= 4 } {
+      continue
+    }
+    set on 0.0
+    foreach layer [dict get $entry layers] {
+      if { [dict exists $lengths $layer] } {
+        set on [expr { $on + [dict get $lengths $layer] }]
+      }
+    }
+    if { $on / $total >= [dict get $entry share] } {
+      dict lappend samples $group [list $net $total [expr { $on / $total }]]
+    }
+  }
+  if { [llength [dict get $samples lower]] >= 4 && [llength [dict get $samples upper]] >= 4 } {
+    break
+  }
+}
+dict for { group picked } $samples {
+  if { [llength $picked] < 4 } {
+    error "kit_eco: only [llength $picked] sample nets on the $group layers"
+  }
+}
+
+proc kit_eco::extract { rules } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+}
+
+# Wire capacitance to ground and coupling, in fF
+proc kit_eco::net_capacitance { net } {
+  return [expr { [$net getTotalCapacitance] + [$net getTotalCouplingCap] }]
+}
+
+kit_eco::step "extraction with the kit's rules"
+kit_eco::extract [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+set kit_capacitance [dict create]
+dict for { group picked } $samples {
+  foreach entry $picked {
+    set net [lindex $entry 0]
+    dict set kit_capacitance [$net getName] [kit_eco::net_capacitance $net]
+  }
+}
+
+kit_eco::step "extraction with the update's rules"
+kit_eco::extract [file join $update_dir rcx_patterns_update.rules]
+set lines [list [format "%-6s %-40s %9s %7s %10s %10s %7s" group net length_um share kit_ff update_ff ratio]]
+dict for { group picked } $samples {
+  foreach entry $picked {
+    lassign $entry net total share
+    set before [dict get $kit_capacitance [$net getName]]
+    set after [kit_eco::net_capacitance $net]
+    if { $before <= 0.0 } {
+      error "kit_eco: no extracted capacitance on [$net getName]"
+    }
+    lappend lines [format "%-6s %-40s %9.1f %7.2f %10.3f %10.3f %7.4f" \
+      $group [$net getName] $total $share $before $after [expr { $after / $before }]]
+  }
+}
+set handle [open [file join $reports 8_kit_update_capacitance.txt] w]
+puts $handle [join $lines "\n"]
+close $handle
+puts [join $lines "\n"]
+
+set update_spef [file join $results 8_kit_update.spef]
+write_spef $update_spef
+read_spef -corner slow $update_spef
+read_spef -corner fast $update_spef
+
+# -----------------------------------------------------------------------------
+# Timing on the updated kit, before any edit
+# -----------------------------------------------------------------------------
+
+# WNS, TNS and failing endpoints for setup and hold at both corners, with the
+# twenty worst endpoints of each
+proc kit_eco::timing_summary { path label } {
+  set lines [list "$label"]
+  set worst_lines {}
+  foreach corner { slow fast } {
+    foreach side { max min } {
+      set ends [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]
+      set tns 0.0
+      set worst 0.0
+      foreach path_end $ends {
+        set slack [get_property $path_end slack]
+        set tns [expr { $tns + $slack }]
+        set worst [expr { min($worst, $slack) }]
+      }
+      lappend lines [format "%-5s %-5s wns_ps %8.1f  tns_ps %10.1f  failing_endpoints %d" \
+        $corner [expr { $side eq "max" ? "setup" : "hold" }] $worst $tns [llength $ends]]
+      foreach path_end [lrange [lsort -command dpr::by_slack $ends] 0 19] {
+        lappend worst_lines [format "%-5s %-5s %9.1f  %-60s %s" $corner $side \
+          [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+          [get_full_name [get_property $path_end endpoint]]]
+      }
+    }
+  }
+  set handle [open $path w]
+  puts $handle [join [concat $lines [list ""] $worst_lines] "\n"]
+  close $handle
+  puts [join $lines "\n"]
+}
+
+kit_eco::step "timing before the ECO"
+kit_eco::timing_summary [file join $reports 8_kit_eco_before.txt] \
+  "Frozen database, update's extraction ($update_spef)"
+
+# -----------------------------------------------------------------------------
+# Banned instances
+# -----------------------------------------------------------------------------
+
+# True if MASTER_NAME is on neither the banned list nor the flow's don't-use
+# patterns. The platform's SDF* and ICG* patterns only keep synthesis off
+# those cells, so they do not bar another threshold of a placed one.
+proc kit_eco::allowed { master_name } {
+  global banned_set
+  if { [dict exists $banned_set $master_name] } {
+    return 0
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { $pattern in {SDF* ICG*} && [regexp {^(SDF|ICG)} $master_name] } {
+      continue
+    }
+    if { [string match $pattern $master_name] } {
+      return 0
+    }
+  }
+  return [expr { [[ord::get_db] findMaster $master_name] ne "NULL" }]
+}
+
+# Threshold twins in the plan's order for sequential cells: LVT, then RVT
+proc kit_eco::sequential_twin { master_name } {
+  foreach flavour { L R } {
+    regsub {_ASAP7_75t_(L|R|SL|SRAM)$} $master_name "_ASAP7_75t_$flavour" twin
+    if { $twin ne $master_name && [kit_eco::allowed $twin] } {
+      return $twin
+    }
+  }
+  return ""
+}
+
+set replacement_rows [dict create]
+foreach line [kit_eco::read_lines [file join $update_dir replacements.tsv]] {
+  set fields [split $line "\t"]
+  if { [llength $fields] != 9 } {
+    error "kit_eco: unparsed replacement row: $line"
+  }
+  dict lappend replacement_rows [lindex $fields 0] [lrange $fields 1 end]
+}
+
+proc kit_eco::connect { inst pin net } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" } {
+    error "kit_eco: [[$inst getMaster] getName] has no pin $pin"
+  }
+  $iterm connect $net
+}
+
+# Replaces INST by the first allowed gate and finishing cell of ROWS, both
+# placed at its location for legalization to spread
+proc kit_eco::split_compound { block inst rows } {
+  foreach row $rows {
+    lassign $row gate gate_output gate_pins finisher gate_pin side_input side_pin finisher_output
+    if { [kit_eco::allowed $gate] && [kit_eco::allowed $finisher] } {
+      break
+    }
+    set gate ""
+  }
+  if { $gate eq "" } {
+    error "kit_eco: no allowed replacement for [$inst getName] ([[$inst getMaster] getName])"
+  }
+  set nets [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" } {
+      dict set nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  lassign [$inst getLocation] x y
+  set base "kit_eco_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]"
+  set middle [odb::dbNet_create $block ${base}_net]
+  set first [odb::dbInst_create $block [[ord::get_db] findMaster $gate] ${base}_gate]
+  set second [odb::dbInst_create $block [[ord::get_db] findMaster $finisher] ${base}_finish]
+  foreach pair [split $gate_pins ","] {
+    lassign [split $pair ":"] pin source
+    kit_eco::connect $first $pin [dict get $nets $source]
+  }
+  kit_eco::connect $first $gate_output $middle
+  kit_eco::connect $second $gate_pin $middle
+  if { $side_input ne "-" } {
+    kit_eco::connect $second $side_pin [dict get $nets $side_input]
+  }
+  set output_net ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set output_net [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  kit_eco::connect $second $finisher_output $output_net
+  foreach cell [list $first $second] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  return [list $gate $finisher]
+}
+
+set record [dpr::placement_record]
+set frozen_names [dict create]
+foreach inst [$block getInsts] {
+  dict set frozen_names [$inst getName] 1
+}
+
+# The incremental global route starts in a trial without routing too, since
+# the sizing step estimates on the router's grid (it crashed in
+# getPinGridPositions without it). It reads the stored guides and routes
+# nothing.
+set route [expr { [info exists ::env(DPR_KIT_ECO_ROUTE)] && $::env(DPR_KIT_ECO_ROUTE) }]
+remove_fillers
+global_route -start_incremental
+
+kit_eco::step "banned instances"
+set swapped 0
+set split 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { ![dict exists $banned_set $master_name] } {
+    continue
+  }
+  if { [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master_name] } {
+    set twin [kit_eco::sequential_twin $master_name]
+    if { $twin eq "" } {
+      error "kit_eco: no allowed threshold twin for [$inst getName] ($master_name)"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    incr swapped
+  } elseif { [dict exists $replacement_rows $master_name] } {
+    kit_eco::split_compound $block $inst [dict get $replacement_rows $master_name]
+    incr split
+  } else {
+    error "kit_eco: no rule for the banned cell $master_name of [$inst getName]"
+  }
+}
+global_connect
+puts "kit_eco: $swapped banned sequential cells swapped to another threshold, $split compound gates split"
+
+# -----------------------------------------------------------------------------
+# Timing repair with the banned list in force
+# -----------------------------------------------------------------------------
+
+# Setup is taken back on the update's extraction by threshold swaps, which
+# change no footprint, then by sizing. The SLVT share has 30 points of room
+# under its 35% limit. Buffering waits for the estimates below.
+kit_eco::step "setup by threshold swap"
+dpr::swap_to_slvt 5.0 12 5.0
+
+kit_eco::step "setup by sizing"
+repair_timing -setup -setup_margin 2 -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning -skip_pin_swap
+
+# Slew and hold are repaired on placement estimates. With the extraction
+# loaded, repair_design builds its trees from the stored guides, which no
+# longer match every net that the frozen database's own ECO rerouted
+# (RSZ-0074 on u_beat_asm.beat_data[309] in a trial on run 007), and
+# estimates mixed into the extraction stop it (EST-0104).
+estimate_parasitics -placement
+
+kit_eco::step "slew and capacitance"
+repair_design -slew_margin 10 -cap_margin 10
+
+kit_eco::step "hold"
+repair_timing -hold -hold_margin 5
+
+# New cells and nets of the repairs carry the ECO's prefix, so that they stay
+# apart from those of dpr's own closure
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $frozen_names $name] || [string match kit_eco_* $name] } {
+    continue
+  }
+  $inst rename kit_eco_$name
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net ne "NULL" && ![string match kit_eco_* [$net getName]] } {
+      $net rename kit_eco_[$net getName]
+    }
+  }
+}
+global_connect
+
+# -----------------------------------------------------------------------------
+# Legalization of changed cells
+# -----------------------------------------------------------------------------
+
+kit_eco::step "legalization"
+dpr::legalize_changed $record
+check_placement
+
+set left 0
+foreach inst [$block getInsts] {
+  if { [dict exists $banned_set [[$inst getMaster] getName]] } {
+    incr left
+  }
+}
+if { $left } {
+  error "kit_eco: $left banned instances left after the edits"
+}
+
+kit_eco::step "timing after the edits"
+kit_eco::timing_summary [file join $reports 8_kit_eco_placed.txt] \
+  "After the edits, placement estimates with the update's capacitance"
+
+if { !$route } {
+  # A trial stops here: routing this block takes hours and most of the
+  # machine's memory.
+  orfs_write_db [file join $results 8_kit_eco_placed.odb]
+  puts "kit_eco: DPR_KIT_ECO_ROUTE is not set, so routing was skipped"
+  exit 0
+}
+
+# -----------------------------------------------------------------------------
+# Routing of changed nets
+# -----------------------------------------------------------------------------
+
+dpr::unroute_changed $record 1.0
+
+kit_eco::step "global route"
+global_route -end_incremental
+
+kit_eco::step "detailed route"
+detailed_route -output_drc [file join $reports 8_kit_eco_drc.rpt] -verbose 1
+check_antennas -report_file [file join $reports 8_kit_eco_antennas.log]
+if { ![design_is_routed] } {
+  error "kit_eco: the ECO left unrouted nets"
+}
+
+kit_eco::step "fill"
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db [file join $results 6_1_fill.odb]
+orfs_write_sdc [file join $results 6_1_fill.sdc]
