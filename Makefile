@@ -112,7 +112,9 @@ grt: cts
 	$(call run_stage,grt,flow/report_route.tcl flow/global_route.tcl,End,cts,$(RESULTS)/5_1_grt.odb, \
 	  $(ORFS) run RUN_SCRIPT=flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
 	  $(ORFS) run RUN_SCRIPT=flow/report_route.tcl RUN_LOG_NAME_STEM=5_1_report \
-	    DPR_REPORT_ODB=5_1_grt.odb DPR_REPORT_STAGE=grt)
+	    DPR_REPORT_ODB=5_1_grt.odb DPR_REPORT_STAGE=grt && \
+	  $(ORFS) run RUN_SCRIPT=flow/report_route.tcl RUN_LOG_NAME_STEM=5_1_report_update \
+	    DPR_REPORT_ODB=5_1_grt.odb DPR_REPORT_STAGE=grt_update DPR_KIT_UPDATE=1)
 
 route: grt
 	$(call run_stage,route,flow/report_route.tcl,End,grt,$(RESULTS)/5_route.odb, \
@@ -127,14 +129,15 @@ final: route
 	  $(ORFS) run RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=6_3_image OR_ARGS=-gui \
 	    DPR_IMAGE_ODB=6_final.odb DPR_IMAGE_PNG=$(FLOW_WORK)/final.png)
 
-# The last misses of the routed database (setup, hold, data and clock-pin
-# slew, removal at the reset synchronizers in shift mode) are mended on a
-# copy of it, with incremental routing, as the flow variant eco
+# The last misses of the routed database (setup, hold, slew) are mended on a
+# copy of it as the flow variant eco, by threshold swaps and, where cells must
+# be added, incremental routing. Its timing with the kit update's extraction
+# is reported beside.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dpr/eco
 ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/dpr/eco
 
-eco: final
-	$(call run_stage,eco,flow/eco.tcl flow/eco_swap.tcl flow/eco_lib.tcl flow/report_route.tcl flow/report_shift.tcl flow/image.tcl constraints/dpr_shift.sdc,End,final,$(ECO_RESULTS)/6_final.gds, \
+eco: final kit-update
+	$(call run_stage,eco,flow/eco.tcl flow/eco_swap.tcl flow/eco_lib.tcl flow/report_route.tcl flow/report_shift.tcl flow/report_update.tcl flow/image.tcl constraints/dpr_shift.sdc $(KIT_UPDATE)/rcx_patterns_update.rules,End,final,$(ECO_RESULTS)/6_final.gds, \
 	  rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS) && \
 	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(RESULTS)/5_route.sdc $(RESULTS)/2_floorplan.sdc $(ECO_RESULTS)/ && \
 	  cp $(FLOW_WORK)/objects/asap7/dpr/base/klayout.lyt $(FLOW_WORK)/objects/asap7/dpr/base/klayout_tech.lef $(ECO_OBJECTS)/ && \
@@ -146,6 +149,8 @@ eco: final
 	    DPR_REPORT_ODB=6_final.odb DPR_REPORT_STAGE=final && \
 	  cp constraints/dpr_shift.sdc $(ECO_RESULTS)/6_shift.sdc && \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/report_shift.tcl RUN_LOG_NAME_STEM=7_4_shift && \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/report_update.tcl RUN_LOG_NAME_STEM=7_6_update \
+	    DPR_REPORT_ODB=6_final.odb DPR_UPDATE_RULES=$(abspath $(KIT_UPDATE))/rcx_patterns_update.rules && \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=7_5_image OR_ARGS=-gui \
 	    DPR_IMAGE_ODB=6_final.odb DPR_IMAGE_PNG=$(FLOW_WORK)/eco.png)
 
@@ -246,3 +251,9 @@ signoff-run:
 power-sources:
 	DPR_ODB=$(RESULTS)/2_floorplan.odb DPR_POWER_TOML=signoff/dpr_power.toml \
 	  openroad -no_init -exit scripts/power_sources.tcl
+
+# -----------------------------------------------------------------------------
+# Kit update, its ECO and the hand-off views
+# -----------------------------------------------------------------------------
+
+include eco/kit_eco.mk

@@ -36,6 +36,10 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode bypasses the reset synchronizers, so the reset pins reach the logic directly.
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets deasserted for the whole of a shift, so their
+# release is not timed against the test clocks here. Function mode times it.
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
+
 source [file join $constraints_dir dpr_environment.sdc]
 
 # =============================================================================
@@ -47,7 +51,7 @@ set core_reference [at_mean_arrival core_clk]
 # Every core_clk port, 30% of the test period
 set core_inputs [get_ports {hv_valid hv_data[*] hv_hdr_valid[*] hv_template[*]
     pl_tvalid pl_tdata[*] pl_tkeep[*] pl_tlast eg_tready rc_in_valid rc_in_data[*]
-    core_rst_n scan_in[*]}]
+    scan_in[*]}]
 set core_outputs [get_ports {hv_ready pl_tready eg_tvalid eg_tdata[*] eg_tkeep[*] eg_tlast
     rc_out_valid rc_out_data[*] scan_out[*]}]
 set_input_delay  {*}$core_reference -max 3000 $core_inputs
@@ -62,7 +66,7 @@ set_output_delay {*}$core_reference -min 0    $core_outputs
 set cfg_reference [at_mean_arrival cfg_clk]
 
 # Every cfg_clk port, 30% of the test period
-set register_inputs  [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_rst_n}]
+set register_inputs  [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
 set register_outputs [get_ports {cfg_ack cfg_rdata[*]}]
 set_input_delay  {*}$cfg_reference -max 3000 $register_inputs
 set_input_delay  {*}$cfg_reference -min 0    $register_inputs

@@ -341,7 +341,9 @@ cfg_clk     250 MHz     120 ps               8 ps               register port
 The modes are func and shift. In func the two clocks are asynchronous, and
 scan_en and test_mode are held at 0 by case analysis. In shift both clocks run
 at 100 MHz from their own ports and in phase, and scan_en and test_mode are held
-at 1 by case analysis. No path inside core_clk is multicycle.
+at 1 by case analysis. The tester holds core_rst_n and cfg_rst_n deasserted for
+the whole of a shift, so the shift mode holds both at 1 as well and the release
+of the resets is timed in func only. No path inside core_clk is multicycle.
 
 The timing exceptions of the func mode are listed below. The bounds ignore clock
 latency, because only the skew among bits that are held stable matters.
@@ -541,6 +543,23 @@ the port budgets leave no room for skew at the boundary (section 12.4). cfg_clk
 has a small local tree in the north-west around the register port. Flops,
 latches, clock gates and clock buffers are LVT cells.
 
+The input capture registers are clocked ahead of the mean, and the output
+registers near it. Every input is held only to the mean arrival (input minimum
+0 ps), and the early derate on that reference, the late derate on the capture
+clock, the 8 ps of hold uncertainty and the hold time add up to about 40 ps at
+FF. The header capture registers sit behind their clock gate, whose subtree
+brings them 9 to 23 ps ahead of the mean at SS. The payload and recirculation
+capture registers each hang from a clock buffer of their own, placed before
+the tree is built, which gives them a subtree in the same way. After the tree,
+a branch more than 32 ps ahead of the mean at SS is delayed by a buffer ahead
+of its head (about 25 ps each). The remaining input hold is met by one hold
+cell (HB4xp67) a bit.
+
+The hold repair of the tree and of global routing keeps 5 ps of margin at FF,
+which covers the step from global-route parasitics to the extracted sign-off
+figures. It may use the kit's HB1xp67 to HB4xp67 hold cells in RVT, which the
+flow bars elsewhere.
+
 10 Scan
 =======
 
@@ -552,8 +571,10 @@ zero and leaves scan_in unread.
 
 The 24 chains are stitched after global placement by flow/scan_stitch.tcl. The
 script splits the placed scan flops into 24 compact regions by recursive
-bisection and orders each region by nearest neighbor, so that chain lengths
-differ by one flop at most. Each chain starts and ends on a core_clk flop next
+bisection, so that chain lengths differ by one flop at most. Within a region
+the chain visits the flops of one clock gate at a time, each group by nearest
+neighbor, because a hop between the branches of two gates adds their skew to a
+short hold path. Each chain starts and ends on a core_clk flop next
 to its own scan pins. Where a chain passes from one clock to the other, a lockup
 latch (DLLx1) is placed between the two flops. The two stages of each dpr_sync
 synchronizer stay together on a chain, first stage then second, so that no chain

@@ -134,7 +134,7 @@ puts [format "dpr: %d delay stages on cfg_clk, mean latency cfg_clk %.1f / %.1f 
   $stage_count {*}$cfg_latency {*}$core_latency]
 
 # -----------------------------------------------------------------------------
-# Constraints against the built tree, then repair
+# Constraints against the built tree
 # -----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -144,13 +144,102 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Capture branches
+# -----------------------------------------------------------------------------
+
+# The payload and recirculation capture registers hang from branch heads of
+# their own (clock_pre.tcl). On the trial tree the recirculation branch came
+# out 32 to 41 ps ahead of the mean at SS, against the 30 ps that port
+# registers are allowed, and its early launch adds hold work on the paths that
+# leave those registers. A buffer ahead of a head delays its branch by about
+# 25 ps at SS.
+proc dpr::branch_offset { flops mean } {
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr { $sum + [get_property [get_pins [$flop getName]/CLK] arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $flops] - $mean }]
+}
+
+set branch_window { -32.0 -5.0 }
+foreach { group patterns } { payload { pl_* } recirculation { rc_in_* } } {
+  set flops {}
+  foreach pattern $patterns {
+    lappend flops {*}[dpr::flops_loaded_by $pattern]
+  }
+  set flops [lsort -unique $flops]
+  set head [$block findInst clkbuf_capture_$group]
+  for { set stage 0 } { $stage < 3 } { incr stage } {
+    set offset [dpr::branch_offset $flops [lindex [dpr::mean_clock_latency core_clk] 0]]
+    if { $offset > [lindex $branch_window 0] } {
+      break
+    }
+    set feed [[$head findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_capture_${group}_delay_$stage]
+    set net [odb::dbNet_create $block core_clk_capture_${group}_delay_$stage]
+    $net setSigType CLOCK
+    $buffer setLocation {*}[$head getLocation]
+    $buffer setPlacementStatus PLACED
+    [$head findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    [$head findITerm A] connect $net
+    global_connect
+    estimate_parasitics -placement
+  }
+  set offset [dpr::branch_offset $flops [lindex [dpr::mean_clock_latency core_clk] 0]]
+  puts [format "dpr: %s branch %.1f ps from the core_clk mean at SS after %d delay buffers" $group $offset $stage]
+  if { $offset < [lindex $branch_window 0] - 5.0 || $offset > [lindex $branch_window 1] } {
+    error "dpr: the $group capture branch is outside its window"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Clock-pin slew
+# -----------------------------------------------------------------------------
+
+# Run 006 read 108.9 ps at TT, against 60 ps, on a lockup latch that hung
+# alone on a cfg_clk trunk net 120 um from its driver, and 60 ps on four
+# recirculation registers at the end of a long leaf. Such sinks move to a clone
+# of their driver placed among them (flow/eco_lib.tcl).
+source [file join $::env(DPR_FLOW_DIR) eco_lib.tcl]
+dpr::split_slow_clock_nets 55.0
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Input capture registers against the mean
+# -----------------------------------------------------------------------------
+
+set capture_flops {}
+foreach pattern { hv_* pl_* rc_in_* eg_tready } {
+  lappend capture_flops {*}[dpr::flops_loaded_by $pattern]
+}
+set core_latency [dpr::mean_clock_latency core_clk]
+set offsets {}
+foreach flop [lsort -unique $capture_flops] {
+  set pin [get_pins -quiet [$flop getName]/CLK]
+  if { [llength $pin] == 1 } {
+    lappend offsets [expr { [get_property $pin arrival_max_rise] - [lindex $core_latency 0] }]
+  }
+}
+set offsets [lsort -real $offsets]
+puts [format "dpr: input capture registers from the core_clk mean at SS, %.1f to %.1f ps (%d)" \
+  [lindex $offsets 0] [lindex $offsets end] [llength $offsets]]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
-# Every data input is held only to the mean clock arrival (input_ns minimum 0),
-# so each of the 2,100 or so input bits needs about 40 to 60 ps of delay at FF
-# ahead of its capture register. On the tree of commit 3f51766 that took 16,161
-# buffers, past the default limit of 20% of the instances (RSZ-0060).
+# The kit's hold cells (HB*xp67, barred by the platform's *xp* rule) give 30 to
+# 40 ps at FF in the area of a BUFx2, against 8 to 10 ps. They are freed for the
+# hold pass only, in RVT, the slowest threshold.
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -92,8 +92,12 @@ export PRE_CTS_TCL           = $(DPR_FLOW_DIR)/clock_pre.tcl
 export POST_CTS_TCL          = $(DPR_FLOW_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN     = 10
-export SETUP_SLACK_MARGIN    = 0
+# Repair margins, applied again at global routing. The 5 ps of hold covers the
+# step from global-route estimates to sign-off's extraction, which run 007
+# measured at about 5 ps. The 20 ps of setup is kept for the kit update, whose
+# wire capacitance cost 24 ps at the trial placement.
+export HOLD_SLACK_MARGIN     = 5
+export SETUP_SLACK_MARGIN    = 20
 
 # -----------------------------------------------------------------------------
 # Routing and finishing

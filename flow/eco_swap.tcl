@@ -38,12 +38,6 @@ dpr::swap_to_slvt 5.0 12 10.0
 # RVT where their outputs keep 30 ps of setup slack; flops stay LVT.
 dpr::swap_to_rvt 2.0 6 30.0
 
-# Shift mode times the release at the core reset synchronizer, which missed
-# removal by 6.9 ps (SS) and 4.0 ps (FF) in run 007's first result. Its input
-# buffer goes to RVT; delay cells there, as the cfg synchronizer has, need a
-# placement change.
-dpr::slow_reset_input u_core_reset_sync
-
 report_worst_slack -max
 report_worst_slack -min
 

@@ -1,23 +1,60 @@
 # -----------------------------------------------------------------------------
 # global_route.tcl
-# Global routing that leaves overflow to the detailed router
+# Global routing with repair on its parasitics
 # -----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
-# The recirculation pins take the M4 and M6 tracks of both side edges at a
-# 72 nm pitch, and the hold buffers of the 512 recirculation inputs sit just
-# inside the east strip. There the router of run 006 ended with 47 horizontal
-# overflows (at most 3 in a cell), and the stock script stops on them at its
-# first incremental route. Detailed routing sees every track and clears such a
-# remainder, so this step keeps the overflow and leaves out the incremental
-# repair. The tree's repair is the last one before the routed database.
+# -----------------------------------------------------------------------------
+# Route
+# -----------------------------------------------------------------------------
+
+# Overflow stops the step: the repairs below route incrementally, and the
+# detailed router should start from a congestion-free guide
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# -----------------------------------------------------------------------------
+# Electrical repair
+# -----------------------------------------------------------------------------
+
+# The recirculation bus crosses the block twice, about 200 um a time, and the
+# two-pin nets between its flop stages broke the 320 ps slew limit at SS when
+# they were left to the tree's repair on placement estimates
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+# Routed clock wires shift the skew between branches by several ps from the
+# tree's estimate, so setup and hold are repaired again here. Hold cells are
+# freed for the hold pass only, as in the tree step.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -27,7 +27,7 @@ if { $stage eq "final" } {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
   set label "extracted, $spef"
-} elseif { $stage eq "grt" } {
+} elseif { [string match grt* $stage] } {
   source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -global_routing
   set label "global routes"

@@ -11,6 +11,7 @@ namespace eval dpr {
   variable scan_main_clock     core_clk
   variable scan_lockup_master  DLLx1_ASAP7_75t_L
   variable scan_buffer_master  BUFx2_ASAP7_75t_L
+  variable gate_of             {}
 }
 
 # -----------------------------------------------------------------------------
@@ -139,8 +140,10 @@ proc dpr::nearest_order { units from_east } {
     return $units
   }
   lassign [dpr::units_box $units] xl yl xh yh
-  set x [expr { $from_east ? $xh : $xl }]
-  set y $yl
+  return [dpr::walk_from $units [expr { $from_east ? $xh : $xl }] $yl]
+}
+
+proc dpr::walk_from { units x y } {
   set left $units
   set ordered {}
   while { [llength $left] } {
@@ -163,15 +166,52 @@ proc dpr::nearest_order { units from_east } {
   return $ordered
 }
 
+# Flops behind one clock gate share a branch of the tree. The walk finishes
+# each gate's flops before it moves on, because a hop between two branches
+# adds their skew and derates to the hold check of the shift path (2,030 hops
+# missed hold at FF on the trial tree, most of them between gates).
+proc dpr::gate_order { units from_east } {
+  variable gate_of
+  if { [llength $units] < 2 } {
+    return $units
+  }
+  set groups {}
+  foreach unit $units {
+    dict lappend groups [dict get $gate_of [lindex $unit 3]] $unit
+  }
+  lassign [dpr::units_box $units] xl yl xh yh
+  set x [expr { $from_east ? $xh : $xl }]
+  set y $yl
+  set ordered {}
+  while { [dict size $groups] } {
+    set best ""
+    set best_distance -1
+    dict for { gate members } $groups {
+      foreach unit $members {
+        set distance [expr { abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y) }]
+        if { $best_distance < 0 || $distance < $best_distance } {
+          set best $gate
+          set best_distance $distance
+        }
+      }
+    }
+    set walk [dpr::walk_from [dict get $groups $best] $x $y]
+    lappend ordered {*}$walk
+    lassign [lindex $walk end] x y
+    dict unset groups $best
+  }
+  return $ordered
+}
+
 # A chain that holds flops of several clocks visits each clock's flops in a
 # walk of their own, main clock first, so that it changes clock as few times as
 # possible
 proc dpr::order_region { units main_domain from_east } {
   set main [lsearch -all -inline -exact -index 2 $units $main_domain]
   set others [lsearch -all -inline -exact -not -index 2 $units $main_domain]
-  set ordered [dpr::nearest_order $main $from_east]
+  set ordered [dpr::gate_order $main $from_east]
   foreach domain [lsort -unique [lmap unit $others { lindex $unit 2 }]] {
-    lappend ordered {*}[dpr::nearest_order [lsearch -all -inline -exact -index 2 $others $domain] $from_east]
+    lappend ordered {*}[dpr::gate_order [lsearch -all -inline -exact -index 2 $others $domain] $from_east]
   }
   return $ordered
 }
@@ -242,6 +282,7 @@ proc dpr::stitch_scan_chains { { report_file "" } } {
     error "dpr: only $flop_count scan flops for $scan_chains chains"
   }
 
+  set dpr::gate_of {}
   set domain_of {}
   set clock_net_of {}
   set by_name {}
@@ -252,6 +293,7 @@ proc dpr::stitch_scan_chains { { report_file "" } } {
     }
     dict set domain_of $inst [dpr::scan_clock_port $clock_net]
     dict set clock_net_of $inst $clock_net
+    dict set dpr::gate_of $inst [$clock_net getName]
     dict set by_name [$inst getName] $inst
   }
 
@@ -480,9 +522,21 @@ proc dpr::stitch_scan_chains { { report_file "" } } {
 
     set changes {}
     set number 0
+    set gate_changes 0
+    set hop_length 0
+    set previous ""
     foreach step $sequence {
       if { [lindex $step 0] eq "flop" } {
         set inst [lindex $step 1]
+        if { $previous ne "" } {
+          if { [dict get $dpr::gate_of $previous] ne [dict get $dpr::gate_of $inst] } {
+            incr gate_changes
+          }
+          lassign [dpr::center $previous] from_x from_y
+          lassign [dpr::center $inst] to_x to_y
+          incr hop_length [expr { abs($to_x - $from_x) + abs($to_y - $from_y) }]
+        }
+        set previous $inst
         [$inst findITerm SI] connect $net
         set net [[$inst findITerm QN] getNet]
         if { $net eq "NULL" } {
@@ -531,8 +585,8 @@ proc dpr::stitch_scan_chains { { report_file "" } } {
     [$buffer findITerm Y] connect $out_net
     dpr::place_at $buffer {*}$place
 
-    lappend summary [list $chain [lindex $lengths $chain] [llength $changes] \
-      [expr { [llength $changes] ? [join $changes " "] : "-" }]]
+    lappend summary [list $chain [lindex $lengths $chain] [llength $changes] $gate_changes \
+      [expr { round([dpr::um $hop_length]) }] [expr { [llength $changes] ? [join $changes " "] : "-" }]]
   }
 
   # ---------------------------------------------------------------------------
@@ -587,9 +641,9 @@ proc dpr::stitch_scan_chains { { report_file "" } } {
     [format "%-24s %d" "chains_with_cfg_clk" $foreign_holders] \
     [format "%-24s %d" "synchronizer_pairs" [dict size $second_stage_of]] \
     [format "%-24s %d" "traced_flops" $traced_total] \
-    "" [format "%5s %6s %7s  %s" chain flops changes clocks]]
+    "" [format "%5s %6s %7s %6s %8s  %s" chain flops changes gates length clocks]]
   foreach row $summary {
-    lappend lines [format "%5d %6d %7d  %s" {*}$row]
+    lappend lines [format "%5d %6d %7d %6d %8d  %s" {*}$row]
   }
   if { $report_file ne "" } {
     set handle [open $report_file w]

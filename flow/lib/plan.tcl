@@ -7,11 +7,15 @@
 # Fixed sizes (um)
 # -----------------------------------------------------------------------------
 
+# The payload queue's two macro rows are 4.32 um apart, so that with the top
+# row 15 um under the core edge and both rows on the 2.16 um macro grid, the
+# lower row stays north of the die's middle, in the north-east quadrant. A
+# 5.4 um gap put its centre 0.75 um south of the middle.
 namespace eval dpr {
   variable edge_clearance   15.0
   variable pin_channel      16.0
   variable pair_gap         10.8
-  variable row_gap           5.4
+  variable row_gap           4.32
   variable strip_width      10.8
   variable band_margin       2.7
 

@@ -30,7 +30,7 @@ figures are from run 006 on the frozen RTL of commit 3f51766 and from run
 | Latency, idle | at most 11 cycles | 8 cycles | bench `+test=latency`, cbaa47d |
 | Bench | 12 runs, under 40 s | 12 runs pass | `signoff --only bench`, cbaa47d |
 | Coverage | 90% of lines and branches | 100% (507 lines) and 100% (220 branches), 2 points excluded with a reason | `signoff --only coverage`, cbaa47d |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | `signoff --only mutants`, cbaa47d |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `signoff --only mutants` (helper run, own --out), dddf39d |
 | Entries per template | 10 to 12, nearest 52,000 cells | 10 (68,497 cells; 76,181 at 12) | run 001, c963917 |
 | Cells after synthesis | about 52,000 | 70,296, 17,774 flops | run 006, 3f51766 |
 | Macros | 10, at least 3,651 um2 | 10, 3,651.6 um2 | run 006, 3f51766 |
@@ -90,8 +90,11 @@ failed on misses that no pending row listed then. They are now listed in
   then used run 006's routed database.
 - The lower row of payload macros lies 0.75 um south of the die's middle, so
   the floorplan check's quadrant item fails (listed in `signoff/pending`).
-- Two mutants survive (30 of 30 and 18 of 20 caught). Mutant 103 shows only
-  with core_clk under about 600 MHz, and mutant 109 needs 2^32 events.
+- One mutant survives (30 of 30 and 19 of 20 caught, commit dddf39d). Mutant
+  109 holds a carry of the STALLS_OUT counter's top segment, which steps only
+  after 2^32 events, and no register presets a counter. Mutant 103 is caught
+  by the cfg_reset run's step at the slowest core_clk that the specification
+  allows (3.96 ns).
 - Sign-off's port-register bar is 5% of the period (45.45 ps); against 30 ps,
   the other figure that the bar names, the 44.3 ps of run 007 is a miss.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
