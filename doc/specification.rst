@@ -550,10 +550,12 @@ clock, the 8 ps of hold uncertainty and the hold time add up to about 40 ps at
 FF. The header capture registers sit behind their clock gate, whose subtree
 brings them 9 to 23 ps ahead of the mean at SS. The payload and recirculation
 capture registers each hang from a clock buffer of their own, placed before
-the tree is built, which gives them a subtree in the same way. After the tree,
-a branch more than 32 ps ahead of the mean at SS is delayed by a buffer ahead
-of its head (about 25 ps each). The remaining input hold is met by one hold
-cell (HB4xp67) a bit.
+the tree is built, which gives them a subtree in the same way. The tree
+builder balances such subtrees against the register tree only coarsely, so
+after the tree every branch head or clock gate above port registers whose
+registers average more than 32 ps ahead of the mean at SS gets a tree buffer
+ahead of its clock pin (25 to 30 ps each). The remaining input hold is met by
+one hold cell (HB4xp67) a bit.
 
 The hold repair of the tree and of global routing keeps 5 ps of margin at FF,
 which covers the step from global-route parasitics to the extracted sign-off

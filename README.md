@@ -131,7 +131,10 @@ cell checks and their failing case. It prints `ci: N passed, N failed`.
 | Command | Result |
 |---|---|
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage under `build/flow/`; a stage reruns only when the content of its inputs changes |
-| `make eco` | the ECO on the routed database (clock-net splits, reset delay cells, slew and hold repair, incremental routing, threshold swaps), as the flow variant `eco`, which sign-off reads |
+| `make eco` | the closure ECO on the routed database (threshold swaps; slew and hold repair with incremental routing only where cells must be added), as the flow variant `eco`, which sign-off reads, and its timing with the kit update's extraction |
+| `make kit-update` | the kit update's banned list, extraction rules and wire estimates under `build/flow/kit_update/` (eco/kit_update.py) |
+| `make kit-eco`, `make kit-eco-signoff` | the kit-update ECO on the closed database (eco/kit_eco.tcl, variant `kit_eco`) and its sign-off at level dpr_eco; not yet run on a signed-off database |
+| `make views-frozen`, `make views-kit-eco` | hand-off views of each delivery under `build/handoff/`; not yet run |
 | `make signoff` | the layout to GDS and its ECO, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` writes the figures into runs/signoff.csv |
 | `make fourstate`, `make scan-shift`, `make check-cells`, `make check-floorplan` | the own checks, each with a `-bad` target that shows it failing |
 
