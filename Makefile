@@ -244,8 +244,12 @@ signoff: eco
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
 
+# The whole run takes about an hour at 8 jobs, most of it in the six timing
+# sessions, so it gets more of the machine than a flow step
+SIGNOFF_JOBS ?= 12
+
 signoff-run:
-	signoff run signoff/dpr.toml --out build/signoff/dpr -j $(NUM_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/dpr.toml --out build/signoff/dpr -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # IR-drop feed points for the sign-off configuration, from the floorplan
 power-sources:

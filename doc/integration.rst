@@ -95,7 +95,25 @@ rates, so the func mode must keep cfg_clk at 250 MHz and core_clk faster than
 cfg_clk and at no more than 1.3 GHz (Specification, section 6).
 
 In the func mode scan_en and test_mode must be tied to 0. scan_in may be left
-at any value and scan_out left open.
+at any value and scan_out left open. In the shift mode scan_en and test_mode
+are held at 1, and core_rst_n and cfg_rst_n must be held deasserted for the
+whole of a shift.
+
+Port budgets count from the mean clock arrival at the block's core_clk
+registers. The block places its port registers around that mean as listed
+below, so that the input hold checks need little delay and every register
+stays inside the 45.45 ps (5% of the period) that sign-off allows. The
+figures of the built design are in the run records (runs/).
+
+==============================  ===================  ==========================
+Registers                       Clock branch         Offset from the mean, SS
+==============================  ===================  ==========================
+hv_* capture                    own clock gate       about -10 to -25 ps
+pl_* capture                    own branch head      trimmed to -32 ps or later
+rc_in_* capture                 own branch head      trimmed to -32 ps or later
+Egress and recirculation out    register tree, gate  near the mean, each gate
+                                slices               trimmed to -32 ps or later
+==============================  ===================  ==========================
 
 6 Port drivers and loads
 ========================

@@ -106,6 +106,32 @@ Setup read 42 ps worse on global-route parasitics than at the tree, which is
 why the tree and global-route repairs now keep 20 ps of setup margin, also
 asked for the kit update.
 
+The committed flow on the new floorplan
+---------------------------------------
+
+t6 ran the flow of commit c936f94 from synthesis to global routing in an
+empty build folder (6 threads). Placement read +10.6 ps of setup at SS, and
+-17.9 ps with the update's wire capacitance. At the tree the payload branch
+took one trim buffer and came to -9.6 ps, the recirculation branch to
+-23.3 ps, and 4,283 hold cells closed hold to +3.6 ps. Global routing had no
+overflow, and its repair took setup from -89.6 to +20.6 ps (539 endpoints)
+and hold from -0.7 to +5.0 ps with 65 more hold cells and 21 slew buffers.
+
+Its port-register report then read 62.9 ps from the mean, beyond sign-off's
+bar of 45.45 ps:
+
+.. code-block:: text
+
+   core_clk  mean_ps 395.4 / 204.7  port_registers 3252  worst_offset_ps -62.9  u_beat_asm.u_out.q\[447\]$_DFF_P_
+
+The tree builder had balanced three of the egress register's eight gate
+slices 45 to 62 ps ahead of the register tree, whose path to the flops had
+taken three of its own delay buffers. The trim at the tree (t7, commit
+02f36f5) now covers every branch head and clock gate above port registers.
+With it the eleven branches averaged -26.2 to +17.3 ps at SS (slice 6 took
+two buffers, slices 3 and 7 one each), and the input capture registers lay
+29.4 to 5.2 ps ahead of the mean.
+
 Other changes
 -------------
 
