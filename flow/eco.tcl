@@ -40,13 +40,16 @@ report_worst_slack -max
 # Placement edits
 # -----------------------------------------------------------------------------
 
-# Only slew, capacitance and hold misses that a swap cannot mend move cells.
-# With none, the routed database is kept as it is.
+# Slew, capacitance and hold misses move cells. With none, the routed
+# database is kept as it is. Threshold swaps alone do not mend hold: on the
+# routed database of run 009 the 41 misses at FF (to -9.1 ps) were mostly
+# payload capture registers into the payload macros' data pins, whose paths
+# hold an LVT flop and an RVT hold cell only.
 set slew_misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 set hold_misses [dpr::hold_misses 0.0]
 puts "dpr: $slew_misses slew and capacitance misses, $hold_misses hold misses at FF"
 
-if { $slew_misses || $hold_misses > 50 } {
+if { $slew_misses || $hold_misses } {
   set record [dpr::placement_record]
   remove_fillers
   global_route -start_incremental
