@@ -265,6 +265,14 @@ proc dpr::row_neighbours { rows inst gap } {
 # wire ends on once a new cell abuts it, and the router then stops with
 # DRT-1231 on a net that no edit touched (a trial on run 006's database
 # stopped so on a stack-buffer flop's scan enable).
+# Clock nets and wide nets (scan_en, test_mode, the resets) keep their
+# wires: no edit moves their pins, and rerouting scan_en from scratch stopped
+# run 009's ECO with DRT-1231 on a stack-buffer flop's SE pin, whose access
+# points the kept wires of other nets had taken.
+namespace eval dpr {
+  variable unroute_pin_limit 64
+}
+
 proc dpr::unroute_changed { record gap } {
   set rows [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -290,7 +298,10 @@ proc dpr::unroute_changed { record gap } {
       if { $net eq "NULL" || [$net isSpecial] } {
         continue
       }
-      if { [$net getSigType] in {POWER GROUND} } {
+      if { [$net getSigType] in {POWER GROUND CLOCK} } {
+        continue
+      }
+      if { [llength [$net getITerms]] > $dpr::unroute_pin_limit } {
         continue
       }
       dict set nets [$net getName] $net

@@ -1,0 +1,108 @@
+Run 009: clean rebuild with the new tree, scan and routing stages
+=================================================================
+
+This run rebuilds the frozen RTL (3f51766) with ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone of the repository whose build/ folder
+was a link to an empty folder, at 8 threads (14 for detailed routing). It is
+the first run of the stages of run 008. The clone started at commit c936f94
+and was brought forward twice during the run, each time by a commit that
+changed the inputs of a later stage only, so the content stamps kept the
+stages before it:
+
+=======  ==================================================  ============================
+Commit   Change                                              Stages built with it
+=======  ==================================================  ============================
+c936f94  stages of run 008                                   synthesis to placement
+02f36f5  trim of every port-register branch at the tree      clock tree to final report
+9418964  ECO stage places cells for any hold miss            ECO and sign-off
+=======  ==================================================  ============================
+
+Commit 4e62d2f between them changed the sign-off job count and documents
+only.
+
+Placement and clock tree
+------------------------
+
+Synthesis gave 70,296 cells and 17,774 flops, and placement entry 46.07%
+utilization on the 227.61 x 151.74 um outline. Placement read +9.9 ps of
+setup at SS, and -18.6 ps (one endpoint) with the kit update's wire
+capacitance.
+
+At the tree no branch head needed a trim buffer, and the eleven branches
+above port registers averaged -24.1 to +23.9 ps from the core_clk mean at
+SS. The input capture registers lay 20.8 ps ahead of it to 0.6 ps after.
+Four groups of slow clock pins moved to clones of their drivers, among them
+the lockup latch on cfg_clk. The hold pass inserted 4,157 cells:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 4157 hold buffers.
+   worst slack max 12.41
+   worst slack min 4.95
+
+Global routing
+--------------
+
+The first global route ended with no overflow. Setup then read -76.2 ps and
+hold -7.0 ps on global-route parasitics, and the step's repair closed them on
+the same parasitics with incremental routing:
+
+.. code-block:: text
+
+   Total          4587081       1534239           33.45%             0 /  0 /  0
+   [INFO RSZ-0034] Found 14 slew violations.
+   [INFO RSZ-0094] Found 492 endpoints with setup violations.
+   [INFO RSZ-0046] Found 107 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 108 hold buffers.
+   worst slack max 18.19
+   worst slack min -0.78
+
+The step's report gave the port registers 26.8 ps from the mean at most
+(u_beat_asm.eg_tkeep[53]), and setup with the update's capacitance -13.2 ps
+on 44 endpoints, on the two known paths: the stack head's byte count to the
+stack-slot gate enables and its length to the output rotation.
+
+The 4,265 hold and delay cells at this stage are counted below by the
+endpoints in their fan-out, against run 006 (a cell that reaches a port
+capture register counts there first, then scan, then macro inputs):
+
+==================================  ==========  ==========
+Class                               Run 006     Run 009
+==================================  ==========  ==========
+Input ports                         7,975       2,269
+Scan hops                           7,877       368
+Macro inputs only                   1,302       764
+Functional                          590         864
+Total                               17,744      4,265
+==================================  ==========  ==========
+
+Detailed routing
+----------------
+
+Detailed routing took 1 hour 27 minutes at 14 threads, with a peak of 35.6
+GB, and ended with no marker and no antenna violation:
+
+.. code-block:: text
+
+   violations 36817 -> 5421 -> 3971 -> 98 -> 19 -> 13 -> 13 -> 0
+   [INFO DRT-0267] cpu time = 17:11:26, elapsed time = 01:27:11, memory = 30557.62 (MB), peak = 35648.02 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+Final report
+------------
+
+The final report read, with the extracted SPEF for each corner:
+
+.. code-block:: text
+
+   slow     wns_ps -2.9   tns_ps -2.9   failing_endpoints 1
+     -2.9  u_stack_fifo.u_head.q[641]$_DFF_P_/QN   u_beat_asm.u_out.q[30]$_DFF_P_/D
+   fast     worst_hold_ps -9.1   tns_ps -141.7   failing_endpoints 41
+     -9.1  u_payload_queue.in_data[492]$_DFF_P_/QN   u_payload_queue.g_column[7].u_sram.u_macro/wdata_in[44]
+   core_clk  mean_ps 365.2 / 189.6  port_registers 3252  worst_offset_ps -35.4  u_payload_queue.in_data\[407\]$_DFF_P_
+
+Most hold misses are payload capture registers into the payload macros' data
+pins. The payload branch is clocked ahead of the mean, and the macro input
+paths moved by up to 9 ps from global routing to the extraction, past the
+5 ps margin. The port registers stay inside sign-off's 45.45 ps, but the
+payload capture registers at -35.4 ps miss the 30 ps that the plan intends.
