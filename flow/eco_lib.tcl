@@ -213,12 +213,20 @@ proc dpr::changed_instances { record } {
 }
 
 # Legalizes the new and resized cells around the others, which are locked for
-# the call so that only the changed cells move.
+# the call so that only the changed cells move. The changed cells keep one
+# site free on either side: a new cell abutting a routed flop took every
+# access point of its SE pin in run 009's ECO, and the detailed router then
+# stopped with DRT-1231 even with that pin's net left routed.
 proc dpr::legalize_changed { record } {
   set locked {}
+  set moving {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $record $name] } {
+    if { [$inst getPlacementStatus] ne "PLACED" } {
+      continue
+    }
+    if { ![dict exists $record $name] } {
+      lappend moving $name
       continue
     }
     lassign [$inst getLocation] x y
@@ -227,13 +235,18 @@ proc dpr::legalize_changed { record } {
     if { [dict get $record $name] eq $now } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } else {
+      lappend moving $name
     }
   }
+  set padded [get_cells $moving]
+  set_placement_padding -instances $padded -left 1 -right 1
   detailed_placement
+  set_placement_padding -instances $padded -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "dpr: [llength $locked] cells locked during legalization"
+  puts "dpr: [llength $locked] cells locked and [llength $moving] padded during legalization"
 }
 
 # Standard cells in the row of INST and the rows above and below whose

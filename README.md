@@ -32,14 +32,14 @@ figures are from run 006 on the frozen RTL of commit 3f51766 and from run
 | Coverage | 90% of lines and branches | 100% (507 lines) and 100% (220 branches), 2 points excluded with a reason | `signoff --only coverage`, cbaa47d |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `signoff --only mutants` (helper run, own --out), dddf39d |
 | Entries per template | 10 to 12, nearest 52,000 cells | 10 (68,497 cells; 76,181 at 12) | run 001, c963917 |
-| Cells after synthesis | about 52,000 | 70,296, 17,774 flops | run 006, 3f51766 |
+| Cells after synthesis | about 52,000 | 70,296, 17,774 flops | run 009, c936f94 |
 | Macros | 10, at least 3,651 um2 | 10, 3,651.6 um2 | run 006, 3f51766 |
 | Outline | 1.5 to 1, long side east-west | 227.61 x 151.74 um, 1.500 | run 006, 3f51766 |
-| Utilization at placement entry | 46% | 46.07% | run 006, 3f51766 |
-| Placed setup at SS, 909 ps | WNS no worse than -45 ps | +33.5 ps (kit), +3.4 ps (update's capacitance) | run 006, 3f51766 |
-| Setup and hold after the clock tree | met | setup +5.2 ps; hold -3.8 ps after 17,744 hold buffers | run 006, 3f51766 |
-| Global routing | no overflow on M2 to M7 | 47 overflows beside the east recirculation strip; setup -20.9 ps, hold -16.3 ps at FF | run 006, 3f51766 |
-| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops, 2 lockup latches | run 006, 3f51766 |
+| Utilization at placement entry | 46% | 46.07% | run 009, c936f94 |
+| Placed setup at SS, 909 ps | WNS no worse than -45 ps | +9.9 ps (kit), -18.6 ps (update's capacitance) | run 009, c936f94 |
+| Setup and hold after the clock tree | met | setup +12.4 ps; hold +4.95 ps after 4,157 hold cells | run 009, 02f36f5 |
+| Global routing | no overflow on M2 to M7 | no overflow; after its repair setup +18.2 ps (-13.2 ps with the update's capacitance), hold -0.8 ps at FF on one endpoint | run 009, 02f36f5 |
+| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops, 2 lockup latches | run 009, c936f94 |
 | SLVT share | at most 35% | 5.08% after the ECO | run 007, d8a9893 |
 | Banned-on-update cells | 0 | 0 | run 007, d8a9893 |
 | Setup at sign-off, SS, 909 ps | met | +6.9 ps | run 007 sign-off, d8a9893 |
@@ -61,45 +61,38 @@ called for, the egress reset taken off the gate enable, and CORE_RESET held at
 [doc/design_review.rst](doc/design_review.rst)). Later changes are to the
 testbench, constraints, flow and documents only.
 
-Run 006 took the frozen RTL to a routed database and GDS with no router
-marker ([runs/006_full_pass.rst](runs/006_full_pass.rst)). Run 007
-([runs/007_eco_closure.rst](runs/007_eco_closure.rst)) reran the committed
-flow from the clock tree to global routing, which reproduced run 006's
-figures, and took run 006's routed database through the ECO stage (`make
-eco`: flow/eco.tcl, flow/eco_swap.tcl). Its whole sign-off run with `--record`
-ended with SIGNOFF FAIL: 26 checks passed, electrical stood open, and slack
-failed on misses that no pending row listed then. They are now listed in
-`signoff/pending`. What is open:
+Runs 006 and 007 ([runs/006_full_pass.rst](runs/006_full_pass.rst),
+[runs/007_eco_closure.rst](runs/007_eco_closure.rst)) closed the block only
+with a hand-run ECO and 17,744 hold buffers. Run 008
+([runs/008_tree_trials.rst](runs/008_tree_trials.rst)) traced the hold work to
+the input capture registers' place in the tree and to scan hops between clock
+gates, and moved the fixes into their stages: branch heads for the payload and
+recirculation capture registers, a trim of every branch above port registers
+to at most 32 ps ahead of the mean, scan chains ordered by clock gate, the
+kit's hold cells in the hold passes, and a global-route step that stops on
+overflow and repairs slew, setup and hold on its own parasitics. Run 009
+([runs/009_clean_closure.rst](runs/009_clean_closure.rst)) rebuilt the block
+with `make signoff` in a fresh clone with an empty build folder: 4,265 hold
+cells and no overflow at global routing, detailed routing with no marker in
+1 h 27 min, and 41 hold misses at FF (to -9.1 ps) and one setup miss
+(-2.9 ps) in the final report. What is open:
 
-- Shift mode: the release of core_rst_n reaches the core reset synchronizer
-  4.9 ps too early for removal at SS (4.6 TT, 4.7 FF); the cfg synchronizer
-  got six delay buffers and passes with +59.5 ps. One crossing
-  (u_cfg_cdc.acknowledge to its synchronizer) misses hold by 2.6 ps at FF;
-  function mode does not time hold across the two clocks.
-- Hold at FF in function mode: one scan hop (u_cfg_cdc.held_row[50] to
-  u_cfg.aborted) misses by 0.04 ps.
-- Slew: 43 pins over 320 ps at SS, on two-pin nets from east recirculation
-  registers to a load 20 to 40 um west. All four misses need cells placed and
-  another ECO route (about 1 h 20 min at 14 threads).
-- Global routing keeps 47 overflows beside the east recirculation strip,
-  where the hold buffers of the recirculation inputs sit; detailed routing
-  clears them. A fix needs the floorplan or the tree's hold repair changed
-  and a full run.
-- The committed flow has not been run end to end from a clean checkout since
-  commit 4706f73: run 007 reproduced the clock tree and global routing and
-  then used run 006's routed database.
-- The lower row of payload macros lies 0.75 um south of the die's middle, so
-  the floorplan check's quadrant item fails (listed in `signoff/pending`).
+RUN009_OUTCOME
+
+- Port registers: the payload capture registers sit 35.4 ps ahead of the
+  mean in run 009's final report, inside sign-off's 45.45 ps but not the
+  30 ps that the plan intends.
 - One mutant survives (30 of 30 and 19 of 20 caught, commit dddf39d). Mutant
   109 holds a carry of the STALLS_OUT counter's top segment, which steps only
   after 2^32 events, and no register presets a counter. Mutant 103 is caught
   by the cfg_reset run's step at the slowest core_clk that the specification
   allows (3.96 ns).
-- Sign-off's port-register bar is 5% of the period (45.45 ps); against 30 ps,
-  the other figure that the bar names, the 44.3 ps of run 007 is a miss.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
 
-The kit update and its ECO (level dpr_eco) have not been started.
+The kit update's scripts are written (eco/, doc/kit_update.rst,
+signoff/dpr_eco.toml) and were tried on run 007's database up to
+legalization, without routing. The ECO has not been run on a signed-off
+database, and the hand-off views have not been built.
 
 ## Tools
 
