@@ -263,6 +263,9 @@ puts [format "dpr: input capture registers from the core_clk mean at SS, %.1f to
 # Repair
 # -----------------------------------------------------------------------------
 
+# The lockup latches stay DLLx1 in LVT, as every latch: in run 009 a setup
+# pass made one a DLLx2 in RVT
+set_dont_touch [get_cells scan_lockup_*]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
 # The kit's hold cells (HB*xp67, barred by the platform's *xp* rule) give 30 to

@@ -11,6 +11,7 @@ load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 read_sdc $::env(DPR_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_touch [get_cells scan_lockup_*]
 
 # The final report's extraction of the routed database, for both corners
 set spef [file join $::env(RESULTS_DIR) 6_final.spef]
@@ -66,7 +67,11 @@ if { $slew_misses || $hold_misses } {
   global_connect
   dpr::eco_step "legalization"
   dpr::legalize_changed $record
-  dpr::unroute_changed $record 1.0
+  # The changed cells keep a free site on either side, so their neighbours'
+  # wires stay. Rerouting those in run 009 needed the SE pin of an untouched
+  # flop (u_stack_fifo.g_slot[0].u_slot.q[90]), whose access points the kept
+  # wires of other nets had taken, and the router stopped with DRT-1231.
+  dpr::unroute_changed $record -1
 
   dpr::eco_step "global route"
   global_route -end_incremental

@@ -88,7 +88,7 @@ proc dpr::swap_to_slvt { margin rounds { hold_guard -1e9 } } {
         }
         set inst [$pin getInst]
         set master [$inst getMaster]
-        if { [dpr::is_flop $master] || [string match ICG* [$master getName]] } {
+        if { [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]] } {
           continue
         }
         set twin [dpr::slvt_twin [$master getName]]
@@ -277,7 +277,8 @@ proc dpr::row_neighbours { rows inst gap } {
 # from their guides. A neighbour's pin can lose the access point that its old
 # wire ends on once a new cell abuts it, and the router then stops with
 # DRT-1231 on a net that no edit touched (a trial on run 006's database
-# stopped so on a stack-buffer flop's scan enable).
+# stopped so on a stack-buffer flop's scan enable). A negative GAP leaves the
+# neighbours' wires in place.
 # Clock nets and wide nets (scan_en, test_mode, the resets) keep their
 # wires: no edit moves their pins, and rerouting scan_en from scratch stopped
 # run 009's ECO with DRT-1231 on a stack-buffer flop's SE pin, whose access
@@ -300,6 +301,9 @@ proc dpr::unroute_changed { record gap } {
   set touched [dict create]
   foreach inst $changed {
     dict set touched [$inst getName] $inst
+    if { $gap < 0 } {
+      continue
+    }
     foreach other [dpr::row_neighbours $rows $inst $gap] {
       dict set touched [$other getName] $other
     }

@@ -19,6 +19,7 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_touch [get_cells scan_lockup_*]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
