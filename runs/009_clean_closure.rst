@@ -101,8 +101,81 @@ The final report read, with the extracted SPEF for each corner:
      -9.1  u_payload_queue.in_data[492]$_DFF_P_/QN   u_payload_queue.g_column[7].u_sram.u_macro/wdata_in[44]
    core_clk  mean_ps 365.2 / 189.6  port_registers 3252  worst_offset_ps -35.4  u_payload_queue.in_data\[407\]$_DFF_P_
 
+.. image:: img/009_final.png
+   :width: 600
+
 Most hold misses are payload capture registers into the payload macros' data
 pins. The payload branch is clocked ahead of the mean, and the macro input
 paths moved by up to 9 ps from global routing to the extraction, past the
 5 ps margin. The port registers stay inside sign-off's 45.45 ps, but the
 payload capture registers at -35.4 ps miss the 30 ps that the plan intends.
+
+ECO
+---
+
+The ECO stage read 19 slew and capacitance misses and 81 hold misses at FF
+with the project SDC read afresh (the final report's written SDC gave 41).
+Threshold swaps cannot mend either, so it placed cells: repair_design added 13
+buffers on 8 nets, and the hold pass at 5 ps of margin found 649 endpoints and
+added 478 hold cells. With unchanged cells locked, 666 cells changed.
+
+The first two attempts stopped in detailed routing on the same pin:
+
+.. code-block:: text
+
+   dpr: 666 changed cells and 3564 neighbours, 6638 nets unrouted
+   [ERROR DRT-1231] Pin u_stack_fifo.g_slot\[0\].u_slot.q\[90\]$_DFF_P_/SE does not have access point
+
+The first had unrouted every net of the changed cells' neighbours, scan_en
+among them. The second (commit 54df872) kept the clock nets and every net of
+more than 64 pins routed (6,335 nets unrouted) and stopped on the same pin,
+so the cause was not the net's wire but the cell that legalization had put
+against the flop. The third attempt (commit 9e703e0) pads the changed cells
+by one site on either side during legalization. It was stopped by the same
+error on the same pin, and a look at the legalized database showed that no
+changed cell lay within 2 um of that flop. The pin's net is a scan-enable
+leaf net, which a changed cell's neighbour shares, and it was unrouted with
+the neighbours' nets; routing it again needed an access point that the kept
+wires of other nets had taken.
+
+Commit 9c12594 therefore keeps the neighbours' wires, since the padded
+cells no longer abut them, and unroutes only the changed cells' own nets. It
+also keeps the lockup latches out of every repair (see the cell check below).
+Neither change has been run.
+
+Sign-off
+--------
+
+With the ECO stopped, the sign-off command was run by hand on the flow's own
+routed database (``signoff run signoff/dpr.toml -D variant=base --record``,
+12 jobs), and the project's own checks on the same database:
+
+SIGNOFF_RESULT
+
+The slack and electrical misses are those of the final report: one setup
+path at SS (-2.9 ps), the 41 payload macro data pins at FF, which shift mode
+times as well, and 15 to 19 loads of one 51-pin net driven by a BUFx12f
+(worst 338.3 ps at SS, 365.7 ps at FF, limit 320 ps). Shift mode has no
+removal or crossing miss now that both resets are held. The own checks:
+
+==================  ======  ================================================
+Check               Result  Figure
+==================  ======  ================================================
+scan-shift          pass    24 chains, 17,770 flops, 740 to 741 per chain
+scan-shift-bad      pass    a cut link fails the flush
+fourstate           pass    1,888 core and 429 cfg cycles, no unknown output
+fourstate-bad       pass    the kit's RAM model fails the check
+check-cells         fail    scan_lockup_0_1 is DLLx2_ASAP7_75t_R, SLVT 5.96%
+check-cells-bad     pass    the planted faults fail the check
+check-floorplan     pass    every item, the payload rows in the north-east
+==================  ======  ================================================
+
+The lockup latch was resized and swapped to RVT by a setup pass after the
+tree, which the plan's LVT rule for latches forbids.
+
+The ECO stage's report with the kit update's extraction did not run, so
+flow/report_update.tcl was run by hand on the same routed database (4
+threads). Setup at SS fell from -2.9 ps to -37.2 ps (84 endpoints) and hold at
+FF read -7.6 ps (26 endpoints): the 20 ps of setup margin that the tree and
+global-route repairs kept were gone after detailed routing, and the update
+costs about 34 ps on the stack head's paths.

@@ -17,4 +17,11 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 006  4706f73  ECO, sign-off          +7.2      0.0       -16.2 (FF)  --        pass        13,655      006_full_pass.rst
 007  d8a9893  ECO route, GDS         +5.8      0.0       -2.6 (FF)   --        0 (router)  13,712      007_eco_closure.rst
 007  d8a9893  ECO, sign-off          +6.9      0.0       -4.9 shift  --        pass        13,712      007_eco_closure.rst
+008  trial    tree, t5               +18.2     --        +4.6        --        --          --          008_tree_trials.rst
+008  c936f94  global routing, t6     +20.6     --        +5.0        0         --          --          008_tree_trials.rst
+009  c936f94  placement              +9.9      0.0       --          --        --          11,735      009_clean_closure.rst
+009  02f36f5  clock tree             +12.4     0.0       +5.0        --        --          --          009_clean_closure.rst
+009  02f36f5  global routing         +18.2     0.0       -0.8 (FF)   0         --          12,788      009_clean_closure.rst
+009  02f36f5  detailed routing, GDS  -2.9      -0.00     -9.1 (FF)   0         0 (router)  12,788      009_clean_closure.rst
+009  9e703e0  ECO route              --        --        --          --        DRT-1231    --          009_clean_closure.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

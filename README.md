@@ -9,7 +9,7 @@ AXI4-Stream packet, one beat per cycle. It also carries a 512-bit
 recirculation bus across the block through two flop stages. The block is
 flat, in ASAP7, at 1.1 GHz, with ten SRAM macros.
 
-![Routed layout of the frozen RTL after its ECO (run 007)](runs/img/007_eco.png)
+![Routed layout of the frozen RTL from the clean rebuild, before its ECO (run 009)](runs/img/009_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour [doc/interface.rst](doc/interface.rst), the plan
@@ -21,8 +21,10 @@ rules [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 The table below holds the specification's targets against what has been
 measured so far, each with the run and commit that produced it. The layout
-figures are from run 006 on the frozen RTL of commit 3f51766 and from run
-007, its ECO (commit d8a9893). The block is not signed off (see Status).
+figures are from run 009, the clean rebuild of the frozen RTL (commit
+3f51766) with the flow of commits c936f94 and 02f36f5, where the table says
+so, and otherwise from run 007, the ECO of run 006 (commit d8a9893). The block
+is not signed off (see Status).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -77,7 +79,20 @@ cells and no overflow at global routing, detailed routing with no marker in
 1 h 27 min, and 41 hold misses at FF (to -9.1 ps) and one setup miss
 (-2.9 ps) in the final report. What is open:
 
-RUN009_OUTCOME
+The ECO stage of that run stopped three times in detailed routing with
+DRT-1231 on one untouched flop's SE pin, so `make signoff` does not yet reach
+the sign-off command. The sign-off command was run by hand on the flow's own
+routed database (variant base) with `--record`; its verdict and misses are in
+the run record and in `signoff/pending`:
+
+- Slack: setup at SS -2.9 ps on one path (stack head to the egress rotation);
+  hold at FF -9.1 ps on 41 payload capture registers into the payload macros'
+  data pins, in function and shift mode.
+- Slew: 15 to 19 loads of one 51-pin net over 320 ps (worst 338.3 ps at SS).
+- Cell check: one lockup latch was made DLLx2 in RVT by a setup repair after
+  the tree.
+- The fixes for the ECO's routing stop and the latch (commit
+  9c12594) have not been run.
 
 - Port registers: the payload capture registers sit 35.4 ps ahead of the
   mean in run 009's final report, inside sign-off's 45.45 ps but not the
