@@ -150,7 +150,15 @@ With the ECO stopped, the sign-off command was run by hand on the flow's own
 routed database (``signoff run signoff/dpr.toml -D variant=base --record``,
 12 jobs), and the project's own checks on the same database:
 
-SIGNOFF_RESULT
+.. code-block:: text
+
+   SIGNOFF OPEN dpr (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_func_SS_ns -0.002908   hold_slack_func_FF_ns -0.009053   hold_slack_func_TT_ns 0.005675
+   port_skew_ns 0.0327   clock_slew_ps 54.7   power_mw 54.0   ir_drop_pct 1.30
+
+It wrote 21 figures into runs/signoff.csv. Clocks, crossings, DRC, LVS,
+routing, equivalence, gate simulation, IR drop and the rest passed; the port
+registers came 32.7 ps from the mean against the 45.45 ps bar.
 
 The slack and electrical misses are those of the final report: one setup
 path at SS (-2.9 ps), the 41 payload macro data pins at FF, which shift mode

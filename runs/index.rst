@@ -24,4 +24,5 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 009  02f36f5  global routing         +18.2     0.0       -0.8 (FF)   0         --          12,788      009_clean_closure.rst
 009  02f36f5  detailed routing, GDS  -2.9      -0.00     -9.1 (FF)   0         0 (router)  12,788      009_clean_closure.rst
 009  9e703e0  ECO route              --        --        --          --        DRT-1231    --          009_clean_closure.rst
+009  02f36f5  sign-off, before ECO   -2.9      -0.00     -9.1 (FF)   --        pass        12,788      009_clean_closure.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

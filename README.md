@@ -42,17 +42,17 @@ is not signed off (see Status).
 | Setup and hold after the clock tree | met | setup +12.4 ps; hold +4.95 ps after 4,157 hold cells | run 009, 02f36f5 |
 | Global routing | no overflow on M2 to M7 | no overflow; after its repair setup +18.2 ps (-13.2 ps with the update's capacitance), hold -0.8 ps at FF on one endpoint | run 009, 02f36f5 |
 | Scan | 24 chains within 10% | 24 chains of 740 and 741 flops, 2 lockup latches | run 009, c936f94 |
-| SLVT share | at most 35% | 5.08% after the ECO | run 007, d8a9893 |
+| SLVT share | at most 35% | 5.96% | run 009, 02f36f5 |
 | Banned-on-update cells | 0 | 0 | run 007, d8a9893 |
-| Setup at sign-off, SS, 909 ps | met | +6.9 ps | run 007 sign-off, d8a9893 |
-| Hold at sign-off, function mode | met at every corner | +11.5 ps SS, +10.0 ps TT, -0.04 ps FF (1 scan hop) | run 007 sign-off, d8a9893 |
-| Shift mode | met | removal at the core reset synchronizer -4.9 ps SS, -4.6 TT, -4.7 FF; hold -2.6 ps FF on one crossing | run 007 sign-off, d8a9893 |
-| Slew | at most 320 ps | 43 pins over at SS (worst 393.3 ps); TT and FF pass | run 007 sign-off, d8a9893 |
-| Clock-pin slew at TT | at most 60 ps | 50.5 ps | run 007 sign-off, d8a9893 |
-| Port registers against the mean | sign-off: 5% of the period (45.45 ps) | 44.3 ps | run 007 sign-off, d8a9893 |
-| Power, workload at TT | no target | 56.6 mW | run 007 sign-off, d8a9893 |
-| Static IR drop | at most 3% per rail | 1.54% (10.8 mV) | run 007 sign-off, d8a9893 |
-| Routing, DRC, LVS, antennas | clean on M1 to M7 | 0 router markers after the ECO route; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 007 sign-off, d8a9893 |
+| Setup at sign-off, SS, 909 ps | met | -2.9 ps (1 endpoint), before the ECO | run 009 sign-off, variant base, 02f36f5 |
+| Hold at sign-off, function mode | met at every corner | +15.4 ps SS, +5.7 ps TT, -9.1 ps FF (41 payload macro pins), before the ECO | run 009 sign-off, variant base, 02f36f5 |
+| Shift mode | met | setup met; hold -9.1 ps FF on the same 41 macro pins; no removal or crossing miss | run 009 sign-off, variant base, 02f36f5 |
+| Slew | at most 320 ps | 15 pins over at SS, 17 at TT, 19 at FF (worst 338.3 ps SS), one 51-pin net | run 009 sign-off, variant base, 02f36f5 |
+| Clock-pin slew at TT | at most 60 ps | 54.7 ps | run 009 sign-off, variant base, 02f36f5 |
+| Port registers against the mean | sign-off: 5% of the period (45.45 ps) | 32.7 ps | run 009 sign-off, variant base, 02f36f5 |
+| Power, workload at TT | no target | 54.0 mW | run 009 sign-off, variant base, 02f36f5 |
+| Static IR drop | at most 3% per rail | 1.30% (9.1 mV) | run 009 sign-off, variant base, 02f36f5 |
+| Routing, DRC, LVS, antennas | clean on M1 to M7 | 0 router markers; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 009 sign-off, variant base, 02f36f5 |
 
 ## Status
 
@@ -82,8 +82,8 @@ cells and no overflow at global routing, detailed routing with no marker in
 The ECO stage of that run stopped three times in detailed routing with
 DRT-1231 on one untouched flop's SE pin, so `make signoff` does not yet reach
 the sign-off command. The sign-off command was run by hand on the flow's own
-routed database (variant base) with `--record`; its verdict and misses are in
-the run record and in `signoff/pending`:
+routed database (variant base) with `--record`: SIGNOFF OPEN, 26 checks
+passed and slack and electrical open, each miss listed in `signoff/pending`:
 
 - Slack: setup at SS -2.9 ps on one path (stack head to the egress rotation);
   hold at FF -9.1 ps on 41 payload capture registers into the payload macros'
@@ -94,9 +94,9 @@ the run record and in `signoff/pending`:
 - The fixes for the ECO's routing stop and the latch (commit
   9c12594) have not been run.
 
-- Port registers: the payload capture registers sit 35.4 ps ahead of the
-  mean in run 009's final report, inside sign-off's 45.45 ps but not the
-  30 ps that the plan intends.
+- Port registers: 32.7 ps from the mean at sign-off (35.4 ps, a payload
+  capture register, in the flow's final report), inside sign-off's 45.45 ps
+  but not the 30 ps that the plan intends.
 - One mutant survives (30 of 30 and 19 of 20 caught, commit dddf39d). Mutant
   109 holds a carry of the STALLS_OUT counter's top segment, which steps only
   after 2^32 events, and no register presets a counter. Mutant 103 is caught
