@@ -137,11 +137,13 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/dpr/eco
 ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/dpr/eco
 
 eco: final kit-update
-	$(call run_stage,eco,flow/eco.tcl flow/eco_swap.tcl flow/eco_lib.tcl flow/report_route.tcl flow/report_shift.tcl flow/report_update.tcl flow/image.tcl constraints/dpr_shift.sdc $(KIT_UPDATE)/rcx_patterns_update.rules,End,final,$(ECO_RESULTS)/6_final.gds, \
+	$(call run_stage,eco,flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_swap.tcl flow/eco_lib.tcl flow/report_route.tcl flow/report_shift.tcl flow/report_update.tcl flow/image.tcl constraints/dpr_shift.sdc $(KIT_UPDATE)/rcx_patterns_update.rules,End,final,$(ECO_RESULTS)/6_final.gds, \
 	  rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS) && \
 	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(RESULTS)/5_route.sdc $(RESULTS)/2_floorplan.sdc $(ECO_RESULTS)/ && \
 	  cp $(FLOW_WORK)/objects/asap7/dpr/base/klayout.lyt $(FLOW_WORK)/objects/asap7/dpr/base/klayout_tech.lef $(ECO_OBJECTS)/ && \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco && \
+	  flow/eco_route.sh $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/dpr/eco \
+	    $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_route.tcl && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report && \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=7_2_swap && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \

@@ -103,4 +103,7 @@ export SETUP_SLACK_MARGIN    = 20
 # Routing and finishing
 # -----------------------------------------------------------------------------
 
+# Hold margin of the macros' input pins at global routing: run 009's payload
+# macro write-data pins lost up to 14 ps from there to sign-off (+5 to -9.1)
+export MACRO_HOLD_SLACK_MARGIN = 15
 export GDS_ALLOW_EMPTY       = fake.*

@@ -76,19 +76,15 @@ if { $slew_misses || $hold_misses } {
   dpr::eco_step "global route"
   global_route -end_incremental
 
-  # The routing layers (M2 to M7) are those that the floorplan stored in the
-  # database
-  dpr::eco_step "detailed route"
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
-  check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
-  if { ![design_is_routed] } {
-    error "dpr: the ECO left unrouted nets"
-  }
-
-  dpr::eco_step "fill"
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
+  # Detailed routing runs in a session of its own (flow/eco_route.tcl), so
+  # that a router stop on a pin without access point can be retried from
+  # this database
+  orfs_write_db $::env(RESULTS_DIR)/7_1_edit.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/7_1_edit.sdc
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+  exit
 } else {
   puts "dpr: no placement edit, routing kept"
 }

@@ -499,3 +499,81 @@ proc dpr::slow_reset_input { sync } {
     }
   }
 }
+
+# -----------------------------------------------------------------------------
+# Pins without access point
+# -----------------------------------------------------------------------------
+
+# An ECO's detailed route can stop with DRT-1231 on the pin of a cell that no
+# edit touched: the kept wires of other nets cover every access point that
+# the router finds for it (run 009's ECO stopped three times so on a stack
+# buffer flop's SE pin). Removes the wires of the pin's own net and of every
+# signal net whose global-route guides on M1 to M3 come within REACH microns
+# of the pin, so that the router takes them all again from their guides.
+# Clock nets keep their wires.
+proc dpr::unroute_near_pin { pin_name reach } {
+  set block [ord::get_db_block]
+  set slash [string last "/" $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+  if { $inst eq "NULL" } {
+    error "dpr: no instance for the pin $pin_name"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
+  if { $iterm eq "NULL" } {
+    error "dpr: no pin $pin_name"
+  }
+  set box [$iterm getBBox]
+  set r [dpr::dbu $reach]
+  set xl [expr { [$box xMin] - $r }]
+  set yl [expr { [$box yMin] - $r }]
+  set xh [expr { [$box xMax] + $r }]
+  set yh [expr { [$box yMax] + $r }]
+  set nets [dict create]
+  set own [$iterm getNet]
+  if { $own ne "NULL" } {
+    dict set nets [$own getName] $own
+  }
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" } {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if { [[$guide getLayer] getName] ni {M1 M2 M3} } {
+        continue
+      }
+      set g [$guide getBox]
+      if { [$g xMax] >= $xl && [$g xMin] <= $xh && [$g yMax] >= $yl && [$g yMin] <= $yh } {
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+  }
+  set unrouted 0
+  dict for { name net } $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "dpr: $unrouted nets unrouted around $pin_name"
+  return $unrouted
+}
+
+# Removes the wires of every signal net: the router then routes the whole
+# block again from the global-route guides that the ECO left
+proc dpr::unroute_all { } {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "dpr: $unrouted nets unrouted, guides kept"
+  return $unrouted
+}

@@ -34,13 +34,97 @@ report_worst_slack -min
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# A margin of 10% left one 51-pin net (a BUFx12f load) 6% over the limit
+# once extracted in run 009, 15 to 19 loads at every corner: the estimate
+# was 15% low there, so the margin is 20%.
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
+
+# The macros' data pins keep a hold margin of their own. In run 009 the 41
+# payload macro write-data pins held at least the 5 ps margin here and missed
+# by up to 9.1 ps at FF once routed and extracted: the capture registers sit
+# on the early payload branch, the macro clock pins at the end of long wires
+# whose estimate was short. Each round puts one HB1xp67 ahead of every macro
+# input pin under MARGIN ps of hold slack at the fast corner, unless the pin
+# has less than 100 ps times the round of setup slack at the slow corner. On
+# a trial on run 009's global route one HB1xp67 ahead of a write-data pin
+# took 33 to 80 ps at SS once its wires were estimated, which the rounds do
+# not see until global routing ends; a flat guard of 45 ps over three rounds
+# left setup at -5.2 ps.
+set ::dpr_macro_hold_count 0
+proc dpr_macro_hold_margin { margin rounds } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if { [llength $pins] == 0 } {
+    error "dpr: no macro input pin found"
+  }
+  set block [ord::get_db_block]
+  set hold_cell [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+  set inserted 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -corner fast -to $pins \
+                    -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      lappend ends [get_full_name [get_property $path endpoint]]
+    }
+    set count 0
+    foreach end $ends {
+      set setup [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $end]] 0]
+      if { $setup ne "" && [get_property $setup slack] < 100.0 * $round } {
+        continue
+      }
+      # insert_buffer stopped this build (SIGSEGV) on a macro pin, so the
+      # cell is put in by odb: the macro pin moves to a new net that the
+      # delay cell drives from the old one, and detailed placement
+      # legalizes the cell from the pin's location
+      set iterm [sta::sta_to_db_pin [get_pins $end]]
+      set old_net [$iterm getNet]
+      set name [format "dpr_macro_hold_%d" $::dpr_macro_hold_count]
+      incr ::dpr_macro_hold_count
+      set cell [odb::dbInst_create $block $hold_cell $name]
+      set new_net [odb::dbNet_create $block "${name}_net"]
+      set box [$iterm getBBox]
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      $iterm disconnect
+      $iterm connect $new_net
+      foreach cell_term [$cell getITerms] {
+        set mterm [$cell_term getMTerm]
+        if { [$mterm getSigType] in {POWER GROUND} } {
+          continue
+        }
+        if { [$mterm getIoType] eq "INPUT" } {
+          $cell_term connect $old_net
+        } else {
+          $cell_term connect $new_net
+        }
+      }
+      incr count
+    }
+    puts "dpr: round $round, [llength $ends] macro pins under $margin ps of hold, $count delay cells"
+    incr inserted $count
+    if { $count == 0 } {
+      break
+    }
+  }
+  puts "dpr: $inserted delay cells ahead of macro input pins"
+}
 
 # Routed clock wires shift the skew between branches by several ps from the
 # tree's estimate, so setup and hold are repaired again here. Hold cells are
@@ -51,6 +135,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -v
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+dpr_macro_hold_margin $::env(MACRO_HOLD_SLACK_MARGIN) 2
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
