@@ -142,7 +142,7 @@ eco: final kit-update
 	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(RESULTS)/5_route.sdc $(RESULTS)/2_floorplan.sdc $(ECO_RESULTS)/ && \
 	  cp $(FLOW_WORK)/objects/asap7/dpr/base/klayout.lyt $(FLOW_WORK)/objects/asap7/dpr/base/klayout_tech.lef $(ECO_OBJECTS)/ && \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco && \
-	  flow/eco_route.sh $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/dpr/eco \
+	  flow/eco_route.sh 7_1 $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/dpr/eco \
 	    $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_route.tcl && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report && \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=7_2_swap && \

@@ -431,22 +431,14 @@ if { !$route } {
 # Routing of changed nets
 # -----------------------------------------------------------------------------
 
-dpr::unroute_changed $record 1.0
+# The changed cells keep a free site on either side (dpr::legalize_changed),
+# so only their own nets are unrouted, as in the closure ECO
+dpr::unroute_changed $record -1
 
 kit_eco::step "global route"
 global_route -end_incremental
 
-kit_eco::step "detailed route"
-detailed_route -output_drc [file join $reports 8_kit_eco_drc.rpt] -verbose 1
-check_antennas -report_file [file join $reports 8_kit_eco_antennas.log]
-if { ![design_is_routed] } {
-  error "kit_eco: the ECO left unrouted nets"
-}
-
-kit_eco::step "fill"
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db [file join $results 6_1_fill.odb]
-orfs_write_sdc [file join $results 6_1_fill.sdc]
+# Detailed routing runs in sessions of its own (flow/eco_route.tcl with the
+# stem 8_1), which retry on a pin without access point
+orfs_write_db [file join $results 8_1_edit.odb]
+orfs_write_sdc [file join $results 8_1_edit.sdc]

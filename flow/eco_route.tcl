@@ -3,8 +3,10 @@
 # Detailed routing of the ECO's placement edits (flow/eco.tcl)
 # -----------------------------------------------------------------------------
 
-# flow/eco_route.sh runs this script up to four times. Before each retry it
-# appends to 7_1_reroute.txt the pin on which the router stopped with
+# flow/eco_route.sh runs this script up to four times on STEM_edit.odb, where
+# DPR_ECO_STEM is 7_1 for the closure ECO and 8_1 for the kit-update ECO.
+# Before each retry it appends to STEM_reroute.txt the pin on which the
+# router stopped with
 # DRT-1231 (a pin without access point), or the word "all" for the last try;
 # the wires around each listed pin, or every signal wire, are removed before
 # routing, and the router takes those nets again from their guides.
@@ -12,9 +14,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(DPR_FLOW_DIR) lib dpr.tcl]
 source [file join $::env(DPR_FLOW_DIR) eco_lib.tcl]
-load_design 7_1_edit.odb 7_1_edit.sdc
+set stem $::env(DPR_ECO_STEM)
+load_design ${stem}_edit.odb ${stem}_edit.sdc
 
-set reroute [file join $::env(RESULTS_DIR) 7_1_reroute.txt]
+set reroute [file join $::env(RESULTS_DIR) ${stem}_reroute.txt]
 if { [file exists $reroute] } {
   set fh [open $reroute r]
   set entries [split [string trim [read $fh]] "\n"]
@@ -31,8 +34,8 @@ if { [file exists $reroute] } {
 # The routing layers (M2 to M7) are those that the floorplan stored in the
 # database
 puts "dpr: [clock format [clock seconds] -format %T] detailed route"
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_eco_antennas.log
 if { ![design_is_routed] } {
   error "dpr: the ECO left unrouted nets"
 }
