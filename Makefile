@@ -237,7 +237,7 @@ scan-shift-bad:
 # Whole sign-off
 # -----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run pin-order
 
 # Rebuilds the layout to GDS, then runs the sign-off command and the own checks
 signoff: eco
@@ -252,6 +252,12 @@ SIGNOFF_JOBS ?= 12
 
 signoff-run:
 	signoff run signoff/dpr.toml --out build/signoff/dpr -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Pin order of the block (edge, layer and position of every port), committed
+# as doc/pin_order.csv; the pins are placed at the floorplan and do not move
+pin-order: floorplan
+	DPR_ODB=$(RESULTS)/2_floorplan.odb DPR_PIN_ORDER=doc/pin_order.csv \
+	  openroad -no_init -no_splash -exit scripts/pin_order.tcl
 
 # IR-drop feed points for the sign-off configuration, from the floorplan
 power-sources:

@@ -51,8 +51,12 @@ rc_out_data are at the same height on the same layer (rc_in_valid and
 rc_out_valid likewise). The neighbors east and west should place their ends of
 the bus at the same heights, so that the bus runs straight through the block.
 
-The exact pin positions are written by the pin placement script and delivered
-with the block as its pin order, together with its LEF.
+The exact pin positions are in doc/pin_order.csv, one row a port in order
+round the edge (south, east, north, west), with its direction, edge, layer
+and pin centre in um from the die's lower left corner, and the two supply
+ports last. scripts/pin_order.tcl writes it from the floorplan database
+(``make pin-order``); the pins do not move after the floorplan. The LEF
+abstract of the hand-off views gives the pin shapes.
 
 4 Power
 =======
