@@ -32,8 +32,11 @@ proc dpr::hold_misses { margin } {
 # -----------------------------------------------------------------------------
 
 # LVT, RVT and SLVT share one footprint, so the swaps need no placement or
-# routing change
+# routing change. The placement stage's repair_design (3_4_place_resized)
+# made the lockup latch scan_lockup_0_1 a DLLx2 in RVT in runs 009 and 010,
+# against the plan's LVT for every clocked cell; it goes back to LVT first.
 dpr::eco_step "threshold swaps"
+dpr::restore_lvt_clocked
 dpr::swap_to_slvt 5.0 12
 report_worst_slack -max
 

@@ -22,7 +22,7 @@ proc dpr::vt_twin { master_name flavour } {
   if { $twin eq $master_name } {
     return ""
   }
-  set flop [regexp {^(DFF|SDF)} $twin]
+  set flop [regexp {^(DFF|SDF|ICG)} $twin]
   foreach pattern $::env(DONT_USE_CELLS) {
     if { $flop && $pattern in {SDF* ICG*} } {
       continue
@@ -65,6 +65,33 @@ proc dpr::output_slack { inst side } {
     }
   }
   return $worst
+}
+
+# The plan clocks every flop, latch and clock gate in LVT. Each one found in
+# another threshold goes back to its LVT twin, which has the same footprint
+# and pins, so no placement or routing changes. Returns the count.
+proc dpr::restore_lvt_clocked { } {
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if { ![regexp {^(DFF|SDF|DHL|DLL|ICG)} $name] || [string match *_ASAP7_75t_L $name] } {
+      continue
+    }
+    set twin [dpr::vt_twin $name L]
+    if { $twin eq "" } {
+      error "dpr: [$inst getName] ($name) has no LVT twin outside the don't-use list"
+    }
+    puts "dpr: [$inst getName] $name -> [$twin getName]"
+    # The lockup latches are kept from every repair by dont_touch, which
+    # bars a master change too
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $twin
+    $inst setDoNotTouch $kept
+    incr restored
+  }
+  puts "dpr: $restored clocked cells restored to LVT"
+  return $restored
 }
 
 # Each round swaps every logic cell on the paths under MARGIN ps of setup
