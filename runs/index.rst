@@ -25,4 +25,7 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 009  02f36f5  detailed routing, GDS  -2.9      -0.00     -9.1 (FF)   0         0 (router)  12,788      009_clean_closure.rst
 009  9e703e0  ECO route              --        --        --          --        DRT-1231    --          009_clean_closure.rst
 009  02f36f5  sign-off, before ECO   -2.9      -0.00     -9.1 (FF)   --        pass        12,788      009_clean_closure.rst
+010  0c14c73  global routing         +21.8     0.0       +5.1 (FF)   0         --          12,822      010_clean_signoff.rst
+010  0c14c73  detailed routing, GDS  -14.4     -0.04     met (FF)    0         0 (router)  12,822      010_clean_signoff.rst
+010  3597063  ECO, sign-off          +9.6      0.0       +2.4 (FF)   --        pass        12,822      010_clean_signoff.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

@@ -9,7 +9,7 @@ AXI4-Stream packet, one beat per cycle. It also carries a 512-bit
 recirculation bus across the block through two flop stages. The block is
 flat, in ASAP7, at 1.1 GHz, with ten SRAM macros.
 
-![Routed layout of the frozen RTL from the clean rebuild, before its ECO (run 009)](runs/img/009_final.png)
+![Routed layout of the signed-off database, after its closure ECO (run 010)](runs/img/010_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour [doc/interface.rst](doc/interface.rst), the plan
@@ -19,40 +19,41 @@ rules [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Targets and results
 
-The table below holds the specification's targets against what has been
-measured so far, each with the run and commit that produced it. The layout
-figures are from run 009, the clean rebuild of the frozen RTL (commit
-3f51766) with the flow of commits c936f94 and 02f36f5, where the table says
-so, and otherwise from run 007, the ECO of run 006 (commit d8a9893). The block
-is not signed off (see Status).
+Level dpr is signed off: `make signoff SIGNOFF_ARGS=--record` in a fresh
+clone with an empty build folder gave SIGNOFF PASS and every own check passed
+(run 010, [runs/010_clean_signoff.rst](runs/010_clean_signoff.rst); flow
+commits d4469eb to 3597063 on the frozen RTL of commit 3f51766). The table
+holds the specification's targets against what was measured, each with the
+run and commit that produced it. Level dpr_eco (the kit update) is not yet
+signed off (see Status).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 563 Gb/s | 563.3 Gb/s (4,000 beats in 4,000 cycles) | bench `+test=workload`, `signoff --only bench`, cbaa47d |
-| Latency, idle | at most 11 cycles | 8 cycles | bench `+test=latency`, cbaa47d |
-| Bench | 12 runs, under 40 s | 12 runs pass | `signoff --only bench`, cbaa47d |
+| Throughput | at least 563 Gb/s | 563.3 Gb/s | run 010 sign-off, bench, 3597063 |
+| Latency, idle | at most 11 cycles | 8 cycles | run 010 sign-off, bench, 3597063 |
+| Bench | 12 runs, under 40 s | 12 runs pass | run 010 sign-off, 3597063 |
 | Coverage | 90% of lines and branches | 100% (507 lines) and 100% (220 branches), 2 points excluded with a reason | `signoff --only coverage`, cbaa47d |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `signoff --only mutants` (helper run, own --out), dddf39d |
 | Entries per template | 10 to 12, nearest 52,000 cells | 10 (68,497 cells; 76,181 at 12) | run 001, c963917 |
-| Cells after synthesis | about 52,000 | 70,296, 17,774 flops | run 009, c936f94 |
-| Macros | 10, at least 3,651 um2 | 10, 3,651.6 um2 | run 006, 3f51766 |
-| Outline | 1.5 to 1, long side east-west | 227.61 x 151.74 um, 1.500 | run 006, 3f51766 |
-| Utilization at placement entry | 46% | 46.07% | run 009, c936f94 |
-| Placed setup at SS, 909 ps | WNS no worse than -45 ps | +9.9 ps (kit), -18.6 ps (update's capacitance) | run 009, c936f94 |
-| Setup and hold after the clock tree | met | setup +12.4 ps; hold +4.95 ps after 4,157 hold cells | run 009, 02f36f5 |
-| Global routing | no overflow on M2 to M7 | no overflow; after its repair setup +18.2 ps (-13.2 ps with the update's capacitance), hold -0.8 ps at FF on one endpoint | run 009, 02f36f5 |
-| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops, 2 lockup latches | run 009, c936f94 |
-| SLVT share | at most 35% | 5.96% | run 009, 02f36f5 |
-| Banned-on-update cells | 0 | 0 | run 007, d8a9893 |
-| Setup at sign-off, SS, 909 ps | met | -2.9 ps (1 endpoint), before the ECO | run 009 sign-off, variant base, 02f36f5 |
-| Hold at sign-off, function mode | met at every corner | +15.4 ps SS, +5.7 ps TT, -9.1 ps FF (41 payload macro pins), before the ECO | run 009 sign-off, variant base, 02f36f5 |
-| Shift mode | met | setup met; hold -9.1 ps FF on the same 41 macro pins; no removal or crossing miss | run 009 sign-off, variant base, 02f36f5 |
-| Slew | at most 320 ps | 15 pins over at SS, 17 at TT, 19 at FF (worst 338.3 ps SS), one 51-pin net | run 009 sign-off, variant base, 02f36f5 |
-| Clock-pin slew at TT | at most 60 ps | 54.7 ps | run 009 sign-off, variant base, 02f36f5 |
-| Port registers against the mean | sign-off: 5% of the period (45.45 ps) | 32.7 ps | run 009 sign-off, variant base, 02f36f5 |
-| Power, workload at TT | no target | 54.0 mW | run 009 sign-off, variant base, 02f36f5 |
-| Static IR drop | at most 3% per rail | 1.30% (9.1 mV) | run 009 sign-off, variant base, 02f36f5 |
-| Routing, DRC, LVS, antennas | clean on M1 to M7 | 0 router markers; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 009 sign-off, variant base, 02f36f5 |
+| Cells after synthesis | about 52,000 | 70,296, 17,774 flops | run 010, d4469eb |
+| Macros | 10, at least 3,651 um2 | 10, 3,651.6 um2 | run 010, d4469eb |
+| Outline | 1.5 to 1, long side east-west; 34,000 to 35,100 um2 | 227.61 x 151.74 um, 1.500, 34,538 um2 | run 010 sign-off, 3597063 |
+| Utilization at placement entry | 46% | 46.07% | run 010, d4469eb |
+| Placed setup at SS, 909 ps | WNS no worse than -45 ps | +10.0 ps (kit), -18.5 ps (update's capacitance) | run 010, d4469eb |
+| Setup and hold after the clock tree | met | setup +17.1 ps; hold +4.7 ps after 3,180 hold cells | run 010, d4469eb |
+| Global routing | no overflow on M2 to M7 | no overflow; after its repair setup +21.8 ps (-11.1 ps with the update's capacitance), hold +5.1 ps | run 010, 0c14c73 |
+| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops, 2 lockup latches; shift simulation of the final netlist passes | run 010, 3597063 |
+| SLVT share | at most 35% | 5.96% | run 010, 3597063 |
+| Banned-on-update cells | 0 | 0 | run 010, 3597063 |
+| Setup at sign-off, 909 ps | met | +9.6 ps SS, +130.6 ps TT, +184.8 ps FF | run 010 sign-off, 3597063 |
+| Hold at sign-off, function and shift mode | met at every corner | +15.4 ps SS, +7.7 ps TT, +2.4 ps FF | run 010 sign-off, 3597063 |
+| Slew | at most 320 ps | 308.7 ps worst (SS), 0 pins over | run 010 sign-off, 3597063 |
+| Clock-pin slew at TT | at most 60 ps | 47.6 ps | run 010 sign-off, 3597063 |
+| Port registers against the mean | sign-off: 5% of the period (45.45 ps) | 30.5 ps SS, 21.9 ps TT, 18.5 ps FF | run 010 sign-off, 3597063 |
+| Power, workload at TT | no target | 54.06 mW | run 010 sign-off, 3597063 |
+| Static IR drop | at most 3% per rail | 0.97% VDD, 1.29% VSS (9.0 mV) | run 010 sign-off, 3597063 |
+| Routing, DRC, LVS, antennas | clean on M1 to M7 | 0 router markers, 0 antenna violations from the router; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 010 sign-off, 3597063 |
+| Kit update, setup on the signed-off database | met after the ECO | -21.2 ps at SS on 30 endpoints before the ECO; no hold miss | run 010, 3597063 |
 
 ## Status
 
@@ -63,51 +64,42 @@ called for, the egress reset taken off the gate enable, and CORE_RESET held at
 [doc/design_review.rst](doc/design_review.rst)). Later changes are to the
 testbench, constraints, flow and documents only.
 
-Runs 006 and 007 ([runs/006_full_pass.rst](runs/006_full_pass.rst),
-[runs/007_eco_closure.rst](runs/007_eco_closure.rst)) closed the block only
-with a hand-run ECO and 17,744 hold buffers. Run 008
-([runs/008_tree_trials.rst](runs/008_tree_trials.rst)) traced the hold work to
-the input capture registers' place in the tree and to scan hops between clock
-gates, and moved the fixes into their stages: branch heads for the payload and
-recirculation capture registers, a trim of every branch above port registers
-to at most 32 ps ahead of the mean, scan chains ordered by clock gate, the
-kit's hold cells in the hold passes, and a global-route step that stops on
-overflow and repairs slew, setup and hold on its own parasitics. Run 009
+Runs 006 and 007 closed the block only with a hand-run ECO and 17,744 hold
+buffers. Run 008 ([runs/008_tree_trials.rst](runs/008_tree_trials.rst)) traced
+the hold work to the input capture registers' place in the tree and to scan
+hops between clock gates, and moved the fixes into their stages. Run 009
 ([runs/009_clean_closure.rst](runs/009_clean_closure.rst)) rebuilt the block
-with `make signoff` in a fresh clone with an empty build folder: 4,265 hold
-cells and no overflow at global routing, detailed routing with no marker in
-1 h 27 min, and 41 hold misses at FF (to -9.1 ps) and one setup miss
-(-2.9 ps) in the final report. What is open:
+cleanly with those stages but left 41 payload macro pins 9.1 ps short of hold
+and one net over the slew limit, and its ECO stopped in detailed routing
+(DRT-1231). Run 010 ([runs/010_clean_signoff.rst](runs/010_clean_signoff.rst))
+added a 15 ps hold margin on the macros' input pins and a 20% slew margin at
+global routing; the routed database then needed only 43 threshold swaps and
+one latch put back to LVT, and was signed off with SIGNOFF PASS.
+signoff/pending holds no row.
 
-The ECO stage of that run stopped three times in detailed routing with
-DRT-1231 on one untouched flop's SE pin, so `make signoff` does not yet reach
-the sign-off command. The sign-off command was run by hand on the flow's own
-routed database (variant base) with `--record`: SIGNOFF OPEN, 26 checks
-passed and slack and electrical open, each miss listed in `signoff/pending`:
+What is open at dpr:
 
-- Slack: setup at SS -2.9 ps on one path (stack head to the egress rotation);
-  hold at FF -9.1 ps on 41 payload capture registers into the payload macros'
-  data pins, in function and shift mode.
-- Slew: 15 to 19 loads of one 51-pin net over 320 ps (worst 338.3 ps at SS).
-- Cell check: one lockup latch was made DLLx2 in RVT by a setup repair after
-  the tree.
-- The fixes for the ECO's routing stop and the latch (commit
-  9c12594) have not been run.
-
-- Port registers: 32.7 ps from the mean at sign-off (35.4 ps, a payload
-  capture register, in the flow's final report), inside sign-off's 45.45 ps
-  but not the 30 ps that the plan intends.
-- One mutant survives (30 of 30 and 19 of 20 caught, commit dddf39d). Mutant
-  109 holds a carry of the STALLS_OUT counter's top segment, which steps only
-  after 2^32 events, and no register presets a counter. Mutant 103 is caught
-  by the cfg_reset run's step at the slowest core_clk that the specification
-  allows (3.96 ns).
+- The placement stage's repair still resizes the lockup latch
+  scan_lockup_0_1 to DLLx2 in RVT; the ECO stage swaps it back to LVT (same
+  footprint). Keeping it out of that repair needs a rebuild from placement.
+- The ECO's detailed routing, when cells must be added, retries on DRT-1231
+  (flow/eco_route.sh). A trial on run 009's database passed the stop but was
+  not run to the end; run 010 needed no placed cell.
+- Mutant 109 survives (30 of 30 and 19 of 20 caught, commit dddf39d): it holds
+  a carry of the STALLS_OUT counter's top segment, which steps only after
+  2^32 events, and no register presets a counter.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
 
-The kit update's scripts are written (eco/, doc/kit_update.rst,
-signoff/dpr_eco.toml) and were tried on run 007's database up to
-legalization, without routing. The ECO has not been run on a signed-off
-database, and the hand-off views have not been built.
+Level dpr_eco: the kit update's scripts are written (eco/,
+[doc/kit_update.rst](doc/kit_update.rst), signoff/dpr_eco.toml). On run 010's
+signed-off database the update costs -21.2 ps of setup at SS (30 endpoints)
+and no hold. The ECO's edits (137 threshold swaps to SLVT, sizing, 9 cells
+changed, 8 nets to reroute) were made; its routing, its sign-off at dpr_eco,
+the views after it and release 1.0 are open (runs/011).
+
+The hand-off views of the signed-off database (`make views-frozen`) were
+built in run 010 and are not committed; the pin order is committed as
+[doc/pin_order.csv](doc/pin_order.csv).
 
 ## Tools
 
@@ -141,8 +133,9 @@ cell checks and their failing case. It prints `ci: N passed, N failed`.
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage under `build/flow/`; a stage reruns only when the content of its inputs changes |
 | `make eco` | the closure ECO on the routed database (threshold swaps; slew and hold repair with incremental routing only where cells must be added), as the flow variant `eco`, which sign-off reads, and its timing with the kit update's extraction |
 | `make kit-update` | the kit update's banned list, extraction rules and wire estimates under `build/flow/kit_update/` (eco/kit_update.py) |
-| `make kit-eco`, `make kit-eco-signoff` | the kit-update ECO on the closed database (eco/kit_eco.tcl, variant `kit_eco`) and its sign-off at level dpr_eco; not yet run on a signed-off database |
-| `make views-frozen`, `make views-kit-eco` | hand-off views of each delivery under `build/handoff/`; not yet run |
+| `make kit-eco`, `make kit-eco-signoff` | the kit-update ECO on the closed database (eco/kit_eco.tcl, variant `kit_eco`, routed by flow/eco_route.sh) and its sign-off at level dpr_eco; edits made on run 010's database, not yet routed to the end or signed off |
+| `make views-frozen`, `make views-kit-eco` | hand-off views of each delivery under `build/handoff/` (GDS, LEF abstract, netlist, Liberty and SPEF for SS, TT and FF each written in a session of its own, SDC of each mode); views-frozen built in run 010 |
+| `make pin-order` | doc/pin_order.csv from the floorplan database (scripts/pin_order.tcl) |
 | `make signoff` | the layout to GDS and its ECO, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` writes the figures into runs/signoff.csv |
 | `make fourstate`, `make scan-shift`, `make check-cells`, `make check-floorplan` | the own checks, each with a `-bad` target that shows it failing |
 
