@@ -156,3 +156,47 @@ buffer sends the beats of each packet back to back. The emit
 table is undefined after power-up, and software must write every template in
 use before its first header vector arrives. Core resets leave the table as it
 is.
+
+8 Figures of the built design
+=============================
+
+The figures below are those of the signed-off database of run 010
+(runs/010_clean_signoff.rst, commit 3597063), from the sign-off command's
+report unless the row says otherwise.
+
+==================================  ==============================================
+Item                                Run 010
+==================================  ==============================================
+Outline                             227.61 x 151.74 um (34,538 um2), pins as in
+                                    doc/pin_order.csv
+core_clk latency, mean of the       345.7 ps SS, 256.8 ps TT, 206.6 ps FF
+registers
+cfg_clk latency, mean of the        342.5 ps SS, 258.8 ps TT, 211.4 ps FF
+registers
+core_clk port registers from the    at most 30.5 ps SS, 21.9 ps TT, 18.5 ps FF
+mean (3,239 registers)              (sign-off bar 45.45 ps)
+cfg_clk port registers from the     at most 8.9 ps (183 registers)
+mean
+Output clock-to-output, eg_tvalid,  589.1 ps SS, 440.0 ps TT, 353.0 ps FF, clock
+smallest load and slew              latency included (Liberty views of
+                                    ``make views-frozen``)
+Power, workload at TT               54.06 mW
+Static IR drop of the block         0.97% VDD, 1.29% VSS (limit 3% per rail),
+                                    with the feed points of section 4
+==================================  ==============================================
+
+The chip's budget for its own M8 and M9 grid is what the supply budget leaves
+above the block's 1.29%.
+
+9 Kit update
+============
+
+The kit update (doc/kit_update.rst) bans every SLVT flop, latch and clock gate
+and every four-input AOI and OAI cell, and raises wire capacitance by 12% on
+M2 to M4 and 8% on M5 to M7. The signed-off database of run 010 uses none of
+the banned cells. With the update's extraction it misses setup by 21.2 ps at
+SS on 30 endpoints (the stack head's paths into the output register and one
+payload clock-gate enable) and has no hold miss; the kit-update ECO takes that
+back on the same outline, pins and pin order. The port budgets, drivers,
+loads and reset rules above do not change with the update. The figures of the
+ECO's database are recorded with its run (runs/).
