@@ -320,30 +320,55 @@ foreach inst [$block getInsts] {
   dict set frozen_names [$inst getName] 1
 }
 
+set route [expr { [info exists ::env(DPR_KIT_ECO_ROUTE)] && $::env(DPR_KIT_ECO_ROUTE) }]
+
+# -----------------------------------------------------------------------------
+# Threshold swaps, before the incremental global route
+# -----------------------------------------------------------------------------
+
+# A threshold twin has the same footprint and pins, so a swap keeps every
+# wire. Swaps made inside the incremental global route mark the cell's nets
+# for rerouting: in run 011, 313 of the 330 nets that the ECO left without
+# wires were nets of its 137 swapped cells, and the detailed router then
+# stopped far from converging. The banned sequential cells and the setup
+# swaps are therefore made first.
+kit_eco::step "banned sequential cells"
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { ![dict exists $banned_set $master_name] || ![regexp {^(DFF|SDF|DHL|DLL|ICG)} $master_name] } {
+    continue
+  }
+  set twin [kit_eco::sequential_twin $master_name]
+  if { $twin eq "" } {
+    error "kit_eco: no allowed threshold twin for [$inst getName] ($master_name)"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+  incr swapped
+}
+puts "kit_eco: $swapped banned sequential cells swapped to another threshold"
+
+# Setup is taken back on the update's extraction by threshold swaps, which
+# change no footprint, then by sizing. The SLVT share has 30 points of room
+# under its 35% limit. Buffering waits for the estimates below.
+kit_eco::step "setup by threshold swap"
+dpr::swap_to_slvt 5.0 12 5.0
+
 # The incremental global route starts in a trial without routing too, since
 # the sizing step estimates on the router's grid (it crashed in
 # getPinGridPositions without it). It reads the stored guides and routes
 # nothing.
-set route [expr { [info exists ::env(DPR_KIT_ECO_ROUTE)] && $::env(DPR_KIT_ECO_ROUTE) }]
 remove_fillers
 global_route -start_incremental
 
-kit_eco::step "banned instances"
-set swapped 0
+kit_eco::step "banned compound gates"
 set split 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if { ![dict exists $banned_set $master_name] } {
     continue
   }
-  if { [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master_name] } {
-    set twin [kit_eco::sequential_twin $master_name]
-    if { $twin eq "" } {
-      error "kit_eco: no allowed threshold twin for [$inst getName] ($master_name)"
-    }
-    $inst swapMaster [[ord::get_db] findMaster $twin]
-    incr swapped
-  } elseif { [dict exists $replacement_rows $master_name] } {
+  if { [dict exists $replacement_rows $master_name] } {
     kit_eco::split_compound $block $inst [dict get $replacement_rows $master_name]
     incr split
   } else {
@@ -351,17 +376,11 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-puts "kit_eco: $swapped banned sequential cells swapped to another threshold, $split compound gates split"
+puts "kit_eco: $split compound gates split"
 
 # -----------------------------------------------------------------------------
 # Timing repair with the banned list in force
 # -----------------------------------------------------------------------------
-
-# Setup is taken back on the update's extraction by threshold swaps, which
-# change no footprint, then by sizing. The SLVT share has 30 points of room
-# under its 35% limit. Buffering waits for the estimates below.
-kit_eco::step "setup by threshold swap"
-dpr::swap_to_slvt 5.0 12 5.0
 
 kit_eco::step "setup by sizing"
 repair_timing -setup -setup_margin 2 -skip_buffering -skip_buffer_removal \

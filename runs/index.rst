@@ -28,4 +28,6 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 010  0c14c73  global routing         +21.8     0.0       +5.1 (FF)   0         --          12,822      010_clean_signoff.rst
 010  0c14c73  detailed routing, GDS  -14.4     -0.04     met (FF)    0         0 (router)  12,822      010_clean_signoff.rst
 010  3597063  ECO, sign-off          +9.6      0.0       +2.4 (FF)   --        pass        12,822      010_clean_signoff.rst
+011  3597063  kit ECO, edits, est.   -6.5      --        0.0         --        --          --          011_kit_eco.rst
+011  3597063  kit ECO, route         --        --        --          --        stopped     --          011_kit_eco.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

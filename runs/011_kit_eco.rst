@@ -1,0 +1,109 @@
+Run 011: kit-update ECO on the signed-off database
+==================================================
+
+This run applies the kit update to the database that run 010 signed off
+(variant eco, commit 3597063) and closes it again by the ECO script
+eco/kit_eco.tcl, in the same clone and build folder as run 010. The steps of
+``make kit-eco`` were run by hand in two parts (edits, then routing and
+reports, the commands of eco/kit_eco.mk), so that the edits could run beside
+run 010's sign-off command and the routing after it, when the memory was
+free. A first routing try beside the sign-off command was stopped by a
+memory guard at 1.9 GB free, 20% into its first iteration.
+
+Kit update
+----------
+
+``make kit-update`` (eco/kit_update.py) bans 90 cells (81 of them in the
+loaded libraries: every SLVT flop, latch and clock gate, and every four-input
+AOI and OAI cell) and scales the extraction rules and the wire estimates.
+The extracted capacitance of a few nets of each layer group, kit against
+update (8_kit_update_capacitance.txt):
+
+.. code-block:: text
+
+   group  net          length_um   share     kit_ff  update_ff   ratio
+   lower  _000000_          34.1    0.98      7.415      8.300  1.1194
+   lower  _000009_          25.2    1.00      4.510      5.052  1.1200
+   lower  _000015_          36.4    1.00      6.607      7.399  1.1200
+   upper  _000712_          22.1    0.73      2.814      3.082  1.0951
+   upper  _000964_          43.1    0.89      5.058      5.489  1.0854
+   upper  _001620_          74.5    0.95     17.618     19.132  1.0859
+
+"lower" nets run on M2 to M4 for the share given, "upper" nets on M5 to M7.
+
+Frozen database with the update applied
+---------------------------------------
+
+.. code-block:: text
+
+   slow  setup wns_ps    -21.2  tns_ps     -207.9  failing_endpoints 30
+   slow  hold  wns_ps      0.0  tns_ps        0.0  failing_endpoints 0
+   fast  setup wns_ps      0.0  tns_ps        0.0  failing_endpoints 0
+   fast  hold  wns_ps      0.0  tns_ps        0.0  failing_endpoints 0
+   slow  max       -21.2  u_stack_fifo.u_head.q[641]$_DFF_P_/QN   u_beat_asm.u_out.q[29]$_DFF_P_/D
+   slow  max       -12.1  u_stack_fifo.u_head.q[646]$_DFF_P_/QN   u_payload_queue.u_second.g_slice[5].u_gate.u_icg/ENA
+
+The database holds no banned cell, so no flop, latch or gate had to be
+replaced.
+
+Edits
+-----
+
+=================================  ======================================
+Edit                               Count
+=================================  ======================================
+Banned cells replaced              0
+Threshold swaps to SLVT (logic)    137 (two rounds, 48 and 2 endpoints)
+Sizing                             none needed after the swaps
+Slew buffers                       4 on 3 nets
+Hold buffers                       5
+Cells placed (new), legalized      9, no other cell moved
+Nets unrouted for routing          8
+=================================  ======================================
+
+With placement estimates and the update's capacitance, setup read -6.5 ps
+on one endpoint after the edits, a port-to-port path (core_rst_n to
+pl_tready) that the extraction of the frozen database does not fail; the
+routed database's extraction decides.
+
+Routing: stopped
+----------------
+
+flow/eco_route.sh (try 1, 14 threads) started detailed routing on
+8_1_edit.odb after pin access. Its first iteration counted 0 violations at
+20% and 1,503,696 at 30%, and its memory grew to 41.8 GB, so it was stopped
+at 50% of that iteration before the machine ran out of memory:
+
+.. code-block:: text
+
+   Completing 20% with 0 violations.
+   Completing 30% with 1503696 violations.
+   Warning: marker bloat 4x width but could not find two grids to add marker cost
+     marker -- src: net15938
+       bbox = ( 43.704, 40.981 ) - ( 43.722, 41.004 ) on Layer M3
+
+A read of 8_1_edit.odb afterwards (openroad, by hand) found:
+
+- 330 signal nets without wires, where the script reports 8 nets unrouted
+  (the nets of its 9 new cells). The frozen database has no open net
+  (run 010's sign-off: 0 of 81,978 signal nets open), so the other 322 lost
+  their wires in the ECO session itself, between loading and writing; which
+  step removed them was not found.
+- The markers are on scan-enable leaf nets (net15938, net15880, net15894,
+  driven by placement buffers, 23 to 49 SE pins each), which keep their wires
+  and guides.
+- The 9 new cells are 5 hold buffers (BUFx2 in RVT) and 4 slew buffers.
+
+Cause not found in this run. Next steps: compare the nets with wires in
+6_final.odb and 8_1_edit.odb after each step of eco/kit_eco.tcl (the
+incremental global route opened before the edits, the renaming of new nets,
+repair_design on placement estimates), and route the ECO only once the edit
+database has no open net but those of the changed cells.
+
+Not run
+-------
+
+The ECO's routing, its reports, the own checks on its netlist
+(``make kit-eco-checks``), the changed and moved counts against their limits
+(``make kit-eco-count``), the sign-off at level dpr_eco, the views after the
+ECO and release 1.0.
