@@ -94,11 +94,19 @@ A read of 8_1_edit.odb afterwards (openroad, by hand) found:
   and guides.
 - The 9 new cells are 5 hold buffers (BUFx2 in RVT) and 4 slew buffers.
 
-Cause not found in this run. Next steps: compare the nets with wires in
-6_final.odb and 8_1_edit.odb after each step of eco/kit_eco.tcl (the
-incremental global route opened before the edits, the renaming of new nets,
-repair_design on placement estimates), and route the ECO only once the edit
-database has no open net but those of the changed cells.
+A second read compared the masters of 6_final.odb and 8_1_edit.odb: 313 of
+the 330 nets without wires belong to the 137 cells that the ECO swapped to
+SLVT (315 nets in all), and the other 17 to the 9 new cells. The swaps were
+made inside the incremental global route, which marks a swapped cell's nets
+for rerouting. Commit 5101d02 makes the threshold swaps (and any swap of a
+banned sequential cell to its twin) before the incremental global route
+opens. The edits were run again with it (8 threads), with the same edits and
+the same -6.5 ps estimate, and the read then found 17 nets without wires,
+none of them on a swapped cell:
+
+.. code-block:: text
+
+   swapped instances 137, their nets 315, unrouted 17, of which on swapped cells 0
 
 Not run
 -------
