@@ -108,6 +108,21 @@ none of them on a swapped cell:
 
    swapped instances 137, their nets 315, unrouted 17, of which on swapped cells 0
 
+Routing, second try: stopped
+----------------------------
+
+flow/eco_route.sh then routed the new edit database (14 threads). Its first
+iteration again counted 0 violations at 20% and 1,525,025 at 30%, with 38 GB
+in use, and was stopped at 50%. The log lists 99 markers, three each on 33
+nets (stack_data, u_beat_asm.rotated and placement-buffer nets), 43 on M2 and
+56 on M3, so most of the count is not itemized there. The closure ECO's
+route on run 009's database, with 666 changed cells, counted 2,672 after its
+first iteration (run 010's record), so the jump is particular to this
+variant. What differs: the 137 cells swapped to SLVT keep their wires here,
+the variant kit_eco runs with the update's layer estimates and extraction
+rules, and the ECO renames its new cells and nets with the kit_eco_ prefix.
+Which of them, if any, makes the count was not found in this run.
+
 Not run
 -------
 

@@ -30,4 +30,5 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 010  3597063  ECO, sign-off          +9.6      0.0       +2.4 (FF)   --        pass        12,822      010_clean_signoff.rst
 011  3597063  kit ECO, edits, est.   -6.5      --        0.0         --        --          --          011_kit_eco.rst
 011  3597063  kit ECO, route         --        --        --          --        stopped     --          011_kit_eco.rst
+011  5101d02  kit ECO, route         --        --        --          --        stopped     --          011_kit_eco.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

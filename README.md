@@ -90,12 +90,16 @@ What is open at dpr:
   2^32 events, and no register presets a counter.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
 
-Level dpr_eco: the kit update's scripts are written (eco/,
+Level dpr_eco is not signed off. The kit update's scripts are written (eco/,
 [doc/kit_update.rst](doc/kit_update.rst), signoff/dpr_eco.toml). On run 010's
 signed-off database the update costs -21.2 ps of setup at SS (30 endpoints)
-and no hold. The ECO's edits (137 threshold swaps to SLVT, sizing, 9 cells
-changed, 8 nets to reroute) were made; its routing, its sign-off at dpr_eco,
-the views after it and release 1.0 are open (runs/011).
+and no hold, and uses no banned cell. Run 011
+([runs/011_kit_eco.rst](runs/011_kit_eco.rst)) made the ECO's edits (137
+threshold swaps to SLVT, 4 slew and 5 hold buffers, 9 cells placed, no other
+cell moved), but its detailed routing counted 1.5 million violations 30% into
+its first iteration, twice, and was stopped; the cause is not found. The
+ECO's routing, its checks and counts, its sign-off at dpr_eco, the views
+after it and release 1.0 are open.
 
 The hand-off views of the signed-off database (`make views-frozen`) were
 built in run 010 and are not committed; the pin order is committed as
@@ -133,7 +137,7 @@ cell checks and their failing case. It prints `ci: N passed, N failed`.
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage under `build/flow/`; a stage reruns only when the content of its inputs changes |
 | `make eco` | the closure ECO on the routed database (threshold swaps; slew and hold repair with incremental routing only where cells must be added), as the flow variant `eco`, which sign-off reads, and its timing with the kit update's extraction |
 | `make kit-update` | the kit update's banned list, extraction rules and wire estimates under `build/flow/kit_update/` (eco/kit_update.py) |
-| `make kit-eco`, `make kit-eco-signoff` | the kit-update ECO on the closed database (eco/kit_eco.tcl, variant `kit_eco`, routed by flow/eco_route.sh) and its sign-off at level dpr_eco; edits made on run 010's database, not yet routed to the end or signed off |
+| `make kit-eco`, `make kit-eco-signoff` | the kit-update ECO on the closed database (eco/kit_eco.tcl, variant `kit_eco`, routed by flow/eco_route.sh) and its sign-off at level dpr_eco; edits made on run 010's database (run 011), routing stopped, not signed off |
 | `make views-frozen`, `make views-kit-eco` | hand-off views of each delivery under `build/handoff/` (GDS, LEF abstract, netlist, Liberty and SPEF for SS, TT and FF each written in a session of its own, SDC of each mode); views-frozen built in run 010 |
 | `make pin-order` | doc/pin_order.csv from the floorplan database (scripts/pin_order.tcl) |
 | `make signoff` | the layout to GDS and its ECO, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` writes the figures into runs/signoff.csv |
