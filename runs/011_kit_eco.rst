@@ -123,6 +123,21 @@ the variant kit_eco runs with the update's layer estimates and extraction
 rules, and the ECO renames its new cells and nets with the kit_eco_ prefix.
 Which of them, if any, makes the count was not found in this run.
 
+As a control, the signed-off database itself, with no edit, was given to
+flow/eco_route.tcl in the variant kit_eco (14 threads). The router stopped
+about 15% into its first iteration on a pin that no edit had touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_slot_xbar.group_words\[2\]\[441\]$_DFF_P_/SE does not have access point
+
+The same database in a variant with the flow's own settings (no update's
+estimates or rules) stopped on the same pin at the same point. So detailed
+routing run again on this routed database stops on a scan-enable pin
+whatever the edits and the variant; flow/eco_route.sh retries on that stop
+by removing the wires around the pin, which the two ECO tries above did not
+need, since they stopped on the violation count first.
+
 Not run
 -------
 
