@@ -354,6 +354,52 @@ puts "kit_eco: $swapped banned sequential cells swapped to another threshold"
 kit_eco::step "setup by threshold swap"
 dpr::swap_to_slvt 5.0 12 5.0
 
+# -----------------------------------------------------------------------------
+# Swaps alone
+# -----------------------------------------------------------------------------
+
+# The swaps keep every footprint and wire, so the update's extraction read
+# above still gives each net's parasitics; only pin capacitances change, and
+# the timing engine takes those from Liberty. Where that timing shows no
+# setup, hold, slew or capacitance miss and no banned compound gate stands,
+# the ECO ends here with the frozen routing kept, as the closure ECO does
+# without placement edits (flow/eco.tcl), and writes 6_1_fill.odb for the
+# final report and the GDS. Otherwise it goes on to the edits below, which
+# need incremental routing.
+proc kit_eco::failing_endpoints { side corner } {
+  return [llength [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1]]
+}
+
+kit_eco::step "timing after the swaps"
+kit_eco::timing_summary [file join $reports 8_kit_eco_swapped.txt] \
+  "After the threshold swaps, update's extraction ($update_spef)"
+set misses [dict create]
+dict set misses setup [kit_eco::failing_endpoints max slow]
+dict set misses hold [expr { [kit_eco::failing_endpoints min slow] + [kit_eco::failing_endpoints min fast] }]
+dict set misses slew [sta::max_slew_violation_count]
+dict set misses capacitance [sta::max_capacitance_violation_count]
+set compound 0
+foreach inst [$block getInsts] {
+  if { [dict exists $banned_set [[$inst getMaster] getName]] } {
+    incr compound
+  }
+}
+dict set misses banned $compound
+report_check_types -max_slew -max_capacitance
+puts "kit_eco: after the swaps, $misses"
+set handle [open [file join $reports 8_kit_eco_swapped.txt] a]
+puts $handle "\nMisses after the swaps (endpoints, pins, banned instances): $misses"
+close $handle
+
+if { [tcl::mathop::+ {*}[dict values $misses]] == 0 } {
+  puts "kit_eco: the swaps close the update on the extraction; no placement edit, routing kept"
+  global_connect
+  orfs_write_db [file join $results 6_1_fill.odb]
+  orfs_write_sdc [file join $results 6_1_fill.sdc]
+  exit 0
+}
+
 # The incremental global route starts in a trial without routing too, since
 # the sizing step estimates on the router's grid (it crashed in
 # getPinGridPositions without it). It reads the stored guides and routes
