@@ -239,7 +239,9 @@ scan-shift-bad:
 
 .PHONY: signoff signoff-run pin-order
 
-# Rebuilds the layout to GDS, then runs the sign-off command and the own checks
+# Rebuilds the layout to GDS, runs the sign-off command and the own checks at
+# level dpr, builds the kit-update ECO beside them, and then signs off level
+# dpr_eco with its own checks (scripts/signoff_all.sh)
 signoff: eco
 	scripts/signoff_all.sh
 

@@ -92,8 +92,9 @@ kit-eco-checks: kit-update
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory kit-eco-count
 
+# Level dpr_eco, with the jobs and arguments of signoff-run
 kit-eco-signoff:
-	signoff run signoff/dpr_eco.toml --out build/signoff/dpr_eco -j $(NUM_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/dpr_eco.toml --out build/signoff/dpr_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # =============================================================================
 # Hand-off views
