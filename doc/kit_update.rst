@@ -112,23 +112,34 @@ closure stage of dpr. It takes these steps:
    (RVT if that is barred) by ``swapMaster``, since the footprints match. A
    four-input AOI or OAI becomes the first allowed pair of
    ``replacements.tsv``, placed where it stood.
-5. It repairs setup on the update's extraction, first by threshold swaps to
-   SLVT on paths under 5 ps of slack and then by sizing. Slew, capacitance
-   and hold at FF (5 ps of margin) are then repaired on placement estimates
-   with the update's capacitance. With the extraction loaded, the repair
-   builds its trees from the stored guides, and these no longer match every
-   net that the frozen database's own ECO rerouted. The banned list is in
-   force in every step.
-6. It legalizes the changed cells with every unchanged cell locked, and stops
-   if any banned instance is left.
-7. It routes the changed nets incrementally, global then detailed, places
-   fill and writes ``6_1_fill.odb``, from which ORFS writes ``6_final.odb``,
-   the SPEF (with the update's rules), the netlist and the GDS.
+5. It swaps the logic cells on paths under 5 ps of setup slack at SS to
+   their SLVT twins, in rounds, unless a cell's output is within 5 ps of a
+   hold miss at FF. A twin has the same footprint and pins, so the swaps are
+   made before the incremental global route opens and keep every wire.
+6. It times the swapped database on the update's extraction, which the swaps
+   leave valid (``8_kit_eco_swapped.txt``). With no setup or hold endpoint
+   failing at SS or FF, no slew or capacitance miss and no banned instance,
+   the ECO ends here: the frozen routing is kept, and it writes
+   ``6_1_fill.odb``, from which ORFS writes ``6_final.odb``, the SPEF (with
+   the update's rules), the netlist and the GDS. This is the path that
+   run 012 took.
+7. Otherwise it splits the banned compound gates, sizes for setup, and
+   repairs slew, capacitance and hold at FF (5 ps of margin) on placement
+   estimates with the update's capacitance. With the extraction loaded, the
+   repair builds its trees from the stored guides, and these no longer match
+   every net that the frozen database's own ECO rerouted. The banned list is
+   in force in every step.
+8. It legalizes the changed cells with every unchanged cell locked, stops if
+   any banned instance is left, removes the wires of the changed cells' nets
+   and routes them, global then detailed (``flow/eco_route.sh``, stem 8_1,
+   which retries on DRT-1231), places fill and writes ``6_1_fill.odb``.
 
-Step 7 runs only with ``DPR_KIT_ECO_ROUTE=1``, which ``make kit-eco`` sets.
-``make kit-eco-trial`` stops after step 6 and writes
-``8_kit_eco_placed.odb``, because the detailed route of this block takes
-about 1.5 hours and 40 GB.
+Step 8 runs only with ``DPR_KIT_ECO_ROUTE=1``, which ``make kit-eco`` sets.
+``make kit-eco-trial`` stops before it and writes ``8_kit_eco_placed.odb``.
+Run 011 took this path with 9 placed cells, and its detailed routing counted
+1.5 million violations 30% into the first iteration, twice, and was stopped
+(runs/011_kit_eco.rst); the cause was not found, so a kit update whose misses
+need placed cells has no proven routing path yet.
 
 4 Changed and moved instances
 =============================
@@ -212,7 +223,8 @@ Command                    Result
 ``make kit-update``        the files of section 2.3
 ``make kit-update-bad``    passes only when the script fails on a Liberty file
                            with no SLVT flop and on rules with an unknown layer
-``make kit-eco``           the ECO with routing, on the database of ``make eco``
+``make kit-eco``           the ECO on the database of ``make eco``, routed
+                           only where it places cells (section 3)
 ``make kit-eco-trial``     the ECO up to legalization, no routing
 ``make kit-eco-count``     changed and moved figures against the limits
 ``make kit-eco-count-bad`` passes only when the count fails on a copy with 3%

@@ -48,11 +48,12 @@ kit-update-bad:
 
 # A copy of the frozen database is closed again on the updated kit
 kit-eco: eco kit-update
-	$(call run_stage,kit_eco,eco/kit_eco.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_route.sh flow/report_route.tcl flow/report_shift.tcl flow/image.tcl $(KIT_UPDATE)/dont_use.txt $(KIT_UPDATE)/replacements.tsv $(KIT_UPDATE)/layer_rc.tcl $(KIT_UPDATE)/rcx_patterns_update.rules,End,eco,$(KIT_ECO_RESULTS)/6_final.gds, \
+	$(call run_stage,kit_eco,eco/kit_eco.tcl eco/kit_extract.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_route.sh flow/report_route.tcl flow/report_shift.tcl flow/image.tcl $(KIT_UPDATE)/dont_use.txt $(KIT_UPDATE)/replacements.tsv $(KIT_UPDATE)/layer_rc.tcl $(KIT_UPDATE)/rcx_patterns_update.rules,End,eco,$(KIT_ECO_RESULTS)/6_final.gds, \
 	  rm -rf $(KIT_ECO_RESULTS) $(FLOW_WORK)/reports/asap7/dpr/kit_eco && mkdir -p $(KIT_ECO_RESULTS) $(KIT_ECO_OBJECTS) && \
 	  cp $(FROZEN_ODB) $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/2_floorplan.sdc $(KIT_ECO_RESULTS)/ && \
 	  cp $(ECO_OBJECTS)/klayout.lyt $(ECO_OBJECTS)/klayout_tech.lef $(KIT_ECO_OBJECTS)/ && \
-	  $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES) DPR_KIT_ECO_ROUTE=1 run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=8_1_kit_eco && \
+	  $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES) DPR_KIT_ECO_PHASE=extract run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=8_0_kit_extract && \
+	  $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES) DPR_KIT_ECO_PHASE=edit DPR_KIT_ECO_ROUTE=1 run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=8_1_kit_eco && \
 	  flow/eco_route.sh 8_1 $(KIT_ECO_RESULTS) $(FLOW_WORK)/logs/asap7/dpr/kit_eco \
 	    $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_route.tcl && \
 	  $(KIT_ORFS) do-6_final.sdc do-6_report do-gds && \
@@ -68,7 +69,8 @@ kit-eco: eco kit-update
 kit-eco-trial: kit-update
 	mkdir -p $(KIT_ECO_RESULTS) $(KIT_ECO_OBJECTS)
 	cp $(FROZEN_ODB) $(ECO_RESULTS)/6_final.sdc $(KIT_ECO_RESULTS)/
-	$(KIT_ORFS) NUM_CORES=4 DPR_KIT_ECO_ROUTE=0 run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=8_1_kit_eco_trial
+	$(KIT_ORFS) NUM_CORES=4 DPR_KIT_ECO_PHASE=extract run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=8_0_kit_extract_trial
+	$(KIT_ORFS) NUM_CORES=4 DPR_KIT_ECO_PHASE=edit DPR_KIT_ECO_ROUTE=0 run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=8_1_kit_eco_trial
 
 # =============================================================================
 # Checks of the ECO

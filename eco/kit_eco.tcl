@@ -7,7 +7,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(DPR_FLOW_DIR) lib dpr.tcl]
 source [file join $::env(DPR_FLOW_DIR) eco_lib.tcl]
 
-namespace eval kit_eco {}
+namespace eval kit_eco {
+  variable dir [file dirname [file normalize [info script]]]
+}
+
+# extract (the update's extraction and the reports before the ECO) or edit
+set phase [expr { [info exists ::env(DPR_KIT_ECO_PHASE)] ? $::env(DPR_KIT_ECO_PHASE) : "edit" }]
+if { $phase ni {extract edit} } {
+  error "kit_eco: DPR_KIT_ECO_PHASE is $phase, not extract or edit"
+}
 
 proc kit_eco::step { text } {
   puts "kit_eco: [clock format [clock seconds] -format %T] $text"
@@ -61,122 +69,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::env(DONT_USE_CELLS) [concat $::env(DONT_USE_CELLS) $banned]
 
 # -----------------------------------------------------------------------------
-# Extracted capacitance before and after the update
-# -----------------------------------------------------------------------------
-
-# Length in microns of each layer under a routed net
-proc kit_eco::layer_lengths { wire } {
-  set lengths [dict create]
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set last ""
-  set paths [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
-  set points [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
-  while { [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
-    if { $op in $paths } {
-      set last ""
-    } elseif { $op in $points } {
-      set point [lrange [$decoder getPoint] 0 1]
-      if { $last ne "" } {
-        set length [expr { abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1]) }]
-        set layer [[$decoder getLayer] getName]
-        if { ![dict exists $lengths $layer] } {
-          dict set lengths $layer 0.0
-        }
-        dict set lengths $layer [expr { [dict get $lengths $layer] + [dpr::um $length] }]
-      }
-      set last $point
-    }
-  }
-  return $lengths
-}
-
-# Four signal nets of at least 20 um in each layer group, each with the
-# given share of its length on that group. Nets on M5 to M7 keep their pin
-# access on M2 and M3, so their share is set lower.
-set groups [dict create lower {layers {M2 M3 M4} share 0.9} upper {layers {M5 M6 M7} share 0.7}]
-set samples [dict create lower {} upper {}]
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" } {
-    continue
-  }
-  set lengths [kit_eco::layer_lengths [$net getWire]]
-  set total [tcl::mathop::+ 0.0 {*}[dict values $lengths]]
-  if { $total < 20.0 } {
-    continue
-  }
-  dict for { group entry } $groups {
-    if { [llength [dict get $samples $group]] >= 4 } {
-      continue
-    }
-    set on 0.0
-    foreach layer [dict get $entry layers] {
-      if { [dict exists $lengths $layer] } {
-        set on [expr { $on + [dict get $lengths $layer] }]
-      }
-    }
-    if { $on / $total >= [dict get $entry share] } {
-      dict lappend samples $group [list $net $total [expr { $on / $total }]]
-    }
-  }
-  if { [llength [dict get $samples lower]] >= 4 && [llength [dict get $samples upper]] >= 4 } {
-    break
-  }
-}
-dict for { group picked } $samples {
-  if { [llength $picked] < 4 } {
-    error "kit_eco: only [llength $picked] sample nets on the $group layers"
-  }
-}
-
-proc kit_eco::extract { rules } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-}
-
-# Wire capacitance to ground and coupling, in fF
-proc kit_eco::net_capacitance { net } {
-  return [expr { [$net getTotalCapacitance] + [$net getTotalCouplingCap] }]
-}
-
-kit_eco::step "extraction with the kit's rules"
-kit_eco::extract [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-set kit_capacitance [dict create]
-dict for { group picked } $samples {
-  foreach entry $picked {
-    set net [lindex $entry 0]
-    dict set kit_capacitance [$net getName] [kit_eco::net_capacitance $net]
-  }
-}
-
-kit_eco::step "extraction with the update's rules"
-kit_eco::extract [file join $update_dir rcx_patterns_update.rules]
-set lines [list [format "%-6s %-40s %9s %7s %10s %10s %7s" group net length_um share kit_ff update_ff ratio]]
-dict for { group picked } $samples {
-  foreach entry $picked {
-    lassign $entry net total share
-    set before [dict get $kit_capacitance [$net getName]]
-    set after [kit_eco::net_capacitance $net]
-    if { $before <= 0.0 } {
-      error "kit_eco: no extracted capacitance on [$net getName]"
-    }
-    lappend lines [format "%-6s %-40s %9.1f %7.2f %10.3f %10.3f %7.4f" \
-      $group [$net getName] $total $share $before $after [expr { $after / $before }]]
-  }
-}
-set handle [open [file join $reports 8_kit_update_capacitance.txt] w]
-puts $handle [join $lines "\n"]
-close $handle
-puts [join $lines "\n"]
-
-set update_spef [file join $results 8_kit_update.spef]
-write_spef $update_spef
-read_spef -corner slow $update_spef
-read_spef -corner fast $update_spef
-
-# -----------------------------------------------------------------------------
-# Timing on the updated kit, before any edit
+# Timing summary
 # -----------------------------------------------------------------------------
 
 # WNS, TNS and failing endpoints for setup and hold at both corners, with the
@@ -210,9 +103,23 @@ proc kit_eco::timing_summary { path label } {
   puts [join $lines "\n"]
 }
 
-kit_eco::step "timing before the ECO"
-kit_eco::timing_summary [file join $reports 8_kit_eco_before.txt] \
-  "Frozen database, update's extraction ($update_spef)"
+# -----------------------------------------------------------------------------
+# Extraction with the update's rules
+# -----------------------------------------------------------------------------
+
+# The extraction runs in a session of its own, which writes the SPEF and the
+# capacitance and timing reports but not the database (kit_extract.tcl says
+# why); this session reads that SPEF for both corners.
+set update_spef [file join $results 8_kit_update.spef]
+if { $phase eq "extract" } {
+  source [file join $kit_eco::dir kit_extract.tcl]
+  exit 0
+}
+if { ![file readable $update_spef] } {
+  error "kit_eco: $update_spef is missing; the extraction session (DPR_KIT_ECO_PHASE=extract) runs first"
+}
+read_spef -corner slow $update_spef
+read_spef -corner fast $update_spef
 
 # -----------------------------------------------------------------------------
 # Banned instances

@@ -115,12 +115,6 @@ modes  = ["func"]
 reason = "each reset pin clears its own dpr_reset_sync, which releases on its clock"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets with the test clock"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg_cdc.request*"]
 reason = "register-port request level, cfg_clk to core_clk"
