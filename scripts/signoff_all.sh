@@ -69,12 +69,12 @@ run_steps \
   "kit-update-bad:kit-update-bad" \
   "kit-eco:kit-eco"
 
-wait_signoff signoff-run "$signoff_pid"
-
 # -----------------------------------------------------------------------------
 # Level dpr_eco
 # -----------------------------------------------------------------------------
 
+# Its sign-off starts as soon as the ECO is built and runs beside that of dpr
+kit_pid=""
 if [ -f "$kit_results/6_final.gds" ]; then
   make --no-print-directory kit-eco-signoff > "$logs/kit-eco-signoff.log" 2>&1 &
   kit_pid=$!
@@ -82,13 +82,19 @@ if [ -f "$kit_results/6_final.gds" ]; then
   # run above stands for this level too
   run_steps \
     "kit-eco-check-cells:check-cells DB=$kit_results/6_final.odb BANNED_LIST=$banned" \
+    "kit-eco-check-cells-bad:check-cells-bad DB=$kit_results/6_final.odb BANNED_LIST=$banned" \
     "kit-eco-scan-shift:scan-shift NETLIST=$kit_results/6_final.v" \
+    "kit-eco-scan-shift-bad:scan-shift-bad NETLIST=$kit_results/6_final.v" \
     "kit-eco-count:kit-eco-count" \
     "kit-eco-count-bad:kit-eco-count-bad"
-  wait_signoff kit-eco-signoff "$kit_pid"
 else
   echo "FAIL  kit-eco-signoff: $kit_results/6_final.gds was not built"
   unlisted=$((unlisted + 1))
+fi
+
+wait_signoff signoff-run "$signoff_pid"
+if [ -n "$kit_pid" ]; then
+  wait_signoff kit-eco-signoff "$kit_pid"
 fi
 
 exit "$unlisted"
