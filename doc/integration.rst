@@ -196,7 +196,30 @@ and every four-input AOI and OAI cell, and raises wire capacitance by 12% on
 M2 to M4 and 8% on M5 to M7. The signed-off database of run 010 uses none of
 the banned cells. With the update's extraction it misses setup by 21.2 ps at
 SS on 30 endpoints (the stack head's paths into the output register and one
-payload clock-gate enable) and has no hold miss; the kit-update ECO takes that
-back on the same outline, pins and pin order. The port budgets, drivers,
-loads and reset rules above do not change with the update. The figures of the
-ECO's database are recorded with its run (runs/).
+payload clock-gate enable) and has no hold miss. The kit-update ECO of run 012
+(runs/012_kit_eco_signoff.rst, commit 7487e0b) takes that back by swapping 137
+logic cells to SLVT, on the same outline, pins, pin order, placement and
+wires; the block is signed off again at level dpr_eco. The port budgets,
+drivers, loads and reset rules above do not change with the update. What
+changes for the integrator, from the sign-off command's report and the views
+of ``make views-kit-eco``:
+
+==================================  ==============================================
+Item                                Run 012 (run 010 in brackets)
+==================================  ==============================================
+core_clk latency, mean of the       355.2 ps SS, 263.6 ps TT, 212.0 ps FF
+registers                           (345.7, 256.8, 206.6)
+cfg_clk latency, mean of the        347.9 ps SS, 262.9 ps TT, 214.9 ps FF
+registers                           (342.5, 258.8, 211.4)
+core_clk port registers from the    at most 31.8 ps SS, 22.8 ps TT, 20.0 ps FF
+mean                                (30.5, 21.9, 18.5); bar 45.45 ps
+Output clock-to-output, eg_tvalid,  606.4 ps SS, 453.0 ps TT, 363.3 ps FF
+smallest load and slew              (589.1, 440.0, 353.0)
+Power, workload at TT               54.98 mW (54.06 mW)
+Static IR drop of the block         0.98% VDD, 1.31% VSS (0.97%, 1.29%)
+SLVT share                          6.13% (5.96%)
+==================================  ==============================================
+
+A chip timed with the first delivery's views should take the second's: eg_tvalid
+leaves 10 to 17 ps later (the other outputs were not compared here), and the
+block's mean clock latency is 4 to 10 ps longer.

@@ -238,45 +238,30 @@ Command                    Result
 8 Status
 ========
 
-The scripts were tried on a copy of the routed database of run 007, which
-stands in for the frozen database until make rebuilds it. The trial ran the
-update and ``kit_eco.tcl`` up to legalization. Routing, the sign-off of
-dpr_eco and the hand-off views were not run. Before any edit, the update's
-extraction gave the figures below on that database.
+Run 012 (runs/012_kit_eco_signoff.rst, commit 7487e0b) applied the update to
+the signed-off database of run 010 and signed off level dpr_eco: SIGNOFF PASS,
+29 passed. Before any edit the update's extraction gave:
 
 =====================  ========  ========  =================
 Check                  WNS (ps)  TNS (ps)  Failing endpoints
 =====================  ========  ========  =================
-Setup at SS            -16.1     -99.4     16
+Setup at SS            -21.2     -207.9    30
 Hold at SS             0.0       0.0       0
 Setup at FF            0.0       0.0       0
-Hold at FF             -1.5      -1.8      2
+Hold at FF             0.0       0.0       0
 =====================  ========  ========  =================
 
-On the sample nets, extracted wire capacitance rose by exactly 1.12 on nets
-wholly on M2 to M4, and by 1.084 to 1.094 on nets with 87% to 95% of their
-length on M5 to M7. The database holds no banned instance. The trial's edits
-changed the instances below, and legalization moved none of the unchanged
-ones.
+The ECO swapped 137 logic cells to SLVT (two rounds), found no miss left on
+the extraction and kept the routing; it changed 0.170% of the instances and
+moved none. Sign-off read setup +5.5 ps at SS and hold +2.1 ps at FF.
 
-==========================================  =====  ======
-Edit                                        Cells  Share
-==========================================  =====  ======
-Threshold swaps to SLVT, 22 setup paths     86
-Sizing, 1 endpoint (1 cell swapped before)  2
-Slew buffers, 5 nets                        9
-Hold buffers at FF, 7 endpoints             7
-Changed (added 16, resized 87)              103    0.109%
-Moved                                       0      0%
-==========================================  =====  ======
+Run 011 (runs/011_kit_eco.rst) had taken the placed-edit path on the same
+database (4 slew and 5 hold buffers on placement estimates, 9 cells placed)
+and its detailed routing counted 1.5 million violations 30% into the first
+iteration, twice; that path has no routed result on this block.
 
-After the edits, setup at SS on placement estimates read -19.9 ps on 13
-endpoints, all from ``u_payload_queue.in_keep[56]`` to counter registers,
-a path that met setup on the extraction. The routed and extracted result
-decides, and it has not been made yet.
-
-A second trial ran on a copy of the same database with 16 banned instances
-planted (3 SLVT scan flops, 3 SLVT clock gates, 4 AOI22 and 6 OAI211). The
-ECO swapped the 6 sequential cells to LVT and split the 10 compound gates
-into pairs, and the cell check with the banned list found none left. It
-changed 0.17% of the instances and moved none.
+The scripts were first tried on a copy of run 007's routed database, up to
+legalization, and on a copy with 16 banned instances planted (3 SLVT scan
+flops, 3 SLVT clock gates, 4 AOI22, 6 OAI211): the ECO swapped the 6
+sequential cells to LVT and split the 10 compound gates into pairs, and the
+cell check with the banned list found none left.

@@ -166,9 +166,62 @@ RTL, which the ECO leaves as it is; its run at level dpr stands (run 010).
 Sign-off at dpr_eco
 -------------------
 
-SIGNOFF_RESULT
+``make kit-eco-signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` on the rebuilt
+database (commit 7487e0b, started 09:07, 60 minutes; the longest item was the
+timing audit of mode func at SS, 50 minutes on one thread):
+
+.. code-block:: text
+
+   SIGNOFF PASS dpr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=====================================  ============================================
+Item                                   Run 012, level dpr_eco
+=====================================  ============================================
+Setup, func                            +5.5 ps SS, +121.0 ps TT, +177.3 ps FF
+Hold, func and shift                   +15.1 ps SS, +7.8 ps TT, +2.1 ps FF
+Slew                                   313.8 ps worst at SS
+                                       (u_beat_asm.u_skid.q[253]/SE), 0 pins over
+Capacitance                            13.9 fF worst of 23.04, 0 pins over
+Clock-pin slew at TT                   51.3 ps (limit 60)
+Port registers from the mean, core     31.8 ps SS, 22.8 ps TT, 20.0 ps FF
+                                       (limit 45.45 ps, 3,239 registers)
+core_clk latency, mean                 355.2 ps SS, 263.6 ps TT, 212.0 ps FF
+cfg_clk latency, mean                  347.9 ps SS, 262.9 ps TT, 214.9 ps FF
+Power, workload at TT                  54.98 mW (run 010: 54.06 mW)
+Static IR drop                         0.98% VDD, 1.31% VSS (9.2 mV)
+Wire capacitance, SS                   180.5 pF (run 010, kit's rules: 162.3 pF)
+Frozen                                 6 of 6; added 0, removed 0, resized 137,
+                                       moved 0, nets rerouted 0
+eco_changed_pct, eco_moved_pct         0.170, 0 (limits 5, 2)
+DRC, LVS, routing                      pass (0 DRC violations)
+Bench, coverage, mutants, gatesim,     pass; mutant 109 survives as at dpr
+equiv, rtl
+=====================================  ============================================
+
+The run wrote the level's figures into runs/signoff.csv (commit 20cd563).
+
+Hand-off views
+--------------
+
+``make views-kit-eco`` then wrote the views of this database under
+build/handoff/kit_eco (GDS, netlist, Liberty and SPEF for SS, TT and FF, each
+Liberty view in a session of its own, SDC of both modes, LEF abstract). The
+clock-to-output of eg_tvalid at the smallest load and slew (rise), against
+the frozen database's views of run 010:
+
+.. code-block:: text
+
+   corner   frozen (run 010)   kit ECO (run 012)
+   SS       589.1 ps           606.4 ps
+   TT       440.0 ps           453.0 ps
+   FF       353.0 ps           363.3 ps
+
 
 Not run in this record
 ----------------------
 
-NOT_RUN
+- Release 1.0 from a rebuild in an empty build folder: see run 013.
+- The ECO's placed-edit path (step 8 of doc/kit_update.rst) was not needed
+  and was not run; its routing stopped in run 011.
+- The 4 slew and 5 hold buffers of run 011 came from repairs on placement
+  estimates; this run did not test whether other databases need them.

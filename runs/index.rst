@@ -31,4 +31,7 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 011  3597063  kit ECO, edits, est.   -6.5      --        0.0         --        --          --          011_kit_eco.rst
 011  3597063  kit ECO, route         --        --        --          --        stopped     --          011_kit_eco.rst
 011  5101d02  kit ECO, route         --        --        --          --        stopped     --          011_kit_eco.rst
+012  7487e0b  kit ECO, swaps, extr.  +5.5      0.0       0.0         --        --          --          012_kit_eco_signoff.rst
+012  7487e0b  kit ECO, sign-off      +5.5      0.0       +2.1 (FF)   --        pass        12,822      012_kit_eco_signoff.rst
+013  7487e0b  rebuild, route         +0.1      0.0       -2.2 (FF)   0         0 (router)  12,821      013_release.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

@@ -22,10 +22,14 @@ rules [doc/integration.rst](doc/integration.rst). Runs are recorded in
 Level dpr is signed off: `make signoff SIGNOFF_ARGS=--record` in a fresh
 clone with an empty build folder gave SIGNOFF PASS and every own check passed
 (run 010, [runs/010_clean_signoff.rst](runs/010_clean_signoff.rst); flow
-commits d4469eb to 3597063 on the frozen RTL of commit 3f51766). The table
-holds the specification's targets against what was measured, each with the
-run and commit that produced it. Level dpr_eco (the kit update) is not yet
-signed off (see Status).
+commits d4469eb to 3597063 on the frozen RTL of commit 3f51766). Level dpr_eco,
+the kit-update ECO on that database, is signed off too: SIGNOFF PASS dpr_eco,
+29 passed, with every own check on the ECO's database passing (run 012,
+[runs/012_kit_eco_signoff.rst](runs/012_kit_eco_signoff.rst), commit 7487e0b).
+The tables hold the specification's targets against what was measured, each
+with the run and commit that produced it.
+
+### Level dpr
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -53,7 +57,32 @@ signed off (see Status).
 | Power, workload at TT | no target | 54.06 mW | run 010 sign-off, 3597063 |
 | Static IR drop | at most 3% per rail | 0.97% VDD, 1.29% VSS (9.0 mV) | run 010 sign-off, 3597063 |
 | Routing, DRC, LVS, antennas | clean on M1 to M7 | 0 router markers, 0 antenna violations from the router; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 010 sign-off, 3597063 |
-| Kit update, setup on the signed-off database | met after the ECO | -21.2 ps at SS on 30 endpoints before the ECO; no hold miss | run 010, 3597063 |
+
+### Level dpr_eco (kit update)
+
+The same targets hold on the updated kit: SLVT flops, latches and clock gates
+and four-input AOI and OAI cells banned, wire capacitance 12% up on M2 to M4
+and 8% on M5 to M7 in extraction and estimates.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Setup on the frozen database with the update | (before the ECO) | -21.2 ps at SS on 30 endpoints, no hold miss, 0 banned cells | run 012, 7487e0b |
+| ECO edits | no banned instance | 137 threshold swaps to SLVT; no cell added, removed, sized or moved; routing kept | run 012, 7487e0b |
+| Changed instances | at most 5% | 0.170% (137 of 80,609) | run 012 sign-off and `make kit-eco-count`, 7487e0b |
+| Moved instances | at most 2% | 0% | run 012 sign-off and `make kit-eco-count`, 7487e0b |
+| Frozen ports, logic, clock tree, pins, pin order, outline | unchanged | frozen check 6 of 6 | run 012 sign-off, 7487e0b |
+| Banned-on-update cells | 0 | 0 of 90 | run 012, cell check with the update's list, 7487e0b |
+| Setup at sign-off, 909 ps | met | +5.5 ps SS, +121.0 ps TT, +177.3 ps FF | run 012 sign-off, 7487e0b |
+| Hold at sign-off, function and shift mode | met at every corner | +15.1 ps SS, +7.8 ps TT, +2.1 ps FF | run 012 sign-off, 7487e0b |
+| Slew | at most 320 ps | 313.8 ps worst (SS), 0 pins over | run 012 sign-off, 7487e0b |
+| Clock-pin slew at TT | at most 60 ps | 51.3 ps | run 012 sign-off, 7487e0b |
+| Port registers against the mean | 45.45 ps | 31.8 ps SS, 22.8 ps TT, 20.0 ps FF | run 012 sign-off, 7487e0b |
+| SLVT share | at most 35% | 6.13% | run 012, cell check, 7487e0b |
+| Scan | 24 chains | shift simulation of the ECO's netlist passes, 24 chains, 17,770 flops | run 012, 7487e0b |
+| Power, workload at TT | no target | 54.98 mW | run 012 sign-off, 7487e0b |
+| Static IR drop | at most 3% per rail | 0.98% VDD, 1.31% VSS (9.2 mV) | run 012 sign-off, 7487e0b |
+| Routing, DRC, LVS, antennas | clean on M1 to M7 | sign-off drc, lvs and routing pass; the kit has no antenna rules | run 012 sign-off, 7487e0b |
+| Throughput, latency, bench, coverage, mutants | as dpr | 563.3 Gb/s, 8 cycles, 12 runs pass, 100% lines and branches, 30 of 30 and 19 of 20 | run 012 sign-off, 7487e0b |
 
 ## Status
 
@@ -90,19 +119,37 @@ What is open at dpr:
   2^32 events, and no register presets a counter.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
 
-Level dpr_eco is not signed off. The kit update's scripts are written (eco/,
-[doc/kit_update.rst](doc/kit_update.rst), signoff/dpr_eco.toml). On run 010's
-signed-off database the update costs -21.2 ps of setup at SS (30 endpoints)
-and no hold, and uses no banned cell. Run 011
-([runs/011_kit_eco.rst](runs/011_kit_eco.rst)) made the ECO's edits (137
-threshold swaps to SLVT, 4 slew and 5 hold buffers, 9 cells placed, no other
-cell moved), but its detailed routing counted 1.5 million violations 30% into
-its first iteration, twice, and was stopped; the cause is not found. The
-ECO's routing, its checks and counts, its sign-off at dpr_eco, the views
-after it and release 1.0 are open.
+Level dpr_eco is signed off (run 012). On run 010's signed-off database the
+update costs -21.2 ps of setup at SS on 30 endpoints and no hold, and the
+database holds no banned cell. The ECO (eco/kit_eco.tcl,
+[doc/kit_update.rst](doc/kit_update.rst)) swaps 137 logic cells to SLVT,
+which changes no footprint or wire, and with no miss left on the update's
+extraction it keeps the frozen routing; no cell is added or moved. Run 011
+([runs/011_kit_eco.rst](runs/011_kit_eco.rst)) had also placed 4 slew and 5
+hold buffers on placement estimates, which the extraction does not call for,
+and its detailed routing stopped at 1.5 million violations.
 
-The hand-off views of the signed-off database (`make views-frozen`) were
-built in run 010 and are not committed; the pin order is committed as
+What is open at dpr_eco:
+
+- An update whose misses need placed cells takes the ECO's routing path
+  (flow/eco_route.sh), which has not routed this block to the end: run 011
+  stopped at 1.5 million violations, and the cause is not found.
+- Setup at SS has 5.5 ps of margin and slew 6.2 ps under its limit on the
+  update's extraction; hold at FF has 2.1 ps.
+
+The release is not made (see Release). A rebuild from an empty build folder
+at commit ec735e8 (this session's release clone) diverged from run 010 at
+detailed placement with the same inputs and thread counts (placed setup +11.0
+against +10.0 ps; global placement's HPWL equal), and its routed database had
+3 hold misses at FF (to -2.2 ps), for which the closure ECO placed 94 hold and
+12 slew buffers on placement estimates; it was stopped before the ECO's
+detailed routing, for time. So the flow does not give the same database on
+every run, and a rebuild needs the ECO's routing path, which has not been run
+to the end on this block.
+
+The hand-off views (`make views-frozen`, `make views-kit-eco`) were built for
+both deliveries, from run 010's and run 012's databases, and are not
+committed; the pin order is committed as
 [doc/pin_order.csv](doc/pin_order.csv).
 
 ## Tools
@@ -137,10 +184,11 @@ cell checks and their failing case. It prints `ci: N passed, N failed`.
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage under `build/flow/`; a stage reruns only when the content of its inputs changes |
 | `make eco` | the closure ECO on the routed database (threshold swaps; slew and hold repair with incremental routing only where cells must be added), as the flow variant `eco`, which sign-off reads, and its timing with the kit update's extraction |
 | `make kit-update` | the kit update's banned list, extraction rules and wire estimates under `build/flow/kit_update/` (eco/kit_update.py) |
-| `make kit-eco`, `make kit-eco-signoff` | the kit-update ECO on the closed database (eco/kit_eco.tcl, variant `kit_eco`, routed by flow/eco_route.sh) and its sign-off at level dpr_eco; edits made on run 010's database (run 011), routing stopped, not signed off |
-| `make views-frozen`, `make views-kit-eco` | hand-off views of each delivery under `build/handoff/` (GDS, LEF abstract, netlist, Liberty and SPEF for SS, TT and FF each written in a session of its own, SDC of each mode); views-frozen built in run 010 |
+| `make kit-eco`, `make kit-eco-signoff` | the kit-update ECO on the closed database (eco/kit_eco.tcl, variant `kit_eco`: threshold swaps with the routing kept, or placed edits routed by flow/eco_route.sh) and its sign-off at level dpr_eco; signed off in run 012 |
+| `make kit-eco-count`, `make kit-eco-checks` | changed and moved instances against the frozen database; the own checks on the ECO's database (cell check with the update's banned list, scan shift, four-state run, count) |
+| `make views-frozen`, `make views-kit-eco` | hand-off views of each delivery under `build/handoff/` (GDS, LEF abstract, netlist, Liberty and SPEF for SS, TT and FF each written in a session of its own, SDC of each mode); built from run 010's and run 012's databases |
 | `make pin-order` | doc/pin_order.csv from the floorplan database (scripts/pin_order.tcl) |
-| `make signoff` | the layout to GDS and its ECO, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` writes the figures into runs/signoff.csv |
+| `make signoff` | both levels: the layout to GDS and its closure ECO, the kit-update ECO, the sign-off command at dpr and at dpr_eco side by side, and the project's own checks on each (scripts/signoff_all.sh); `SIGNOFF_ARGS=--record` writes the figures into runs/signoff.csv, `SIGNOFF_ARGS=--release` applies the release bars, `SIGNOFF_JOBS` sets each command's jobs (12) |
 | `make fourstate`, `make scan-shift`, `make check-cells`, `make check-floorplan` | the own checks, each with a `-bad` target that shows it failing |
 
 `build/` should be a link to a folder outside the checkout, such as
