@@ -57,4 +57,52 @@ routed this block to the end.
 Release runs on the built databases
 -----------------------------------
 
-RELEASE_RESULT
+``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`` at commit 20cd563 in
+run 010's clone (10:07 to 11:20, 73 minutes). Every stage, the kit-update
+ECO included, was kept by its content stamp; scripts/signoff_all.sh then ran
+the own checks of both levels and the two sign-off commands side by side
+(memory fell to 7 GB free at their peaks):
+
+.. code-block:: text
+
+   PASS  fourstate, fourstate-bad, scan-shift, scan-shift-bad, check-cells,
+         check-cells-bad, check-floorplan, kit-update-bad, kit-eco (kept)
+   PASS  kit-eco-check-cells, kit-eco-check-cells-bad, kit-eco-scan-shift,
+         kit-eco-scan-shift-bad, kit-eco-count, kit-eco-count-bad
+   PASS  signoff-run
+   SIGNOFF PASS dpr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  kit-eco-signoff
+   SIGNOFF PASS dpr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+With the release bars the record check ran at both levels and passed (23 of
+23 figures at dpr against run 010's, 25 of 25 at dpr_eco against run 012's);
+the figures equal those of runs 010 and 012 (dpr: setup +9.6 ps, hold +2.4
+ps, 54.06 mW; dpr_eco: setup +5.5 ps, hold +2.1 ps, 54.98 mW).
+
+Hold by threshold swaps on the rebuild
+--------------------------------------
+
+A trial on the rebuild's routed database (4 threads, a session by hand,
+nothing written) asked whether the closure ECO could have mended its three
+hold misses without placed cells. After the ECO's own swaps (the lockup latch
+back to LVT, 5 cells to SLVT), ``dpr::swap_to_rvt`` with a 0.5 ps margin and a
+30 ps setup guard swapped 3 cells to RVT; two misses were mended (the payload
+macro pin then read +2.1 ps), and the scan hop to
+u_slot_xbar.group_words[3][455]/SI stayed at -2.2 ps, since that path has no
+logic cell to swap. So a rebuild of this block still needs at least one
+placed hold cell, and with it the ECO's routing path.
+
+What is open
+------------
+
+- Release 1.0 as the issue states it, one ``make signoff`` from an empty
+  build folder at one commit, is not made. The release runs above passed on
+  databases built from an empty folder through make (runs 010 and 012), in a
+  clone brought forward by commits that left the earlier stages' inputs as
+  they were; a rebuild at the same inputs gives another database (above).
+- Before such a release: the closure ECO should mend hold by RVT swaps first
+  and judge slew on the extraction before it places any cell (the rebuild's
+  12 slew buffers answered no extracted miss), and the ECO's routing path
+  must route this block to the end, which neither run 011's kit ECO nor this
+  rebuild's closure ECO has done.
+

@@ -34,4 +34,6 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 012  7487e0b  kit ECO, swaps, extr.  +5.5      0.0       0.0         --        --          --          012_kit_eco_signoff.rst
 012  7487e0b  kit ECO, sign-off      +5.5      0.0       +2.1 (FF)   --        pass        12,822      012_kit_eco_signoff.rst
 013  7487e0b  rebuild, route         +0.1      0.0       -2.2 (FF)   0         0 (router)  12,821      013_release.rst
+013  20cd563  release run, dpr       +9.6      0.0       +2.4 (FF)   --        pass        12,822      013_release.rst
+013  20cd563  release run, dpr_eco   +5.5      0.0       +2.1 (FF)   --        pass        12,822      013_release.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

@@ -113,7 +113,10 @@ What is open at dpr:
   footprint). Keeping it out of that repair needs a rebuild from placement.
 - The ECO's detailed routing, when cells must be added, retries on DRT-1231
   (flow/eco_route.sh). A trial on run 009's database passed the stop but was
-  not run to the end; run 010 needed no placed cell.
+  not run to the end; run 010 needed no placed cell, while the rebuild of
+  run 013 needed 106 (94 hold and 12 slew buffers, placed on estimates) and
+  was stopped in that routing. Threshold swaps to RVT would have mended two
+  of its three hold misses, not the scan hop (run 013).
 - Mutant 109 survives (30 of 30 and 19 of 20 caught, commit dddf39d): it holds
   a carry of the STALLS_OUT counter's top segment, which steps only after
   2^32 events, and no register presets a counter.
@@ -137,8 +140,8 @@ What is open at dpr_eco:
 - Setup at SS has 5.5 ps of margin and slew 6.2 ps under its limit on the
   update's extraction; hold at FF has 2.1 ps.
 
-The release is not made (see Release). A rebuild from an empty build folder
-at commit ec735e8 (this session's release clone) diverged from run 010 at
+Release 1.0 is not made (see Release). A rebuild from an empty build folder
+at commit ec735e8 (run 013) diverged from run 010 at
 detailed placement with the same inputs and thread counts (placed setup +11.0
 against +10.0 ps; global placement's HPWL equal), and its routed database had
 3 hold misses at FF (to -2.2 ps), for which the closure ECO placed 94 hold and
@@ -151,6 +154,21 @@ The hand-off views (`make views-frozen`, `make views-kit-eco`) were built for
 both deliveries, from run 010's and run 012's databases, and are not
 committed; the pin order is committed as
 [doc/pin_order.csv](doc/pin_order.csv).
+
+## Release
+
+Release 1.0 is not made. `make signoff SIGNOFF_ARGS=--release` at commit
+20cd563 passed the release bars at both levels on the databases of runs 010
+and 012 ("SIGNOFF PASS dpr: 29 passed", "SIGNOFF PASS dpr_eco: 30 passed",
+every own check PASS; run 013,
+[runs/013_release.rst](runs/013_release.rst)). Those databases were built
+from an empty build folder through make, in a clone brought forward by
+commits that left the inputs of earlier stages as they were, so the run
+rebuilt nothing. The release as specified, one `make signoff` from an empty
+build folder at one commit, did not complete: such a rebuild gave a
+different database (see Status) whose closure ECO needs placed hold cells
+and so the ECO's routing path, which has not yet routed this block to the
+end.
 
 ## Tools
 
