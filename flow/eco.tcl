@@ -41,14 +41,30 @@ dpr::swap_to_slvt 5.0 12
 report_worst_slack -max
 
 # -----------------------------------------------------------------------------
+# Hold by threshold swap
+# -----------------------------------------------------------------------------
+
+# A rebuild from an empty build folder at ec735e8 (run 013) left three hold
+# misses at FF on its routed database, to -2.2 ps. On placement estimates the
+# edit pass below then found 98 endpoints under its margin and placed 94 hold
+# buffers, with the ECO's routing path after them. RVT swaps on the logic
+# cells of the paths under 1 ps of hold slack, judged on the extraction and
+# kept 30 ps off any setup miss, mended two of the three there without a
+# placement change. Flops, latches and clock gates stay LVT.
+dpr::eco_step "hold by threshold swaps"
+dpr::swap_to_rvt 1.0 6 30.0
+report_worst_slack -max
+report_worst_slack -min
+
+# -----------------------------------------------------------------------------
 # Placement edits
 # -----------------------------------------------------------------------------
 
-# Slew, capacitance and hold misses move cells. With none, the routed
-# database is kept as it is. Threshold swaps alone do not mend hold: on the
-# routed database of run 009 the 41 misses at FF (to -9.1 ps) were mostly
-# payload capture registers into the payload macros' data pins, whose paths
-# hold an LVT flop and an RVT hold cell only.
+# Slew, capacitance and hold misses left on the extraction move cells. With
+# none, the routed database is kept as it is. A hold miss that a swap cannot
+# mend is a path without a logic cell, such as a scan hop from one flop's Q
+# to the next flop's SI (run 013: u_payload_queue.u_third.q[26] to
+# u_slot_xbar.group_words[3][455]/SI, -2.2 ps).
 set slew_misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 set hold_misses [dpr::hold_misses 0.0]
 puts "dpr: $slew_misses slew and capacitance misses, $hold_misses hold misses at FF"
@@ -58,13 +74,19 @@ if { $slew_misses || $hold_misses } {
   remove_fillers
   global_route -start_incremental
 
-  dpr::eco_step "slew and capacitance"
-  repair_design -slew_margin 10 -cap_margin 10
+  # repair_design runs only on an extracted miss: in run 013 its 10% margin
+  # put 12 buffers on 6 nets that the extraction did not fail.
+  if { $slew_misses } {
+    dpr::eco_step "slew and capacitance"
+    repair_design -slew_margin 10 -cap_margin 10
+  }
 
   dpr::eco_step "hold"
   set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 5
+  # A margin of 1 ps rather than the flow's 5: each placed cell costs a
+  # rerouted net, and the routed block's own extraction decides
+  repair_timing -hold -hold_margin 1
   set_dont_use $hold_cells
 
   global_connect

@@ -127,14 +127,15 @@ proc dpr_macro_hold_margin { margin rounds } {
 }
 
 # Routed clock wires shift the skew between branches by several ps from the
-# tree's estimate, so setup and hold are repaired again here. Hold cells are
-# freed for the hold pass only, as in the tree step.
+# tree's estimate, so setup and hold are repaired again here, hold with the
+# margin DPR_GRT_HOLD_MARGIN (flow/config.mk). Hold cells are freed for the
+# hold pass only, as in the tree step.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin $::env(DPR_GRT_HOLD_MARGIN) -max_buffer_percent 10 -verbose
 dpr_macro_hold_margin $::env(MACRO_HOLD_SLACK_MARGIN) 2
 set_dont_use $hold_cells
 detailed_placement
