@@ -98,13 +98,6 @@ export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 # wire capacitance cost 24 ps at the trial placement.
 export HOLD_SLACK_MARGIN     = 5
 export SETUP_SLACK_MARGIN    = 20
-# Hold margin of the last repair at global routing. Routing and extraction took
-# up to 7.2 ps of hold from there in run 013's rebuild: a scan hop
-# (u_payload_queue.u_third.q[26] to u_slot_xbar.group_words[3][455]/SI) and
-# the input pl_tvalid went from at least +5.0 ps to -2.2 and -2.1 ps at FF,
-# and the scan hop has no logic cell that the ECO could swap. 10 ps leaves
-# about 3 ps over that step.
-export DPR_GRT_HOLD_MARGIN   = 10
 
 # -----------------------------------------------------------------------------
 # Routing and finishing
@@ -113,4 +106,7 @@ export DPR_GRT_HOLD_MARGIN   = 10
 # Hold margin of the macros' input pins at global routing: run 009's payload
 # macro write-data pins lost up to 14 ps from there to sign-off (+5 to -9.1)
 export MACRO_HOLD_SLACK_MARGIN = 15
+# Hold margin of the scan inputs at global routing: a scan hop in run 013's
+# rebuild lost 7.2 ps from there to the routed extraction (+5.0 to -2.2 ps)
+export DPR_SCAN_HOLD_SLACK_MARGIN = 10
 export GDS_ALLOW_EMPTY       = fake.*

@@ -45,34 +45,32 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Timing repair
 # -----------------------------------------------------------------------------
 
-# The macros' data pins keep a hold margin of their own. In run 009 the 41
-# payload macro write-data pins held at least the 5 ps margin here and missed
-# by up to 9.1 ps at FF once routed and extracted: the capture registers sit
-# on the early payload branch, the macro clock pins at the end of long wires
-# whose estimate was short. Each round puts one HB1xp67 ahead of every macro
-# input pin under MARGIN ps of hold slack at the fast corner, unless the pin
-# has less than 100 ps times the round of setup slack at the slow corner. On
-# a trial on run 009's global route one HB1xp67 ahead of a write-data pin
-# took 33 to 80 ps at SS once its wires were estimated, which the rounds do
-# not see until global routing ends; a flat guard of 45 ps over three rounds
-# left setup at -5.2 ps.
-set ::dpr_macro_hold_count 0
-proc dpr_macro_hold_margin { margin rounds } {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" } {
-        continue
-      }
-      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
+# Scan inputs and the macros' data pins keep hold margins of their own, and
+# get their delay cells by the proc below rather than by repair_timing.
+#
+# Routing and extraction took up to 7.2 ps of hold from here on a scan hop
+# in run 013's rebuild (+5.0 to -2.2 ps at FF), and such a hop has no logic
+# cell that the ECO could swap. With a 10 ps margin for every endpoint, the
+# next rebuild's repair_timing stalled on one scan input
+# (u_counters.g_counter[2].g_segment[1].g_full.value_full, -0.33 ps) for
+# over 300 iterations and kept 10 of its buffers, so scan inputs are handled
+# apart from the other endpoints.
+#
+# In run 009 the 41 payload macro write-data pins held at least the 5 ps
+# margin here and missed by up to 9.1 ps at FF once routed and extracted:
+# the capture registers sit on the early payload branch, the macro clock pins
+# at the end of long wires whose estimate was short.
+#
+# Each round puts one HB1xp67 ahead of every pin in PINS under MARGIN ps of
+# hold slack at the fast corner, unless the pin has less than 100 ps times
+# the round of setup slack at the slow corner. On a trial on run 009's global
+# route one HB1xp67 ahead of a write-data pin took 33 to 80 ps at SS once its
+# wires were estimated, which the rounds do not see until global routing
+# ends; a flat guard of 45 ps over three rounds left setup at -5.2 ps.
+set ::dpr_hold_cell_count 0
+proc dpr_hold_cells { pins kind margin rounds } {
   if { [llength $pins] == 0 } {
-    error "dpr: no macro input pin found"
+    error "dpr: no $kind pin found"
   }
   set block [ord::get_db_block]
   set hold_cell [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
@@ -90,13 +88,13 @@ proc dpr_macro_hold_margin { margin rounds } {
         continue
       }
       # insert_buffer stopped this build (SIGSEGV) on a macro pin, so the
-      # cell is put in by odb: the macro pin moves to a new net that the
-      # delay cell drives from the old one, and detailed placement
-      # legalizes the cell from the pin's location
+      # cell is put in by odb: the pin moves to a new net that the delay
+      # cell drives from the old one, and detailed placement legalizes the
+      # cell from the pin's location
       set iterm [sta::sta_to_db_pin [get_pins $end]]
       set old_net [$iterm getNet]
-      set name [format "dpr_macro_hold_%d" $::dpr_macro_hold_count]
-      incr ::dpr_macro_hold_count
+      set name [format "dpr_hold_%d" $::dpr_hold_cell_count]
+      incr ::dpr_hold_cell_count
       set cell [odb::dbInst_create $block $hold_cell $name]
       set new_net [odb::dbNet_create $block "${name}_net"]
       set box [$iterm getBBox]
@@ -117,26 +115,43 @@ proc dpr_macro_hold_margin { margin rounds } {
       }
       incr count
     }
-    puts "dpr: round $round, [llength $ends] macro pins under $margin ps of hold, $count delay cells"
+    puts "dpr: round $round, [llength $ends] $kind pins under $margin ps of hold, $count delay cells"
     incr inserted $count
     if { $count == 0 } {
       break
     }
   }
-  puts "dpr: $inserted delay cells ahead of macro input pins"
+  puts "dpr: $inserted delay cells ahead of $kind pins"
+}
+
+# Delay cell targets
+set scan_pins [get_pins */SI]
+
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    lappend macro_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
 }
 
 # Routed clock wires shift the skew between branches by several ps from the
-# tree's estimate, so setup and hold are repaired again here, hold with the
-# margin DPR_GRT_HOLD_MARGIN (flow/config.mk). Hold cells are freed for the
-# hold pass only, as in the tree step.
+# tree's estimate, so setup and hold are repaired again here. Hold cells are
+# freed for the hold pass only, as in the tree step.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(DPR_GRT_HOLD_MARGIN) -max_buffer_percent 10 -verbose
-dpr_macro_hold_margin $::env(MACRO_HOLD_SLACK_MARGIN) 2
+dpr_hold_cells $scan_pins scan $::env(DPR_SCAN_HOLD_SLACK_MARGIN) 2
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+dpr_hold_cells $macro_pins macro $::env(MACRO_HOLD_SLACK_MARGIN) 2
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
