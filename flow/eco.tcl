@@ -41,6 +41,18 @@ dpr::swap_to_slvt 5.0 12
 report_worst_slack -max
 
 # -----------------------------------------------------------------------------
+# Slew by threshold swap
+# -----------------------------------------------------------------------------
+
+# The rebuild at 050b3ff (run 014) came out of routing with 5 load pins of
+# one 29-pin net (net13352, a BUFx5 in LVT) 2.0 to 3.8 ps over the 320 ps
+# slew limit on the extraction, and repair_design then put 12 buffers on 7
+# nets, which sends the ECO down its routing path. The driver's SLVT twin
+# brought that net's worst pin to 314 ps with the wires as they are.
+dpr::eco_step "slew by threshold swaps"
+dpr::swap_slew_drivers 3
+
+# -----------------------------------------------------------------------------
 # Hold by threshold swap
 # -----------------------------------------------------------------------------
 

@@ -202,6 +202,65 @@ proc dpr::swap_to_rvt { margin rounds setup_guard } {
 # -----------------------------------------------------------------------------
 
 # The footprint of a master without its threshold flavour
+# Each round swaps the driver of every signal net with a pin over its slew
+# limit on the extraction to its SLVT twin, which drives the same wire faster
+# and keeps footprint and pins, so that no placement or routing changes.
+# Clocked cells and the drivers of clock nets keep their threshold, as the
+# plan sets. Returns the count; misses left go to the placement edits.
+proc dpr::swap_slew_drivers { rounds } {
+  set swapped 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set misses [sta::max_slew_violation_count]
+    if { $misses == 0 } {
+      break
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set candidates [dict create]
+    foreach line [split $text "\n"] {
+      if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+        continue
+      }
+      set pin [get_pins -quiet $pin_name]
+      if { [llength $pin] != 1 } {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]] } {
+          continue
+        }
+        set twin [dpr::slvt_twin [$master getName]]
+        if { $twin ne "" } {
+          dict set candidates [$inst getName] [list $inst $twin [$net getName]]
+        }
+      }
+    }
+    if { [dict size $candidates] == 0 } {
+      break
+    }
+    dict for { name entry } $candidates {
+      lassign $entry inst twin net_name
+      puts "dpr: slew on $net_name, $name [[$inst getMaster] getName] -> [$twin getName]"
+      $inst swapMaster $twin
+      incr swapped
+    }
+    puts [format "dpr: round %d, %d slew misses, %d drivers swapped to SLVT" \
+      $round $misses [dict size $candidates]]
+  }
+  puts "dpr: $swapped drivers swapped to SLVT for slew, [sta::max_slew_violation_count] slew misses left"
+  return $swapped
+}
+
 proc dpr::footprint { master } {
   regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} base
   return $base
