@@ -261,6 +261,13 @@ puts "kit_eco: $swapped banned sequential cells swapped to another threshold"
 kit_eco::step "setup by threshold swap"
 dpr::swap_to_slvt 5.0 12 5.0
 
+# A slew miss on the update's extraction first takes its net's driver to
+# SLVT, as in the closure ECO (flow/eco.tcl). Where the driver is SLVT
+# already, as net13352's is after run 014's closure ECO (340.8 ps on the
+# update's extraction), the miss goes on to the edits below.
+kit_eco::step "slew by threshold swap"
+dpr::swap_slew_drivers 3
+
 # -----------------------------------------------------------------------------
 # Swaps alone
 # -----------------------------------------------------------------------------
@@ -349,8 +356,16 @@ estimate_parasitics -placement
 kit_eco::step "slew and capacitance"
 repair_design -slew_margin 10 -cap_margin 10
 
-kit_eco::step "hold"
-repair_timing -hold -hold_margin 5
+# Hold is repaired only where the update's extraction shows a miss after the
+# swaps. On placement estimates, run 014's rebuild put 8 hold buffers in for
+# endpoints that the extraction passed, each of them a placed cell and a
+# rerouted net.
+if { [dict get $misses hold] } {
+  kit_eco::step "hold"
+  repair_timing -hold -hold_margin 5
+} else {
+  puts "kit_eco: no hold miss on the update's extraction, no hold repair"
+}
 
 # New cells and nets of the repairs carry the ECO's prefix, so that they stay
 # apart from those of dpr's own closure
