@@ -6,20 +6,20 @@ dpr,bench_single_beat_misses,0
 dpr,bench_table_access_max_cfg_cycles,8
 dpr,bench_workload_end_ns,4819.8
 dpr,bench_workload_start_ns,1179.8
-dpr,cell_area_um2,12821.9
+dpr,cell_area_um2,12852.6
 dpr,core_area_um2,32917.4
 dpr,die_area_um2,34537.5
 dpr,die_aspect,1.5
 dpr,excepted_endpoints,618
 dpr,exceptions,12
-dpr,hold_slack_ns,0.002385
+dpr,hold_slack_ns,0.002216
 dpr,max_delays_ns,4.909
 dpr,period_ns,0.909
-dpr,power_mw,54.0616
-dpr,setup_slack_ns,0.009618
+dpr,power_mw,54.1149
+dpr,setup_slack_ns,0.007997
 dpr,synth_cells,70296
 dpr,timed_endpoints,75173
-dpr,wire_length_um,891217
+dpr,wire_length_um,891611
 dpr_eco,bench_cycles,5883
 dpr_eco,bench_egress_gbps,563.3
 dpr_eco,bench_latency_cycles,8
