@@ -36,4 +36,11 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 013  7487e0b  rebuild, route         +0.1      0.0       -2.2 (FF)   0         0 (router)  12,821      013_release.rst
 013  20cd563  release run, dpr       +9.6      0.0       +2.4 (FF)   --        pass        12,822      013_release.rst
 013  20cd563  release run, dpr_eco   +5.5      0.0       +2.1 (FF)   --        pass        12,822      013_release.rst
+014  050b3ff  placement              +10.8     0.0       --          --        --          11,735      014_release.rst
+014  050b3ff  clock tree             +20.1     0.0       +3.9        --        --          --          014_release.rst
+014  050b3ff  global routing         +21.7     0.0       +5.0 (FF)   0         --          12,853      014_release.rst
+014  050b3ff  detailed routing, GDS  -5.8      -0.01     met (FF)    0         0 (router)  12,853      014_release.rst
+014  050b3ff  ECO route              --        --        --          --        DRT-1231    --          014_release.rst
+014  b7562ba  ECO, sign-off          +8.0      0.0       +2.2 (FF)   --        pass        12,853      014_release.rst
+014  b7562ba  kit ECO, route         --        --        --          --        stopped     --          014_release.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

@@ -9,7 +9,7 @@ AXI4-Stream packet, one beat per cycle. It also carries a 512-bit
 recirculation bus across the block through two flop stages. The block is
 flat, in ASAP7, at 1.1 GHz, with ten SRAM macros.
 
-![Routed layout of the signed-off database, after its closure ECO (run 010)](runs/img/010_final.png)
+![Routed layout of the database rebuilt from an empty build folder, after its closure ECO (run 014)](runs/img/014_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour [doc/interface.rst](doc/interface.rst), the plan
@@ -19,48 +19,60 @@ rules [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Targets and results
 
-Level dpr is signed off: `make signoff SIGNOFF_ARGS=--record` in a fresh
-clone with an empty build folder gave SIGNOFF PASS and every own check passed
-(run 010, [runs/010_clean_signoff.rst](runs/010_clean_signoff.rst); flow
-commits d4469eb to 3597063 on the frozen RTL of commit 3f51766). Level dpr_eco,
-the kit-update ECO on that database, is signed off too: SIGNOFF PASS dpr_eco,
-29 passed, with every own check on the ECO's database passing (run 012,
-[runs/012_kit_eco_signoff.rst](runs/012_kit_eco_signoff.rst), commit 7487e0b).
-The tables hold the specification's targets against what was measured, each
-with the run and commit that produced it.
+Level dpr is signed off on a database built from an empty build folder: in a
+fresh clone at commit 050b3ff, `make signoff` built the layout, and with the
+closure ECO of commit b7562ba (the clone brought forward by that commit,
+which changes the ECO stage only) `make signoff SIGNOFF_ARGS=--record` gave
+"SIGNOFF PASS dpr: 28 passed" with every own check passing (run 014,
+[runs/014_release.rst](runs/014_release.rst)); then `signoff run
+signoff/dpr.toml --release` on that database at commit c7eba99, which holds
+the recorded figures, gave "SIGNOFF PASS dpr: 29 passed" with the record
+check at 23 of 23. Level dpr_eco, the
+kit-update ECO, is signed off on the database of run 010, the block's first
+sign-off (SIGNOFF PASS dpr_eco, 29 passed, run 012,
+[runs/012_kit_eco_signoff.rst](runs/012_kit_eco_signoff.rst), commit 7487e0b);
+on run 014's database the kit-update ECO needs placed cells and its routing,
+which has not been run (see Status). The tables hold the specification's
+targets against what was measured, each with the run and commit that
+produced it.
 
 ### Level dpr
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 563 Gb/s | 563.3 Gb/s | run 010 sign-off, bench, 3597063 |
-| Latency, idle | at most 11 cycles | 8 cycles | run 010 sign-off, bench, 3597063 |
-| Bench | 12 runs, under 40 s | 12 runs pass | run 010 sign-off, 3597063 |
-| Coverage | 90% of lines and branches | 100% (507 lines) and 100% (220 branches), 2 points excluded with a reason | `signoff --only coverage`, cbaa47d |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `signoff --only mutants` (helper run, own --out), dddf39d |
+| Throughput | at least 563 Gb/s | 563.3 Gb/s | run 014 sign-off, bench, b7562ba |
+| Latency, idle | at most 11 cycles | 8 cycles | run 014 sign-off, bench, b7562ba |
+| Bench | 12 runs, under 40 s | 12 runs pass | run 014 sign-off, b7562ba |
+| Coverage | 90% of lines and branches | 100% (507 lines) and 100% (220 branches), 2 points excluded with a reason | run 014 sign-off, b7562ba |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (survivor 109) | run 014 sign-off, b7562ba |
 | Entries per template | 10 to 12, nearest 52,000 cells | 10 (68,497 cells; 76,181 at 12) | run 001, c963917 |
-| Cells after synthesis | about 52,000 | 70,296, 17,774 flops | run 010, d4469eb |
-| Macros | 10, at least 3,651 um2 | 10, 3,651.6 um2 | run 010, d4469eb |
-| Outline | 1.5 to 1, long side east-west; 34,000 to 35,100 um2 | 227.61 x 151.74 um, 1.500, 34,538 um2 | run 010 sign-off, 3597063 |
-| Utilization at placement entry | 46% | 46.07% | run 010, d4469eb |
-| Placed setup at SS, 909 ps | WNS no worse than -45 ps | +10.0 ps (kit), -18.5 ps (update's capacitance) | run 010, d4469eb |
-| Setup and hold after the clock tree | met | setup +17.1 ps; hold +4.7 ps after 3,180 hold cells | run 010, d4469eb |
-| Global routing | no overflow on M2 to M7 | no overflow; after its repair setup +21.8 ps (-11.1 ps with the update's capacitance), hold +5.1 ps | run 010, 0c14c73 |
-| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops, 2 lockup latches; shift simulation of the final netlist passes | run 010, 3597063 |
-| SLVT share | at most 35% | 5.96% | run 010, 3597063 |
-| Banned-on-update cells | 0 | 0 | run 010, 3597063 |
-| Setup at sign-off, 909 ps | met | +9.6 ps SS, +130.6 ps TT, +184.8 ps FF | run 010 sign-off, 3597063 |
-| Hold at sign-off, function and shift mode | met at every corner | +15.4 ps SS, +7.7 ps TT, +2.4 ps FF | run 010 sign-off, 3597063 |
-| Slew | at most 320 ps | 308.7 ps worst (SS), 0 pins over | run 010 sign-off, 3597063 |
-| Clock-pin slew at TT | at most 60 ps | 47.6 ps | run 010 sign-off, 3597063 |
-| Port registers against the mean | sign-off: 5% of the period (45.45 ps) | 30.5 ps SS, 21.9 ps TT, 18.5 ps FF | run 010 sign-off, 3597063 |
-| Power, workload at TT | no target | 54.06 mW | run 010 sign-off, 3597063 |
-| Static IR drop | at most 3% per rail | 0.97% VDD, 1.29% VSS (9.0 mV) | run 010 sign-off, 3597063 |
-| Routing, DRC, LVS, antennas | clean on M1 to M7 | 0 router markers, 0 antenna violations from the router; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 010 sign-off, 3597063 |
+| Cells after synthesis | about 52,000 | 70,296, 17,774 flops | run 014 sign-off, b7562ba |
+| Macros | 10, at least 3,651 um2 | 10, 3,651.6 um2 | run 014 sign-off, b7562ba |
+| Outline | 1.5 to 1, long side east-west; 34,000 to 35,100 um2 | 227.61 x 151.74 um, 1.500, 34,538 um2 | run 014 sign-off, b7562ba |
+| Utilization at placement entry | 46% | 46.07% | run 014, 050b3ff |
+| Placed setup at SS, 909 ps | WNS no worse than -45 ps | +10.8 ps (kit), -17.7 ps (update's capacitance) | run 014, 050b3ff |
+| Setup and hold after the clock tree | met | setup +20.1 ps; hold +3.9 ps after 4,299 hold cells | run 014, 050b3ff |
+| Global routing | no overflow on M2 to M7 | no overflow; after its repair setup +21.7 ps (-9.5 ps with the update's capacitance), hold +5.0 ps | run 014, 050b3ff |
+| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops; shift simulation of the final netlist passes | run 014, b7562ba |
+| SLVT share | at most 35% | 5.88% | run 014, cell check, b7562ba |
+| Banned-on-update cells | 0 | 0 | run 014, cell check, b7562ba |
+| Setup at sign-off, 909 ps | met | +8.0 ps SS, +129.3 ps TT, +183.8 ps FF | run 014 sign-off, b7562ba |
+| Hold at sign-off, function and shift mode | met at every corner | +19.9 ps SS, +10.7 ps TT, +2.2 ps FF | run 014 sign-off, b7562ba |
+| Slew | at most 320 ps | 314.1 ps worst (SS), 0 pins over | run 014 sign-off, b7562ba |
+| Clock-pin slew at TT | at most 60 ps | 52.8 ps | run 014 sign-off, b7562ba |
+| Port registers against the mean | sign-off: 5% of the period (45.45 ps) | 34.9 ps SS, 24.9 ps TT, 19.1 ps FF | run 014 sign-off, b7562ba |
+| Power, workload at TT | no target | 54.11 mW | run 014 sign-off, b7562ba |
+| Static IR drop | at most 3% per rail | 0.89% VDD, 1.38% VSS (9.65 mV) | run 014 sign-off, b7562ba |
+| Routing, DRC, LVS, antennas | clean on M1 to M7 | 0 router violations, 0 antenna violations from the router; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 014 sign-off, b7562ba |
+
+Run 010 ([runs/010_clean_signoff.rst](runs/010_clean_signoff.rst), commit
+3597063), the first sign-off and the database that level dpr_eco starts
+from, measured setup +9.6 ps SS and hold +2.4 ps FF, slew 308.7 ps, clock-pin
+slew 47.6 ps, port registers 30.5 ps, IR drop 1.29% and 54.06 mW.
 
 ### Level dpr_eco (kit update)
 
-The same targets hold on the updated kit: SLVT flops, latches and clock gates
+Measured on the kit-update ECO of run 010's database. The same targets hold on the updated kit: SLVT flops, latches and clock gates
 and four-input AOI and OAI cells banned, wire capacitance 12% up on M2 to M4
 and 8% on M5 to M7 in extraction and estimates.
 
@@ -103,26 +115,36 @@ and one net over the slew limit, and its ECO stopped in detailed routing
 (DRT-1231). Run 010 ([runs/010_clean_signoff.rst](runs/010_clean_signoff.rst))
 added a 15 ps hold margin on the macros' input pins and a 20% slew margin at
 global routing; the routed database then needed only 43 threshold swaps and
-one latch put back to LVT, and was signed off with SIGNOFF PASS.
-signoff/pending holds no row.
+one latch put back to LVT, and was signed off with SIGNOFF PASS. A rebuild
+from an empty folder in run 013 gave another database, whose closure ECO
+needed placed hold cells. Run 014 ([runs/014_release.rst](runs/014_release.rst))
+added a scan-input hold pass at global routing (050b3ff), hold by RVT swaps
+on the extraction (353255b) and slew by SLVT driver swaps (b7562ba) to the
+closure ECO; its rebuild came out of routing with no hold miss, its ECO
+needed 17 setup swaps and one slew swap and kept the routing, and it was
+signed off with SIGNOFF PASS. signoff/pending holds no row.
 
 What is open at dpr:
 
+- The flow does not give the same database on every run with the same
+  inputs and thread counts: run 013's rebuild differed from run 010 from
+  detailed placement on, and run 014's two rebuilds at 050b3ff differed at
+  placement (HPWL 709,416.9 and 709,457.3 um). The first difference has not
+  been traced, so each rebuild is judged by its own sign-off.
 - The placement stage's repair still resizes the lockup latch
   scan_lockup_0_1 to DLLx2 in RVT; the ECO stage swaps it back to LVT (same
   footprint). Keeping it out of that repair needs a rebuild from placement.
-- The ECO's detailed routing, when cells must be added, retries on DRT-1231
-  (flow/eco_route.sh). A trial on run 009's database passed the stop but was
-  not run to the end; run 010 needed no placed cell, while the rebuild of
-  run 013 needed 106 (94 hold and 12 slew buffers, placed on estimates) and
-  was stopped in that routing. Threshold swaps to RVT would have mended two
-  of its three hold misses, not the scan hop (run 013).
-- Mutant 109 survives (30 of 30 and 19 of 20 caught, commit dddf39d): it holds
-  a carry of the STALLS_OUT counter's top segment, which steps only after
-  2^32 events, and no register presets a counter.
+- The ECO's detailed routing, when cells must be added, has not routed this
+  block to the end: each try reads every net's guides and routes the whole
+  block again (runs 010, 013 and 014), and run 014's try stopped with
+  DRT-1231 ten minutes in on a pin that no edit had touched. Run 014's
+  closure ECO needed no placed cell.
+- Mutant 109 survives (30 of 30 and 19 of 20 caught, run 014 sign-off): it
+  holds a carry of the STALLS_OUT counter's top segment, which steps only
+  after 2^32 events, and no register presets a counter.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
 
-Level dpr_eco is signed off (run 012). On run 010's signed-off database the
+Level dpr_eco is signed off on run 010's database (run 012). There the
 update costs -21.2 ps of setup at SS on 30 endpoints and no hold, and the
 database holds no banned cell. The ECO (eco/kit_eco.tcl,
 [doc/kit_update.rst](doc/kit_update.rst)) swaps 137 logic cells to SLVT,
@@ -134,41 +156,45 @@ and its detailed routing stopped at 1.5 million violations.
 
 What is open at dpr_eco:
 
-- An update whose misses need placed cells takes the ECO's routing path
-  (flow/eco_route.sh), which has not routed this block to the end: run 011
-  stopped at 1.5 million violations, and the cause is not found.
-- Setup at SS has 5.5 ps of margin and slew 6.2 ps under its limit on the
-  update's extraction; hold at FF has 2.1 ps.
-
-Release 1.0 is not made (see Release). A rebuild from an empty build folder
-at commit ec735e8 (run 013) diverged from run 010 at
-detailed placement with the same inputs and thread counts (placed setup +11.0
-against +10.0 ps; global placement's HPWL equal), and its routed database had
-3 hold misses at FF (to -2.2 ps), for which the closure ECO placed 94 hold and
-12 slew buffers on placement estimates; it was stopped before the ECO's
-detailed routing, for time. So the flow does not give the same database on
-every run, and a rebuild needs the ECO's routing path, which has not been run
-to the end on this block.
+- The kit-update ECO of run 014's database is not made. The update costs
+  -22.0 ps of setup at SS on 59 endpoints there; 299 SLVT swaps close setup
+  and hold on the update's extraction, but 10 pins stay over the slew limit,
+  9 of them on net13352 (340.8 ps, whose driver the closure ECO had already
+  made SLVT), so the ECO must place buffers (5 on 4 nets since commit
+  d7df659) and take its routing path, which was stopped in run 014 to keep
+  the machine's memory for the sign-off of dpr.
+- The miss starts at dpr: global routing's estimate read net13352's worst
+  pin at 139 ps, where the kit's extraction of the routed net read 323.8 ps
+  before its driver swap (29 pins, 31.5 fF and 7.1 kilo-ohm of extracted
+  segments), so no slew margin at global routing would have caught it. Why
+  the routed net's resistance lies so far above the estimate has not been
+  traced.
+- On run 010's database, setup at SS has 5.5 ps of margin and slew 6.2 ps
+  under its limit on the update's extraction; hold at FF has 2.1 ps.
 
 The hand-off views (`make views-frozen`, `make views-kit-eco`) were built for
 both deliveries, from run 010's and run 012's databases, and are not
-committed; the pin order is committed as
-[doc/pin_order.csv](doc/pin_order.csv).
+committed; they were not built from run 014's database. The pin order is
+committed as [doc/pin_order.csv](doc/pin_order.csv).
 
 ## Release
 
-Release 1.0 is not made. `make signoff SIGNOFF_ARGS=--release` at commit
-20cd563 passed the release bars at both levels on the databases of runs 010
-and 012 ("SIGNOFF PASS dpr: 29 passed", "SIGNOFF PASS dpr_eco: 30 passed",
-every own check PASS; run 013,
-[runs/013_release.rst](runs/013_release.rst)). Those databases were built
-from an empty build folder through make, in a clone brought forward by
-commits that left the inputs of earlier stages as they were, so the run
-rebuilt nothing. The release as specified, one `make signoff` from an empty
-build folder at one commit, did not complete: such a rebuild gave a
-different database (see Status) whose closure ECO needs placed hold cells
-and so the ECO's routing path, which has not yet routed this block to the
-end.
+Release 1.0 is not made. Its first half stands: level dpr, built from an
+empty build folder (run 014, [runs/014_release.rst](runs/014_release.rst)),
+passed the sign-off command with the release bars, "SIGNOFF PASS dpr: 29
+passed" (`signoff run signoff/dpr.toml --release` at commit c7eba99, record
+check 23 of 23), after `make signoff SIGNOFF_ARGS=--record` had given SIGNOFF
+PASS dpr and every own check of the level had passed. The layout was built at
+050b3ff and its closure ECO at b7562ba, which changes that stage only, so
+the clone was brought forward once between them, as in run 010.
+
+Level dpr_eco was not built on that database: its kit-update ECO needs
+placed slew buffers and so the ECO's routing, which was stopped (see
+Status). Level dpr_eco's sign-off with the release bars stands on run 010's
+database (run 013: "SIGNOFF PASS dpr_eco: 30 passed"), which is not the
+database of run 014. So one `make signoff` that gives SIGNOFF PASS at both
+levels on one database built from an empty folder has not been made, and no
+commit is named as release 1.0.
 
 ## Tools
 
@@ -200,7 +226,7 @@ cell checks and their failing case. It prints `ci: N passed, N failed`.
 | Command | Result |
 |---|---|
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage under `build/flow/`; a stage reruns only when the content of its inputs changes |
-| `make eco` | the closure ECO on the routed database (threshold swaps; slew and hold repair with incremental routing only where cells must be added), as the flow variant `eco`, which sign-off reads, and its timing with the kit update's extraction |
+| `make eco` | the closure ECO on the routed database (threshold swaps for setup, hold and slew; slew and hold repair with incremental routing only where a swap cannot mend a miss), as the flow variant `eco`, which sign-off reads, and its timing with the kit update's extraction |
 | `make kit-update` | the kit update's banned list, extraction rules and wire estimates under `build/flow/kit_update/` (eco/kit_update.py) |
 | `make kit-eco`, `make kit-eco-signoff` | the kit-update ECO on the closed database (eco/kit_eco.tcl, variant `kit_eco`: threshold swaps with the routing kept, or placed edits routed by flow/eco_route.sh) and its sign-off at level dpr_eco; signed off in run 012 |
 | `make kit-eco-count`, `make kit-eco-checks` | changed and moved instances against the frozen database; the own checks on the ECO's database (cell check with the update's banned list, scan shift, four-state run, count) |
