@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Nitratine-DPR Kit Update and Its ECO (dpr_eco)
-=============================================
+==============================================
 
 1 Design
 ========
@@ -116,6 +116,10 @@ closure stage of dpr. It takes these steps:
    their SLVT twins, in rounds, unless a cell's output is within 5 ps of a
    hold miss at FF. A twin has the same footprint and pins, so the swaps are
    made before the incremental global route opens and keep every wire.
+   Then each net with a pin over the slew limit on the update's extraction
+   has its driver swapped to SLVT, unless the driver is a clocked cell, a
+   clock net's driver, or SLVT already (``dpr::swap_slew_drivers``, since
+   commit d7df659).
 6. It times the swapped database on the update's extraction, which the swaps
    leave valid (``8_kit_eco_swapped.txt``). With no setup or hold endpoint
    failing at SS or FF, no slew or capacitance miss and no banned instance,
@@ -124,8 +128,11 @@ closure stage of dpr. It takes these steps:
    the update's rules), the netlist and the GDS. This is the path that
    run 012 took.
 7. Otherwise it splits the banned compound gates, sizes for setup, and
-   repairs slew, capacitance and hold at FF (5 ps of margin) on placement
-   estimates with the update's capacitance. With the extraction loaded, the
+   repairs slew and capacitance on placement estimates with the update's
+   capacitance, and hold at FF (5 ps of margin) only where the update's
+   extraction showed a hold miss after the swaps (since commit d7df659; run
+   014's rebuild had taken 8 hold buffers on estimates with no extracted
+   miss). With the extraction loaded, the
    repair builds its trees from the stored guides, and these no longer match
    every net that the frozen database's own ECO rerouted. The banned list is
    in force in every step.
@@ -139,7 +146,10 @@ Step 8 runs only with ``DPR_KIT_ECO_ROUTE=1``, which ``make kit-eco`` sets.
 Run 011 took this path with 9 placed cells, and its detailed routing counted
 1.5 million violations 30% into the first iteration, twice, and was stopped
 (runs/011_kit_eco.rst); the cause was not found, so a kit update whose misses
-need placed cells has no proven routing path yet.
+need placed cells has no proven routing path yet. Run 014's rebuild took
+this path for 10 slew pins that no swap could mend (9 on net13352, 340.8 ps
+with its driver in SLVT), and its routing was stopped before it ran
+(runs/014_release.rst).
 
 4 Changed and moved instances
 =============================
@@ -217,23 +227,23 @@ dpr_shift.sdc
 
 The commands below run from the project's root.
 
-=========================  ===================================================
-Command                    Result
-=========================  ===================================================
-``make kit-update``        the files of section 2.3
-``make kit-update-bad``    passes only when the script fails on a Liberty file
-                           with no SLVT flop and on rules with an unknown layer
-``make kit-eco``           the ECO on the database of ``make eco``, routed
-                           only where it places cells (section 3)
-``make kit-eco-trial``     the ECO up to legalization, no routing
-``make kit-eco-count``     changed and moved figures against the limits
-``make kit-eco-count-bad`` passes only when the count fails on a copy with 3%
-                           of its cells moved
-``make kit-eco-checks``    cell check, scan shift, four-state run and count
-``make kit-eco-signoff``   ``signoff run signoff/dpr_eco.toml``
-``make views-frozen``,     hand-off views of section 6
+==========================  ===================================================
+Command                     Result
+==========================  ===================================================
+``make kit-update``         the files of section 2.3
+``make kit-update-bad``     passes only when the script fails on a Liberty file
+                            with no SLVT flop and on rules with an unknown layer
+``make kit-eco``            the ECO on the database of ``make eco``, routed
+                            only where it places cells (section 3)
+``make kit-eco-trial``      the ECO up to legalization, no routing
+``make kit-eco-count``      changed and moved figures against the limits
+``make kit-eco-count-bad``  passes only when the count fails on a copy with 3%
+                            of its cells moved
+``make kit-eco-checks``     cell check, scan shift, four-state run and count
+``make kit-eco-signoff``    ``signoff run signoff/dpr_eco.toml``
+``make views-frozen``,      hand-off views of section 6
 ``make views-kit-eco``
-=========================  ===================================================
+==========================  ===================================================
 
 8 Status
 ========

@@ -218,19 +218,19 @@ eco), with signoff/pending empty:
 It wrote 21 figures into runs/signoff.csv. From its report
 (build/signoff/dpr/report.json):
 
-====================================  ==========================================================
-Item                                  Figure
-====================================  ==========================================================
-Setup, func, SS / TT / FF             +9.6 / +130.6 / +184.8 ps (SS: stack head to output register)
-Hold, func and shift, SS / TT / FF    +15.4 / +7.7 / +2.4 ps
-Slew, worst, every corner and mode    308.7 ps at SS (limit 320), 0 pins over
-Capacitance, worst                    12.9 fF (limit 23.0), 0 pins over
-Port registers from the core_clk mean 30.5 ps SS, 21.9 ps TT, 18.5 ps FF (bar 45.45 ps), 3,239 registers
-Clock-pin slew at TT                  47.6 ps (limit 60)
-Static IR drop                        0.97% VDD, 1.29% VSS (limit 3%)
-Power, workload at TT                 54.06 mW
-DRC, LVS, routing                     pass (deck on 74 of 368 windows, as the command draws them)
-====================================  ==========================================================
+=====================================  ==========================================================
+Item                                   Figure
+=====================================  ==========================================================
+Setup, func, SS / TT / FF              +9.6 / +130.6 / +184.8 ps (SS: stack head to output register)
+Hold, func and shift, SS / TT / FF     +15.4 / +7.7 / +2.4 ps
+Slew, worst, every corner and mode     308.7 ps at SS (limit 320), 0 pins over
+Capacitance, worst                     12.9 fF (limit 23.0), 0 pins over
+Port registers from the core_clk mean  30.5 ps SS, 21.9 ps TT, 18.5 ps FF (bar 45.45 ps), 3,239 registers
+Clock-pin slew at TT                   47.6 ps (limit 60)
+Static IR drop                         0.97% VDD, 1.29% VSS (limit 3%)
+Power, workload at TT                  54.06 mW
+DRC, LVS, routing                      pass (deck on 74 of 368 windows, as the command draws them)
+=====================================  ==========================================================
 
 The own checks:
 

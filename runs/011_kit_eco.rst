@@ -120,7 +120,7 @@ route on run 009's database, with 666 changed cells, counted 2,672 after its
 first iteration (run 010's record), so the jump is particular to this
 variant. What differs: the 137 cells swapped to SLVT keep their wires here,
 the variant kit_eco runs with the update's layer estimates and extraction
-rules, and the ECO renames its new cells and nets with the kit_eco_ prefix.
+rules, and the ECO renames its new cells and nets with the ``kit_eco_`` prefix.
 Which of them, if any, makes the count was not found in this run.
 
 As a control, the signed-off database itself, with no edit, was given to

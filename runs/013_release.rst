@@ -1,5 +1,5 @@
 Run 013: release runs at both levels, and a rebuild from an empty folder
-=======================================================================
+========================================================================
 
 Release 1.0 asks for one ``make signoff`` from a clean checkout that builds
 both levels and passes the sign-off command at each, then ``signoff run
