@@ -285,6 +285,102 @@ proc kit_eco::failing_endpoints { side corner } {
     -group_path_count 100000 -endpoint_path_count 1]]
 }
 
+# The load pins of each signal net that has a pin over its slew limit on the
+# update's extraction: those pins, and every other load pin of the net that
+# lies at least as far from the driver (Manhattan, cell origins) as the
+# nearest of them. Returns net name -> list of {instance pin}. Placement
+# estimates can misjudge such a net: in run 015, net13352 read 139 ps on
+# estimates and 345 ps at sign-off, and repair_design, which works on the
+# estimates, left it as it was.
+proc kit_eco::slew_split_plan { } {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set over [dict create]
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [$iterm isOutputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    dict lappend over [$net getName] $iterm
+  }
+  set plan [dict create]
+  dict for { net_name iterms } $over {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      puts "kit_eco: slew on $net_name, driven by a port, no split"
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set nearest 1e12
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set nearest [expr { min($nearest, abs($x - $dx) + abs($y - $dy)) }]
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if { abs($x - $dx) + abs($y - $dy) >= $nearest } {
+        lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+    puts "kit_eco: slew on $net_name, [llength $iterms] pins over, [llength $loads] of [expr { [llength [$net getITerms]] - 1 }] loads to split off"
+    dict set plan $net_name $loads
+  }
+  return $plan
+}
+
+# A buffer of BUFFER_CELL at the centre of each plan entry's load pins takes
+# them off the net. Returns the count of buffers.
+proc kit_eco::split_slew_nets { plan buffer_cell } {
+  set block [ord::get_db_block]
+  set count 0
+  dict for { net_name loads } $plan {
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign $load inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if { $inst eq "NULL" } {
+        error "kit_eco: the load $inst_name of $net_name is gone"
+      }
+      lassign [$inst getLocation] x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+      lappend pins [get_pins "$inst_name/$pin_name"]
+    }
+    set n [llength $loads]
+    set location [list [dpr::um [expr { round($sx / $n) }]] [dpr::um [expr { round($sy / $n) }]]]
+    insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell $buffer_cell \
+      -location $location -buffer_name kit_eco_slew_split$count -net_name kit_eco_slew_split_net$count
+    puts "kit_eco: kit_eco_slew_split$count ($buffer_cell) at $location drives $n loads of $net_name"
+    incr count
+  }
+  return $count
+}
+
 kit_eco::step "timing after the swaps"
 kit_eco::timing_summary [file join $reports 8_kit_eco_swapped.txt] \
   "After the threshold swaps, update's extraction ($update_spef)"
@@ -292,6 +388,7 @@ set misses [dict create]
 dict set misses setup [kit_eco::failing_endpoints max slow]
 dict set misses hold [expr { [kit_eco::failing_endpoints min slow] + [kit_eco::failing_endpoints min fast] }]
 dict set misses slew [sta::max_slew_violation_count]
+set slew_plan [kit_eco::slew_split_plan]
 dict set misses capacitance [sta::max_capacitance_violation_count]
 set compound 0
 foreach inst [$block getInsts] {
@@ -354,6 +451,9 @@ repair_timing -setup -setup_margin 2 -skip_buffering -skip_buffer_removal \
 estimate_parasitics -placement
 
 kit_eco::step "slew and capacitance"
+# The nets over the slew limit on the update's extraction are split first,
+# since the estimates below may not see them
+puts "kit_eco: [kit_eco::split_slew_nets $slew_plan BUFx4f_ASAP7_75t_L] buffers split nets with an extracted slew miss"
 repair_design -slew_margin 10 -cap_margin 10
 
 # Hold is repaired only where the update's extraction shows a miss after the
