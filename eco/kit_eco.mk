@@ -20,7 +20,7 @@ KIT_UPDATE_INPUTS  = eco/kit_update.py $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SS_nl
                      $(wildcard $(PLATFORM_DIR_ASAP7)/lef/asap7_tech_*.lef)
 
 # The flow's don't-use cells and the update's banned list, for the threshold
-# swaps after the ECO's routing (flow/eco_swap.tcl reads DONT_USE_CELLS)
+# swaps after the ECO's routing (eco/kit_eco_swap.tcl reads DONT_USE_CELLS)
 KIT_DONT_USE = $(PLATFORM_DONT_USE) $(FLOW_DONT_USE) $$(cat $(BANNED_LIST) $(abspath $(KIT_UPDATE))/dont_use.txt | tr "\n" " ")
 
 # The update's estimates and extraction rules replace the flow's for every
@@ -52,7 +52,7 @@ kit-update-bad:
 
 # A copy of the frozen database is closed again on the updated kit
 kit-eco: eco kit-update
-	$(call run_stage,kit_eco,eco/kit_eco.tcl eco/kit_extract.tcl eco/kit_eco_route.tcl flow/eco_lib.tcl flow/eco_swap.tcl flow/report_route.tcl flow/report_shift.tcl flow/image.tcl $(KIT_UPDATE)/dont_use.txt $(KIT_UPDATE)/replacements.tsv $(KIT_UPDATE)/layer_rc.tcl $(KIT_UPDATE)/rcx_patterns_update.rules,End,eco,$(KIT_ECO_RESULTS)/6_final.gds, \
+	$(call run_stage,kit_eco,eco/kit_eco.tcl eco/kit_extract.tcl eco/kit_eco_route.tcl eco/kit_eco_swap.tcl flow/eco_lib.tcl flow/report_route.tcl flow/report_shift.tcl flow/image.tcl $(KIT_UPDATE)/dont_use.txt $(KIT_UPDATE)/replacements.tsv $(KIT_UPDATE)/layer_rc.tcl $(KIT_UPDATE)/rcx_patterns_update.rules,End,eco,$(KIT_ECO_RESULTS)/6_final.gds, \
 	  rm -rf $(KIT_ECO_RESULTS) $(FLOW_WORK)/reports/asap7/dpr/kit_eco && mkdir -p $(KIT_ECO_RESULTS) $(KIT_ECO_OBJECTS) && \
 	  cp $(FROZEN_ODB) $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/2_floorplan.sdc $(KIT_ECO_RESULTS)/ && \
 	  cp $(ECO_OBJECTS)/klayout.lyt $(ECO_OBJECTS)/klayout_tech.lef $(KIT_ECO_OBJECTS)/ && \
@@ -61,7 +61,7 @@ kit-eco: eco kit-update
 	  if [ -f $(KIT_ECO_RESULTS)/8_1_edit.odb ]; then \
 	    $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=eco/kit_eco_route.tcl RUN_LOG_NAME_STEM=8_1_route && \
 	    $(KIT_ORFS) do-6_final.sdc do-6_report && \
-	    $(KIT_ORFS) DONT_USE_CELLS="$(KIT_DONT_USE)" run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=8_1_swap; \
+	    $(KIT_ORFS) DONT_USE_CELLS="$(KIT_DONT_USE)" run RUN_SCRIPT=eco/kit_eco_swap.tcl RUN_LOG_NAME_STEM=8_1_swap; \
 	  fi && \
 	  $(KIT_ORFS) do-6_final.sdc do-6_report do-gds && \
 	  $(KIT_ORFS) run RUN_SCRIPT=flow/report_route.tcl RUN_LOG_NAME_STEM=8_2_report \
