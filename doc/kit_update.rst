@@ -138,18 +138,28 @@ closure stage of dpr. It takes these steps:
    in force in every step.
 8. It legalizes the changed cells with every unchanged cell locked, stops if
    any banned instance is left, removes the wires of the changed cells' nets
-   and routes them, global then detailed (``flow/eco_route.sh``, stem 8_1,
-   which retries on DRT-1231), places fill and writes ``6_1_fill.odb``.
+   and routes them globally, and writes ``8_1_edit.odb``.
+9. ``eco/kit_eco_route.tcl`` (since commit 584b154) removes the wires of
+   every signal net, clock nets included, and routes the block again in
+   detail from the stored guides, with the placement as the ECO left it;
+   then it places fill and writes ``6_1_fill.odb``. ORFS extracts it with
+   the update's rules, and ``flow/eco_swap.tcl`` swaps the logic cells on
+   paths under 5 ps of setup slack at SS to SLVT (and those under 2 ps of
+   hold at FF to RVT), with the update's banned list among the don't-use
+   cells, before ORFS writes the final database, SPEF and GDS.
 
-Step 8 runs only with ``DPR_KIT_ECO_ROUTE=1``, which ``make kit-eco`` sets.
-``make kit-eco-trial`` stops before it and writes ``8_kit_eco_placed.odb``.
-Run 011 took this path with 9 placed cells, and its detailed routing counted
-1.5 million violations 30% into the first iteration, twice, and was stopped
-(runs/011_kit_eco.rst); the cause was not found, so a kit update whose misses
-need placed cells has no proven routing path yet. Run 014's rebuild took
-this path for 10 slew pins that no swap could mend (9 on net13352, 340.8 ps
-with its driver in SLVT), and its routing was stopped before it ran
-(runs/014_release.rst).
+Steps 8 and 9 run only with ``DPR_KIT_ECO_ROUTE=1``, which ``make kit-eco``
+sets. ``make kit-eco-trial`` stops before them and writes
+``8_kit_eco_placed.odb``. A detailed route that keeps the untouched nets'
+wires has not ended on this block: run 011 counted 1.5 million violations
+30% into the first iteration, twice (runs/011_kit_eco.rst), and in run 015
+(runs/015_kit_eco_route.rst) 263 M1 and 531 M2 spacing markers on untouched
+wires stayed through two iterations and the router stopped twice with
+DRT-1231 on scan pins of untouched flops. Routed from the guides, the same
+edits of run 015 reached 0 violations at iteration 5 in 54 minutes. The
+cost is that every wire, clock nets included, is new: the clock's worst
+port-register offset moved from 34.9 to 39.7 ps at SS, and 74 more cells
+went to SLVT after the route.
 
 4 Changed and moved instances
 =============================
@@ -234,7 +244,7 @@ Command                     Result
 ``make kit-update-bad``     passes only when the script fails on a Liberty file
                             with no SLVT flop and on rules with an unknown layer
 ``make kit-eco``            the ECO on the database of ``make eco``, routed
-                            only where it places cells (section 3)
+                            again only where it places cells (section 3)
 ``make kit-eco-trial``      the ECO up to legalization, no routing
 ``make kit-eco-count``      changed and moved figures against the limits
 ``make kit-eco-count-bad``  passes only when the count fails on a copy with 3%
@@ -247,6 +257,22 @@ Command                     Result
 
 8 Status
 ========
+
+Run 015 (runs/015_kit_eco_route.rst) applied the update to run 014's
+database, which level dpr signed off with the release bars. There the
+update costs -22.0 ps of setup at SS on 59 endpoints; 299 SLVT swaps close
+setup, but net13352 stays over the slew limit with its driver in SLVT
+already. The ECO took the placed-edit path (2 net splits and 5 buffers of
+repair_design), routed the block again from its guides (54 minutes, 0
+violations) and swapped one slew driver and 78 cells to SLVT on the routed
+extraction. ``make kit-eco-signoff SIGNOFF_ARGS=--record`` at 36f7915 gave
+"SIGNOFF PASS dpr_eco: 29 passed": setup +5.6 ps at SS, hold +0.95 ps at FF, slew 317.0 ps,
+0.474% of the instances changed and none moved. The post-route script of
+36f7915 was run by hand on the result of ``make kit-eco`` at acc2b72; a
+``make kit-eco`` at 36f7915 has not been run.
+
+Run 012 below is the earlier sign-off of level dpr_eco, on run 010's
+database.
 
 Run 012 (runs/012_kit_eco_signoff.rst, commit 7487e0b) applied the update to
 the signed-off database of run 010 and signed off level dpr_eco: SIGNOFF PASS,

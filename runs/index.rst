@@ -43,4 +43,9 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 014  050b3ff  ECO route              --        --        --          --        DRT-1231    --          014_release.rst
 014  b7562ba  ECO, sign-off          +8.0      0.0       +2.2 (FF)   --        pass        12,853      014_release.rst
 014  b7562ba  kit ECO, route         --        --        --          --        stopped     --          014_release.rst
+015  778b6b9  kit ECO, route, kept   --        --        --          --        DRT-1231    --          015_kit_eco_route.rst
+015  584b154  kit ECO, all rerouted  +5.0      0.0       +1.3 (FF)   --        0 (router)  12,854      015_kit_eco_route.rst
+015  584b154  kit ECO, sign-off      --        --        --          --        slew fail   12,854      015_kit_eco_route.rst
+015  acc2b72  kit ECO, all rerouted  +5.6      0.0       +1.0 (FF)   --        0 (router)  12,854      015_kit_eco_route.rst
+015  36f7915  kit ECO, sign-off      +5.6      0.0       +0.95 (FF)  --        pass        12,854      015_kit_eco_route.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

@@ -27,12 +27,15 @@ which changes the ECO stage only) `make signoff SIGNOFF_ARGS=--record` gave
 [runs/014_release.rst](runs/014_release.rst)); then `signoff run
 signoff/dpr.toml --release` on that database at commit c7eba99, which holds
 the recorded figures, gave "SIGNOFF PASS dpr: 29 passed" with the record
-check at 23 of 23. Level dpr_eco, the
-kit-update ECO, is signed off on the database of run 010, the block's first
-sign-off (SIGNOFF PASS dpr_eco, 29 passed, run 012,
-[runs/012_kit_eco_signoff.rst](runs/012_kit_eco_signoff.rst), commit 7487e0b);
-on run 014's database the kit-update ECO needs placed cells and its routing,
-which has not been run (see Status). The tables hold the specification's
+check at 23 of 23. Level dpr_eco, the kit-update ECO, is signed off on that
+same database: `make kit-eco` at commit acc2b72 with the post-route slew swap
+of commit 36f7915 run once more by hand on its result, then `make
+kit-eco-signoff SIGNOFF_ARGS=--record` at 36f7915 gave "SIGNOFF PASS dpr_eco:
+29 passed" and every own check of the level passed (run 015,
+[runs/015_kit_eco_route.rst](runs/015_kit_eco_route.rst)). Neither level
+has yet been signed off by one `make signoff` at one commit, and level
+dpr_eco has not yet been run with the release bars on this database (see
+Release). The tables hold the specification's
 targets against what was measured, each with the run and commit that
 produced it.
 
@@ -72,29 +75,37 @@ slew 47.6 ps, port registers 30.5 ps, IR drop 1.29% and 54.06 mW.
 
 ### Level dpr_eco (kit update)
 
-Measured on the kit-update ECO of run 010's database. The same targets hold on the updated kit: SLVT flops, latches and clock gates
-and four-input AOI and OAI cells banned, wire capacitance 12% up on M2 to M4
-and 8% on M5 to M7 in extraction and estimates.
+Measured on the kit-update ECO of run 014's database (run 015). The same
+targets hold on the updated kit: SLVT flops, latches and clock gates and
+four-input AOI and OAI cells banned, wire capacitance 12% up on M2 to M4
+and 8% on M5 to M7 in extraction and estimates. Commit 36f7915 names the
+sign-off run; its database is that of `make kit-eco` at acc2b72 with the
+post-route swaps of 36f7915 run once more by hand (see Status).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup on the frozen database with the update | (before the ECO) | -21.2 ps at SS on 30 endpoints, no hold miss, 0 banned cells | run 012, 7487e0b |
-| ECO edits | no banned instance | 137 threshold swaps to SLVT; no cell added, removed, sized or moved; routing kept | run 012, 7487e0b |
-| Changed instances | at most 5% | 0.170% (137 of 80,609) | run 012 sign-off and `make kit-eco-count`, 7487e0b |
-| Moved instances | at most 2% | 0% | run 012 sign-off and `make kit-eco-count`, 7487e0b |
-| Frozen ports, logic, clock tree, pins, pin order, outline | unchanged | frozen check 6 of 6 | run 012 sign-off, 7487e0b |
-| Banned-on-update cells | 0 | 0 of 90 | run 012, cell check with the update's list, 7487e0b |
-| Setup at sign-off, 909 ps | met | +5.5 ps SS, +121.0 ps TT, +177.3 ps FF | run 012 sign-off, 7487e0b |
-| Hold at sign-off, function and shift mode | met at every corner | +15.1 ps SS, +7.8 ps TT, +2.1 ps FF | run 012 sign-off, 7487e0b |
-| Slew | at most 320 ps | 313.8 ps worst (SS), 0 pins over | run 012 sign-off, 7487e0b |
-| Clock-pin slew at TT | at most 60 ps | 51.3 ps | run 012 sign-off, 7487e0b |
-| Port registers against the mean | 45.45 ps | 31.8 ps SS, 22.8 ps TT, 20.0 ps FF | run 012 sign-off, 7487e0b |
-| SLVT share | at most 35% | 6.13% | run 012, cell check, 7487e0b |
-| Scan | 24 chains | shift simulation of the ECO's netlist passes, 24 chains, 17,770 flops | run 012, 7487e0b |
-| Power, workload at TT | no target | 54.98 mW | run 012 sign-off, 7487e0b |
-| Static IR drop | at most 3% per rail | 0.98% VDD, 1.31% VSS (9.2 mV) | run 012 sign-off, 7487e0b |
-| Routing, DRC, LVS, antennas | clean on M1 to M7 | sign-off drc, lvs and routing pass; the kit has no antenna rules | run 012 sign-off, 7487e0b |
-| Throughput, latency, bench, coverage, mutants | as dpr | 563.3 Gb/s, 8 cycles, 12 runs pass, 100% lines and branches, 30 of 30 and 19 of 20 | run 012 sign-off, 7487e0b |
+| Setup on the frozen database with the update | (before the ECO) | -22.0 ps at SS on 59 endpoints, no hold miss, 0 banned cells | run 015, acc2b72 |
+| ECO edits | no banned instance | 377 threshold swaps to SLVT (299 before the route, 78 after), 1 slew driver to SLVT after the route, 7 added buffers (2 net splits for extracted slew, 5 from repair_design); every signal net routed again from its guides | run 015, acc2b72 and 36f7915 |
+| Changed instances | at most 5% | 0.474% (385 of 81,148: 7 added, 378 resized) | run 015 sign-off and `make kit-eco-checks`, 36f7915 |
+| Moved instances | at most 2% | 0% | run 015 sign-off and `make kit-eco-checks`, 36f7915 |
+| Frozen ports, logic, clock tree, pins, pin order, outline | unchanged | frozen check 6 of 6 | run 015 sign-off, 36f7915 |
+| Banned-on-update cells | 0 | 0 of 90 | run 015, cell check with the update's list, 36f7915 |
+| Setup at sign-off, 909 ps | met | +5.6 ps SS, +120.0 ps TT, +175.3 ps FF | run 015 sign-off, 36f7915 |
+| Hold at sign-off, function and shift mode | met at every corner | +18.5 ps SS, +9.6 ps TT, +0.95 ps FF | run 015 sign-off, 36f7915 |
+| Slew | at most 320 ps | 317.0 ps worst (SS, _077132_/A1 on net14465), 0 pins over | run 015 sign-off, 36f7915 |
+| Clock-pin slew at TT | at most 60 ps | 58.5 ps (the clock nets routed again; 52.8 ps at dpr) | run 015 sign-off, 36f7915 |
+| Port registers against the mean | 45.45 ps | 36.3 ps SS, 25.8 ps TT, 20.5 ps FF | run 015 sign-off, 36f7915 |
+| SLVT share | at most 35% | 6.35% | run 015, cell check, 36f7915 |
+| Scan | 24 chains | shift simulation of the ECO's netlist passes, 24 chains, 17,770 flops | run 015, 36f7915 |
+| Power, workload at TT | no target | 55.08 mW | run 015 sign-off, 36f7915 |
+| Static IR drop | at most 3% per rail | 0.90% VDD, 1.41% VSS (9.87 mV) | run 015 sign-off, 36f7915 |
+| Routing, DRC, LVS, antennas | clean on M1 to M7 | router 0 violations and 0 antenna violations; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 015 sign-off, 36f7915 |
+| Throughput, latency, bench, coverage, mutants | as dpr | bench 16 of 16, coverage and mutants pass as at dpr | run 015 sign-off, 36f7915 |
+
+Run 012 ([runs/012_kit_eco_signoff.rst](runs/012_kit_eco_signoff.rst),
+commit 7487e0b) signed off the kit-update ECO of run 010's database, where
+137 threshold swaps sufficed and the routing was kept: setup +5.5 ps SS,
+hold +2.1 ps FF, 0.170% changed.
 
 ## Status
 
@@ -134,67 +145,83 @@ What is open at dpr:
 - The placement stage's repair still resizes the lockup latch
   scan_lockup_0_1 to DLLx2 in RVT; the ECO stage swaps it back to LVT (same
   footprint). Keeping it out of that repair needs a rebuild from placement.
-- The ECO's detailed routing, when cells must be added, has not routed this
-  block to the end: each try reads every net's guides and routes the whole
-  block again (runs 010, 013 and 014), and run 014's try stopped with
-  DRT-1231 ten minutes in on a pin that no edit had touched. Run 014's
-  closure ECO needed no placed cell.
+- The closure ECO's detailed routing (flow/eco_route.sh), when cells must
+  be added, keeps the untouched wires and has not routed this block to the
+  end (runs 010, 013 and 014: DRT-1231). Run 014's closure ECO needed no
+  placed cell. The kit-update ECO routes from the guides instead since
+  584b154 (run 015); the closure ECO was left as it is, since changing it
+  rebuilds level dpr's database.
 - Mutant 109 survives (30 of 30 and 19 of 20 caught, run 014 sign-off): it
   holds a carry of the STALLS_OUT counter's top segment, which steps only
   after 2^32 events, and no register presets a counter.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
 
-Level dpr_eco is signed off on run 010's database (run 012). There the
-update costs -21.2 ps of setup at SS on 30 endpoints and no hold, and the
+Level dpr_eco is signed off on run 014's database (run 015). There the
+update costs -22.0 ps of setup at SS on 59 endpoints and no hold, and the
 database holds no banned cell. The ECO (eco/kit_eco.tcl,
-[doc/kit_update.rst](doc/kit_update.rst)) swaps 137 logic cells to SLVT,
-which changes no footprint or wire, and with no miss left on the update's
-extraction it keeps the frozen routing; no cell is added or moved. Run 011
-([runs/011_kit_eco.rst](runs/011_kit_eco.rst)) had also placed 4 slew and 5
-hold buffers on placement estimates, which the extraction does not call for,
-and its detailed routing stopped at 1.5 million violations.
+[doc/kit_update.rst](doc/kit_update.rst)) swaps 299 logic cells to SLVT;
+net13352 stays 20.8 ps over the slew limit with its driver in SLVT already,
+so since commit acc2b72 a BUFx4f takes its 19 far loads, and a second one
+the far load of another net, and repair_design adds 5 buffers for misses of
+the estimates. A detailed route that keeps the untouched wires has never
+ended on this block (runs 011, 014, 015), so since commit 584b154 the ECO
+removes every signal wire and routes the block again from its guides
+(eco/kit_eco_route.tcl: 54 minutes at 14 threads, 0 violations), and since
+36f7915 it then swaps on the routed extraction (eco/kit_eco_swap.tcl: one
+slew driver and 78 cells to SLVT on run 015's route).
 
 What is open at dpr_eco:
 
-- The kit-update ECO of run 014's database is not made. The update costs
-  -22.0 ps of setup at SS on 59 endpoints there; 299 SLVT swaps close setup
-  and hold on the update's extraction, but 10 pins stay over the slew limit,
-  9 of them on net13352 (340.8 ps, whose driver the closure ECO had already
-  made SLVT), so the ECO must place buffers (5 on 4 nets since commit
-  d7df659) and take its routing path, which was stopped in run 014 to keep
-  the machine's memory for the sign-off of dpr.
+- The database signed off in run 015 is that of `make kit-eco` at acc2b72
+  with eco/kit_eco_swap.tcl of 36f7915 run once more by hand on it; `make
+  kit-eco` at 36f7915 routes again and has not been run. Release 1.0 needs
+  it, inside one `make signoff` (see Release).
+- Rerouting every wire moves figures that the frozen database had settled:
+  at sign-off the worst port-register offset rose from 34.9 to 36.3 ps at
+  SS (limit 45.45 ps), the clock-pin slew at TT from 52.8 to 58.5 ps
+  (limit 60 ps), one net (net14465) went over the slew limit and back by a
+  driver swap, and hold at FF is +0.95 ps.
+- Why the router, with the untouched wires kept, leaves 263 M1 and 531 M2
+  spacing markers and stops with DRT-1231 on untouched scan pins has not
+  been traced. The closure ECO of level dpr (flow/eco_route.sh) still keeps
+  the wires; its routing path has never been needed since run 010, and
+  changing it rebuilds level dpr's database.
 - The miss starts at dpr: global routing's estimate read net13352's worst
   pin at 139 ps, where the kit's extraction of the routed net read 323.8 ps
-  before its driver swap (29 pins, 31.5 fF and 7.1 kilo-ohm of extracted
-  segments), so no slew margin at global routing would have caught it. Why
-  the routed net's resistance lies so far above the estimate has not been
-  traced.
-- On run 010's database, setup at SS has 5.5 ps of margin and slew 6.2 ps
-  under its limit on the update's extraction; hold at FF has 2.1 ps.
+  before its driver swap. The routed net has 161 um of wire on M2 to M5 and
+  170 vias for 29 pins; which part of its extracted resistance the estimate
+  leaves out has not been measured.
 
 The hand-off views (`make views-frozen`, `make views-kit-eco`) were built for
-both deliveries, from run 010's and run 012's databases, and are not
-committed; they were not built from run 014's database. The pin order is
+both deliveries from run 010's and run 012's databases, and `make
+views-frozen` again from run 014's database in run 015; none is committed.
+The views of run 015's kit-update ECO were not built, since at 36f7915 that
+target first runs `make kit-eco` again. The pin order is
 committed as [doc/pin_order.csv](doc/pin_order.csv).
 
 ## Release
 
-Release 1.0 is not made. Its first half stands: level dpr, built from an
-empty build folder (run 014, [runs/014_release.rst](runs/014_release.rst)),
-passed the sign-off command with the release bars, "SIGNOFF PASS dpr: 29
-passed" (`signoff run signoff/dpr.toml --release` at commit c7eba99, record
-check 23 of 23), after `make signoff SIGNOFF_ARGS=--record` had given SIGNOFF
-PASS dpr and every own check of the level had passed. The layout was built at
-050b3ff and its closure ECO at b7562ba, which changes that stage only, so
-the clone was brought forward once between them, as in run 010.
+Release 1.0 is not made. What stands, all on the database that run 014
+built from an empty build folder:
 
-Level dpr_eco was not built on that database: its kit-update ECO needs
-placed slew buffers and so the ECO's routing, which was stopped (see
-Status). Level dpr_eco's sign-off with the release bars stands on run 010's
-database (run 013: "SIGNOFF PASS dpr_eco: 30 passed"), which is not the
-database of run 014. So one `make signoff` that gives SIGNOFF PASS at both
-levels on one database built from an empty folder has not been made, and no
-commit is named as release 1.0.
+- Level dpr: "SIGNOFF PASS dpr: 29 passed" with the release bars (`signoff
+  run signoff/dpr.toml --release` at commit c7eba99, record check 23 of 23),
+  after `make signoff SIGNOFF_ARGS=--record` had given SIGNOFF PASS dpr and
+  every own check of the level had passed (run 014,
+  [runs/014_release.rst](runs/014_release.rst)). The layout was built at
+  050b3ff and its closure ECO at b7562ba.
+- Level dpr_eco: "SIGNOFF PASS dpr_eco: 29 passed" with `--record` at
+  commit 36f7915,
+  and every own check of the level passing (run 015,
+  [runs/015_kit_eco_route.rst](runs/015_kit_eco_route.rst)), on the ECO of
+  `make kit-eco` at acc2b72 with the post-route script of 36f7915 run once
+  more by hand.
+
+What is missing is one `make signoff` at one commit that builds the
+kit-update ECO by make (at 36f7915 or later it routes the block again, about
+75 minutes at 14 threads), gives SIGNOFF PASS at both levels, and is
+followed by `signoff run --release` on each. No commit is named as release
+1.0.
 
 ## Tools
 
@@ -228,7 +255,7 @@ cell checks and their failing case. It prints `ci: N passed, N failed`.
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage under `build/flow/`; a stage reruns only when the content of its inputs changes |
 | `make eco` | the closure ECO on the routed database (threshold swaps for setup, hold and slew; slew and hold repair with incremental routing only where a swap cannot mend a miss), as the flow variant `eco`, which sign-off reads, and its timing with the kit update's extraction |
 | `make kit-update` | the kit update's banned list, extraction rules and wire estimates under `build/flow/kit_update/` (eco/kit_update.py) |
-| `make kit-eco`, `make kit-eco-signoff` | the kit-update ECO on the closed database (eco/kit_eco.tcl, variant `kit_eco`: threshold swaps with the routing kept, or placed edits routed by flow/eco_route.sh) and its sign-off at level dpr_eco; signed off in run 012 |
+| `make kit-eco`, `make kit-eco-signoff` | the kit-update ECO on the closed database (eco/kit_eco.tcl, variant `kit_eco`: threshold swaps with the routing kept, or placed edits, after which the block is routed again from its guides by eco/kit_eco_route.tcl and swapped again on the new extraction by eco/kit_eco_swap.tcl) and its sign-off at level dpr_eco |
 | `make kit-eco-count`, `make kit-eco-checks` | changed and moved instances against the frozen database; the own checks on the ECO's database (cell check with the update's banned list, scan shift, four-state run, count) |
 | `make views-frozen`, `make views-kit-eco` | hand-off views of each delivery under `build/handoff/` (GDS, LEF abstract, netlist, Liberty and SPEF for SS, TT and FF each written in a session of its own, SDC of each mode); built from run 010's and run 012's databases |
 | `make pin-order` | doc/pin_order.csv from the floorplan database (scripts/pin_order.tcl) |
