@@ -138,15 +138,20 @@ closure stage of dpr. It takes these steps:
    in force in every step.
 8. It legalizes the changed cells with every unchanged cell locked, stops if
    any banned instance is left, removes the wires of the changed cells' nets
-   and routes them globally, and writes ``8_1_edit.odb``.
+   and routes them globally, and writes ``8_1_edit.odb``. Before the sizing
+   of step 7, each net with a pin over the slew limit on the update's
+   extraction that no driver swap mended gets a BUFx4f at the centre of its
+   far loads (since commit acc2b72), since the estimates may not see it.
 9. ``eco/kit_eco_route.tcl`` (since commit 584b154) removes the wires of
    every signal net, clock nets included, and routes the block again in
    detail from the stored guides, with the placement as the ECO left it;
    then it places fill and writes ``6_1_fill.odb``. ORFS extracts it with
-   the update's rules, and ``flow/eco_swap.tcl`` swaps the logic cells on
-   paths under 5 ps of setup slack at SS to SLVT (and those under 2 ps of
-   hold at FF to RVT), with the update's banned list among the don't-use
-   cells, before ORFS writes the final database, SPEF and GDS.
+   the update's rules, and ``eco/kit_eco_swap.tcl`` (since commit 36f7915)
+   takes each net over the slew limit on that extraction to its driver's
+   SLVT twin, then swaps the logic cells on paths under 5 ps of setup slack
+   at SS to SLVT (and those under 2 ps of hold at FF to RVT), with the
+   update's banned list among the don't-use cells, before ORFS writes the
+   final database, SPEF and GDS.
 
 Steps 8 and 9 run only with ``DPR_KIT_ECO_ROUTE=1``, which ``make kit-eco``
 sets. ``make kit-eco-trial`` stops before them and writes
