@@ -248,8 +248,9 @@ Command                     Result
 ``make kit-update``         the files of section 2.3
 ``make kit-update-bad``     passes only when the script fails on a Liberty file
                             with no SLVT flop and on rules with an unknown layer
-``make kit-eco``            the ECO on the database of ``make eco``, routed
-                            again only where it places cells (section 3)
+``make kit-eco``            the ECO on the database of ``make eco``; where it
+                            places cells, every signal net is routed again
+                            from its guides (section 3)
 ``make kit-eco-trial``      the ECO up to legalization, no routing
 ``make kit-eco-count``      changed and moved figures against the limits
 ``make kit-eco-count-bad``  passes only when the count fails on a copy with 3%
@@ -273,8 +274,14 @@ violations) and swapped one slew driver and 78 cells to SLVT on the routed
 extraction. ``make kit-eco-signoff SIGNOFF_ARGS=--record`` at 36f7915 gave
 "SIGNOFF PASS dpr_eco: 29 passed": setup +5.6 ps at SS, hold +0.95 ps at FF, slew 317.0 ps,
 0.474% of the instances changed and none moved. The post-route script of
-36f7915 was run by hand on the result of ``make kit-eco`` at acc2b72; a
-``make kit-eco`` at 36f7915 has not been run.
+36f7915 was run by hand on the result of ``make kit-eco`` at acc2b72.
+
+Run 016 (runs/016_release.rst) built the ECO by make alone at a6a42ea, on
+the same frozen database: the edits, the route (57 minutes at 14 threads, 0
+violations, 891,480 um of wire, 1,001,898 vias) and the post-route swaps
+came out as in run 015, and ``make signoff SIGNOFF_ARGS=--release`` at
+a6a42ea gave "SIGNOFF PASS dpr_eco: 30 passed" (record check 25 of 25) and
+"SIGNOFF PASS dpr: 29 passed", with every own check of both levels passing.
 
 Run 012 below is the earlier sign-off of level dpr_eco, on run 010's
 database.

@@ -48,4 +48,7 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 015  584b154  kit ECO, sign-off      --        --        --          --        slew fail   12,854      015_kit_eco_route.rst
 015  acc2b72  kit ECO, all rerouted  +5.6      0.0       +1.0 (FF)   --        0 (router)  12,854      015_kit_eco_route.rst
 015  36f7915  kit ECO, sign-off      +5.6      0.0       +0.95 (FF)  --        pass        12,854      015_kit_eco_route.rst
+016  a6a42ea  kit ECO, all rerouted  +5.6      0.0       +0.95 (FF)  --        0 (router)  12,854      016_release.rst
+016  a6a42ea  release run, dpr       +8.0      0.0       +2.2 (FF)   --        pass        12,853      016_release.rst
+016  a6a42ea  release run, dpr_eco   +5.6      0.0       +0.95 (FF)  --        pass        12,854      016_release.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

@@ -19,25 +19,20 @@ rules [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Targets and results
 
-Level dpr is signed off on a database built from an empty build folder: in a
-fresh clone at commit 050b3ff, `make signoff` built the layout, and with the
-closure ECO of commit b7562ba (the clone brought forward by that commit,
-which changes the ECO stage only) `make signoff SIGNOFF_ARGS=--record` gave
-"SIGNOFF PASS dpr: 28 passed" with every own check passing (run 014,
-[runs/014_release.rst](runs/014_release.rst)); then `signoff run
-signoff/dpr.toml --release` on that database at commit c7eba99, which holds
-the recorded figures, gave "SIGNOFF PASS dpr: 29 passed" with the record
-check at 23 of 23. Level dpr_eco, the kit-update ECO, is signed off on that
-same database: `make kit-eco` at commit acc2b72 with the post-route slew swap
-of commit 36f7915 run once more by hand on its result, then `make
-kit-eco-signoff SIGNOFF_ARGS=--record` at 36f7915 gave "SIGNOFF PASS dpr_eco:
-29 passed" and every own check of the level passed (run 015,
-[runs/015_kit_eco_route.rst](runs/015_kit_eco_route.rst)). Neither level
-has yet been signed off by one `make signoff` at one commit, and level
-dpr_eco has not yet been run with the release bars on this database (see
-Release). The tables hold the specification's
-targets against what was measured, each with the run and commit that
-produced it.
+Release 1.0 is commit a6a42ea: there `make signoff
+SIGNOFF_ARGS=--release` built both levels, ran the sign-off command on each
+with the release bars and the project's own checks, and gave "SIGNOFF PASS
+dpr: 29 passed" and "SIGNOFF PASS dpr_eco: 30 passed", with every own check
+passing (run 016, [runs/016_release.rst](runs/016_release.rst)). Level
+dpr's database is the one that make built from an empty build folder in
+run 014 ([runs/014_release.rst](runs/014_release.rst); layout at 050b3ff,
+closure ECO at b7562ba), kept at a6a42ea by the stages' content stamps;
+level dpr_eco's, the kit-update ECO on it, was built by `make kit-eco` at
+a6a42ea. The release run's record check read every figure of both levels
+equal to runs/signoff.csv (23 of 23 and 25 of 25), so the tables' figures
+from runs 014 and 015 are also those of the release. The tables hold the
+specification's targets against what was measured, each with the run and
+commit that produced it.
 
 ### Level dpr
 
@@ -75,32 +70,31 @@ slew 47.6 ps, port registers 30.5 ps, IR drop 1.29% and 54.06 mW.
 
 ### Level dpr_eco (kit update)
 
-Measured on the kit-update ECO of run 014's database (run 015). The same
-targets hold on the updated kit: SLVT flops, latches and clock gates and
-four-input AOI and OAI cells banned, wire capacitance 12% up on M2 to M4
-and 8% on M5 to M7 in extraction and estimates. Commit 36f7915 names the
-sign-off run; its database is that of `make kit-eco` at acc2b72 with the
-post-route swaps of 36f7915 run once more by hand (see Status).
+Measured on the kit-update ECO of run 014's database (run 015, and again
+in the release run 016 at a6a42ea on the ECO built by make, with the same
+figures). The same targets hold on the updated kit: SLVT flops, latches and
+clock gates and four-input AOI and OAI cells banned, wire capacitance 12% up
+on M2 to M4 and 8% on M5 to M7 in extraction and estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup on the frozen database with the update | (before the ECO) | -22.0 ps at SS on 59 endpoints, no hold miss, 0 banned cells | run 015, acc2b72 |
-| ECO edits | no banned instance | 377 threshold swaps to SLVT (299 before the route, 78 after), 1 slew driver to SLVT after the route, 7 added buffers (2 net splits for extracted slew, 5 from repair_design); every signal net routed again from its guides | run 015, acc2b72 and 36f7915 |
-| Changed instances | at most 5% | 0.474% (385 of 81,148: 7 added, 378 resized) | run 015 sign-off and `make kit-eco-checks`, 36f7915 |
-| Moved instances | at most 2% | 0% | run 015 sign-off and `make kit-eco-checks`, 36f7915 |
-| Frozen ports, logic, clock tree, pins, pin order, outline | unchanged | frozen check 6 of 6 | run 015 sign-off, 36f7915 |
-| Banned-on-update cells | 0 | 0 of 90 | run 015, cell check with the update's list, 36f7915 |
-| Setup at sign-off, 909 ps | met | +5.6 ps SS, +120.0 ps TT, +175.3 ps FF | run 015 sign-off, 36f7915 |
-| Hold at sign-off, function and shift mode | met at every corner | +18.5 ps SS, +9.6 ps TT, +0.95 ps FF | run 015 sign-off, 36f7915 |
-| Slew | at most 320 ps | 317.0 ps worst (SS, _077132_/A1 on net14465), 0 pins over | run 015 sign-off, 36f7915 |
-| Clock-pin slew at TT | at most 60 ps | 58.5 ps (the clock nets routed again; 52.8 ps at dpr) | run 015 sign-off, 36f7915 |
-| Port registers against the mean | 45.45 ps | 36.3 ps SS, 25.8 ps TT, 20.5 ps FF | run 015 sign-off, 36f7915 |
-| SLVT share | at most 35% | 6.35% | run 015, cell check, 36f7915 |
-| Scan | 24 chains | shift simulation of the ECO's netlist passes, 24 chains, 17,770 flops | run 015, 36f7915 |
-| Power, workload at TT | no target | 55.08 mW | run 015 sign-off, 36f7915 |
-| Static IR drop | at most 3% per rail | 0.90% VDD, 1.41% VSS (9.87 mV) | run 015 sign-off, 36f7915 |
-| Routing, DRC, LVS, antennas | clean on M1 to M7 | router 0 violations and 0 antenna violations; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 015 sign-off, 36f7915 |
-| Throughput, latency, bench, coverage, mutants | as dpr | bench 16 of 16, coverage and mutants pass as at dpr | run 015 sign-off, 36f7915 |
+| Setup on the frozen database with the update | (before the ECO) | -22.0 ps at SS on 59 endpoints, no hold miss, 0 banned cells | runs 015 and 016, a6a42ea |
+| ECO edits | no banned instance | 377 threshold swaps to SLVT (299 before the route, 78 after), 1 slew driver to SLVT after the route, 7 added buffers (2 net splits for extracted slew, 5 from repair_design); every signal net routed again from its guides | run 016, `make kit-eco` at a6a42ea (as run 015) |
+| Changed instances | at most 5% | 0.474% (385 of 81,148: 7 added, 378 resized) | run 016 release, a6a42ea |
+| Moved instances | at most 2% | 0% | run 016 release, a6a42ea |
+| Frozen ports, logic, clock tree, pins, pin order, outline | unchanged | frozen check 6 of 6 | run 016 release, a6a42ea |
+| Banned-on-update cells | 0 | 0 of 90 | run 016 release, cell check with the update's list, a6a42ea |
+| Setup at sign-off, 909 ps | met | +5.6 ps SS, +120.0 ps TT, +175.3 ps FF | run 016 release, a6a42ea |
+| Hold at sign-off, function and shift mode | met at every corner | +18.5 ps SS, +9.6 ps TT, +0.95 ps FF | run 016 release, a6a42ea |
+| Slew | at most 320 ps | 317.0 ps worst (SS, _077132_/A1 on net14465), 0 pins over | run 016 release, a6a42ea |
+| Clock-pin slew at TT | at most 60 ps | 58.5 ps (the clock nets routed again; 52.8 ps at dpr) | run 016 release, a6a42ea |
+| Port registers against the mean | 45.45 ps | 36.3 ps SS, 25.8 ps TT, 20.5 ps FF | run 016 release, a6a42ea |
+| SLVT share | at most 35% | 6.35% | run 016 release, cell check, a6a42ea |
+| Scan | 24 chains | shift simulation of the ECO's netlist passes, 24 chains, 17,770 flops | run 016 release, a6a42ea |
+| Power, workload at TT | no target | 55.08 mW | run 016 release, a6a42ea |
+| Static IR drop | at most 3% per rail | 0.90% VDD, 1.41% VSS (9.87 mV) | run 016 release, a6a42ea |
+| Routing, DRC, LVS, antennas | clean on M1 to M7 | router 0 violations and 0 antenna violations; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 016 release, a6a42ea |
+| Throughput, latency, bench, coverage, mutants | as dpr | bench 16 of 16, coverage and mutants pass as at dpr | run 016 release, a6a42ea |
 
 Run 012 ([runs/012_kit_eco_signoff.rst](runs/012_kit_eco_signoff.rst),
 commit 7487e0b) signed off the kit-update ECO of run 010's database, where
@@ -156,7 +150,7 @@ What is open at dpr:
   after 2^32 events, and no register presets a counter.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
 
-Level dpr_eco is signed off on run 014's database (run 015). There the
+Level dpr_eco is signed off on run 014's database (runs 015 and 016). There the
 update costs -22.0 ps of setup at SS on 59 endpoints and no hold, and the
 database holds no banned cell. The ECO (eco/kit_eco.tcl,
 [doc/kit_update.rst](doc/kit_update.rst)) swaps 299 logic cells to SLVT;
@@ -166,16 +160,14 @@ the far load of another net, and repair_design adds 5 buffers for misses of
 the estimates. A detailed route that keeps the untouched wires has never
 ended on this block (runs 011, 014, 015), so since commit 584b154 the ECO
 removes every signal wire and routes the block again from its guides
-(eco/kit_eco_route.tcl: 54 minutes at 14 threads, 0 violations), and since
-36f7915 it then swaps on the routed extraction (eco/kit_eco_swap.tcl: one
-slew driver and 78 cells to SLVT on run 015's route).
+(eco/kit_eco_route.tcl: 57 minutes at 14 threads in run 016, 0
+violations), and since 36f7915 it then swaps on the routed extraction
+(eco/kit_eco_swap.tcl: one slew driver and 78 cells to SLVT). In run 016
+`make kit-eco` at a6a42ea built this ECO by make alone, and its edits, route
+and swaps came out as in run 015.
 
 What is open at dpr_eco:
 
-- The database signed off in run 015 is that of `make kit-eco` at acc2b72
-  with eco/kit_eco_swap.tcl of 36f7915 run once more by hand on it; `make
-  kit-eco` at 36f7915 routes again and has not been run. Release 1.0 needs
-  it, inside one `make signoff` (see Release).
 - Rerouting every wire moves figures that the frozen database had settled:
   at sign-off the worst port-register offset rose from 34.9 to 36.3 ps at
   SS (limit 45.45 ps), the clock-pin slew at TT from 52.8 to 58.5 ps
@@ -193,35 +185,40 @@ What is open at dpr_eco:
   leaves out has not been measured.
 
 The hand-off views (`make views-frozen`, `make views-kit-eco`) were built for
-both deliveries from run 010's and run 012's databases, and `make
-views-frozen` again from run 014's database in run 015; none is committed.
-The views of run 015's kit-update ECO were not built, since at 36f7915 that
-target first runs `make kit-eco` again. The pin order is
-committed as [doc/pin_order.csv](doc/pin_order.csv).
+both deliveries from run 010's and run 012's databases, `make views-frozen`
+again from run 014's database in run 015, and `make views-kit-eco` from the
+release's kit-update ECO in run 016 (first rising-edge arc, cfg_ack: 577.2
+ps SS, 432.2 ps TT, 348.2 ps FF, each view written in a session of its
+own); none is committed. The pin order is committed as
+[doc/pin_order.csv](doc/pin_order.csv).
 
 ## Release
 
-Release 1.0 is not made. What stands, all on the database that run 014
-built from an empty build folder:
+Release 1.0 is commit a6a42ea, with run 016
+([runs/016_release.rst](runs/016_release.rst)). In a clone of the
+repository at that commit, `make signoff SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=7` (03:24 to 04:10 on 2026-12-22) gave:
 
-- Level dpr: "SIGNOFF PASS dpr: 29 passed" with the release bars (`signoff
-  run signoff/dpr.toml --release` at commit c7eba99, record check 23 of 23),
-  after `make signoff SIGNOFF_ARGS=--record` had given SIGNOFF PASS dpr and
-  every own check of the level had passed (run 014,
-  [runs/014_release.rst](runs/014_release.rst)). The layout was built at
-  050b3ff and its closure ECO at b7562ba.
-- Level dpr_eco: "SIGNOFF PASS dpr_eco: 29 passed" with `--record` at
-  commit 36f7915,
-  and every own check of the level passing (run 015,
-  [runs/015_kit_eco_route.rst](runs/015_kit_eco_route.rst)), on the ECO of
-  `make kit-eco` at acc2b72 with the post-route script of 36f7915 run once
-  more by hand.
+```
+PASS  fourstate, fourstate-bad, scan-shift, scan-shift-bad, check-cells,
+      check-cells-bad, check-floorplan, kit-update-bad, kit-eco
+PASS  kit-eco-check-cells, kit-eco-check-cells-bad, kit-eco-scan-shift,
+      kit-eco-scan-shift-bad, kit-eco-count, kit-eco-count-bad
+SIGNOFF PASS dpr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS dpr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
 
-What is missing is one `make signoff` at one commit that builds the
-kit-update ECO by make (at 36f7915 or later it routes the block again, about
-75 minutes at 14 threads), gives SIGNOFF PASS at both levels, and is
-followed by `signoff run --release` on each. No commit is named as release
-1.0.
+Both sign-off runs applied the release bars, and their record checks read
+23 of 23 and 25 of 25 figures equal to runs/signoff.csv. That clone's build
+folder held run 014's stages, so `make` kept level dpr's database (built
+from an empty build folder in run 014: layout at 050b3ff, closure ECO at
+b7562ba) by the stages' content stamps, which read every input of those
+stages unchanged at a6a42ea; it built the kit-update ECO at a6a42ea (1 h
+20 min, 14 threads in its route). A `make signoff` from an empty build
+folder runs the whole flow first (about three hours to the closure ECO in
+run 014) and, since the flow's placement differs between rebuilds, gives
+another database that would need its own sign-off; that was not run at
+a6a42ea.
 
 ## Tools
 
