@@ -160,66 +160,75 @@ is.
 8 Figures of the built design
 =============================
 
-The figures below are those of the signed-off database of run 010
-(runs/010_clean_signoff.rst, commit 3597063), from the sign-off command's
-report unless the row says otherwise.
+The figures below are those of release 1.0 (runs/016_release.rst, commit
+a6a42ea): level dpr is the database that run 014 built from an empty build
+folder (runs/014_release.rst), signed off again with the release bars in run
+016. They come from the sign-off command's report of that run unless the row
+says otherwise.
 
 ==================================  ==============================================
-Item                                Run 010
+Item                                Release 1.0, level dpr
 ==================================  ==============================================
 Outline                             227.61 x 151.74 um (34,538 um2), pins as in
                                     doc/pin_order.csv
-core_clk latency, mean of the       345.7 ps SS, 256.8 ps TT, 206.6 ps FF
+core_clk latency, mean of the       341.9 ps SS, 253.8 ps TT, 204.0 ps FF
 registers
-cfg_clk latency, mean of the        342.5 ps SS, 258.8 ps TT, 211.4 ps FF
+cfg_clk latency, mean of the        342.5 ps SS, 259.2 ps TT, 212.0 ps FF
 registers
-core_clk port registers from the    at most 30.5 ps SS, 21.9 ps TT, 18.5 ps FF
+core_clk port registers from the    at most 34.9 ps SS, 24.9 ps TT, 19.1 ps FF
 mean (3,239 registers)              (sign-off bar 45.45 ps)
-cfg_clk port registers from the     at most 8.9 ps (183 registers)
+cfg_clk port registers from the     at most 9.2 ps SS (183 registers)
 mean
-Output clock-to-output, eg_tvalid,  589.1 ps SS, 440.0 ps TT, 353.0 ps FF, clock
-smallest load and slew              latency included (Liberty views of
-                                    ``make views-frozen``)
-Power, workload at TT               54.06 mW
-Static IR drop of the block         0.97% VDD, 1.29% VSS (limit 3% per rail),
+Output clock-to-output, eg_tvalid,  566.3 ps SS, 422.1 ps TT, 338.7 ps FF, rise,
+smallest load and slew              clock latency included (Liberty views of
+                                    ``make views-frozen``, built from this
+                                    database in run 015)
+Power, workload at TT               54.11 mW
+Static IR drop of the block         0.89% VDD, 1.38% VSS (limit 3% per rail),
                                     with the feed points of section 4
+SLVT share                          5.88% (cell check)
 ==================================  ==============================================
 
 The chip's budget for its own M8 and M9 grid is what the supply budget leaves
-above the block's 1.29%.
+above the block's 1.38%. The first sign-off, run 010
+(runs/010_clean_signoff.rst), had a mean core_clk latency of 345.7 ps at SS,
+port registers up to 30.5 ps and eg_tvalid at 589.1 ps SS.
 
 9 Kit update
 ============
 
 The kit update (doc/kit_update.rst) bans every SLVT flop, latch and clock gate
 and every four-input AOI and OAI cell, and raises wire capacitance by 12% on
-M2 to M4 and 8% on M5 to M7. The signed-off database of run 010 uses none of
-the banned cells. With the update's extraction it misses setup by 21.2 ps at
-SS on 30 endpoints (the stack head's paths into the output register and one
-payload clock-gate enable) and has no hold miss. The kit-update ECO of run 012
-(runs/012_kit_eco_signoff.rst, commit 7487e0b) takes that back by swapping 137
-logic cells to SLVT, on the same outline, pins, pin order, placement and
-wires; the block is signed off again at level dpr_eco. The port budgets,
-drivers, loads and reset rules above do not change with the update. What
-changes for the integrator, from the sign-off command's report and the views
-of ``make views-kit-eco``:
+M2 to M4 and 8% on M5 to M7. Release 1.0's database of level dpr uses none
+of the banned cells. With the update's extraction it misses setup by 22.0 ps
+at SS on 59 endpoints and has no hold miss. The kit-update ECO of release 1.0
+(runs 015 and 016) swaps 377 logic cells to SLVT and one slew driver, adds 7
+buffers (two of them split a net whose extracted slew was over the limit),
+and routes every signal net again from its guides, on the same outline,
+pins, pin order and placement (0.474% of the instances changed, none moved);
+the block is signed off again at level dpr_eco. The port budgets, drivers,
+loads and reset rules above do not change with the update. What changes for
+the integrator, from the release run's report at dpr_eco and the views of
+``make views-kit-eco`` (run 016):
 
 ==================================  ==============================================
-Item                                Run 012 (run 010 in brackets)
+Item                                Release 1.0, dpr_eco (dpr in brackets)
 ==================================  ==============================================
-core_clk latency, mean of the       355.2 ps SS, 263.6 ps TT, 212.0 ps FF
-registers                           (345.7, 256.8, 206.6)
-cfg_clk latency, mean of the        347.9 ps SS, 262.9 ps TT, 214.9 ps FF
-registers                           (342.5, 258.8, 211.4)
-core_clk port registers from the    at most 31.8 ps SS, 22.8 ps TT, 20.0 ps FF
-mean                                (30.5, 21.9, 18.5); bar 45.45 ps
-Output clock-to-output, eg_tvalid,  606.4 ps SS, 453.0 ps TT, 363.3 ps FF
-smallest load and slew              (589.1, 440.0, 353.0)
-Power, workload at TT               54.98 mW (54.06 mW)
-Static IR drop of the block         0.98% VDD, 1.31% VSS (0.97%, 1.29%)
-SLVT share                          6.13% (5.96%)
+core_clk latency, mean of the       351.0 ps SS, 260.3 ps TT, 209.1 ps FF
+registers                           (341.9, 253.8, 204.0)
+cfg_clk latency, mean of the        348.1 ps SS, 263.5 ps TT, 215.7 ps FF
+registers                           (342.5, 259.2, 212.0)
+core_clk port registers from the    at most 36.3 ps SS, 25.8 ps TT, 20.5 ps FF
+mean                                (34.9, 24.9, 19.1); bar 45.45 ps
+Clock-pin slew at TT                58.5 ps (52.8 ps); limit 60 ps
+Output clock-to-output, eg_tvalid,  596.3 ps SS, 444.4 ps TT, 356.1 ps FF
+smallest load and slew, rise        (566.3, 422.1, 338.7)
+Power, workload at TT               55.08 mW (54.11 mW)
+Static IR drop of the block         0.90% VDD, 1.41% VSS (0.89%, 1.38%)
+SLVT share                          6.35% (5.88%)
 ==================================  ==============================================
 
-A chip timed with the first delivery's views should take the second's: eg_tvalid
-leaves 10 to 17 ps later (the other outputs were not compared here), and the
-block's mean clock latency is 4 to 10 ps longer.
+A chip timed with the first delivery's views should take the second's:
+eg_tvalid leaves 17 to 30 ps later (the other outputs were not compared
+here), and the block's mean clock latency is 4 to 9 ps longer.
+

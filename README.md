@@ -145,9 +145,14 @@ What is open at dpr:
   placed cell. The kit-update ECO routes from the guides instead since
   584b154 (run 015); the closure ECO was left as it is, since changing it
   rebuilds level dpr's database.
-- Mutant 109 survives (30 of 30 and 19 of 20 caught, run 014 sign-off): it
-  holds a carry of the STALLS_OUT counter's top segment, which steps only
-  after 2^32 events, and no register presets a counter.
+- Mutant 109 survives (30 of 30 and 19 of 20 caught, run 014 sign-off and
+  again in run 016's release run): it holds a carry of the STALLS_OUT
+  counter's top segment, which steps only after 2^32 events (about 3.9 s of
+  core_clk), and no register presets a counter. The sign-off command's bench
+  rules (`signoff help function`, section design) allow no reach inside the
+  design and at most twelve runs, which the bench already has, and an extra
+  bench does not count at a release; so no test of this project reaches that
+  carry.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
 
 Level dpr_eco is signed off on run 014's database (runs 015 and 016). There the
