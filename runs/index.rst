@@ -51,4 +51,5 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 016  a6a42ea  kit ECO, all rerouted  +5.6      0.0       +0.95 (FF)  --        0 (router)  12,854      016_release.rst
 016  a6a42ea  release run, dpr       +8.0      0.0       +2.2 (FF)   --        pass        12,853      016_release.rst
 016  a6a42ea  release run, dpr_eco   +5.6      0.0       +0.95 (FF)  --        pass        12,854      016_release.rst
+017  a6a42ea  net13352 estimates     --        --        --          --        --          --          017_net_estimate.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

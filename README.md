@@ -183,11 +183,18 @@ What is open at dpr_eco:
   been traced. The closure ECO of level dpr (flow/eco_route.sh) still keeps
   the wires; its routing path has never been needed since run 010, and
   changing it rebuilds level dpr's database.
-- The miss starts at dpr: global routing's estimate read net13352's worst
-  pin at 139 ps, where the kit's extraction of the routed net read 323.8 ps
-  before its driver swap. The routed net has 161 um of wire on M2 to M5 and
-  170 vias for 29 pins; which part of its extracted resistance the estimate
-  leaves out has not been measured.
+- The miss starts at dpr. With the driver at LVT, net13352's worst pin
+  reads 323.8 ps on sign-off's extraction, 251.3 ps on the global-routing
+  estimate, just under the 256 ps bar that the 20% slew margin sets there,
+  and 136.7 ps on the placement estimate on which both ECOs' repair_design
+  works (run 017, [runs/017_net_estimate.rst](runs/017_net_estimate.rst)).
+  The placement estimate sees a third of the path resistance to that pin
+  (no vias: the routed net has 170, 2.9 kohm of its 7.1); the global-routing
+  estimate has 14% less path resistance and 15% less wire capacitance than
+  the extraction, 63% of whose wire capacitance is coupling. So the slew
+  margin at global routing does not cover every net; widening it or
+  repairing nets near the bar changes level dpr's stages and needs a
+  rebuild, which has not been run.
 
 The hand-off views (`make views-frozen`, `make views-kit-eco`) were built for
 both deliveries from run 010's and run 012's databases, `make views-frozen`
