@@ -83,6 +83,38 @@ Reading
   other designs. Which neighbours, and whether other nets near the margin at
   global routing show the same gap, was not measured.
 
+net14465
+--------
+
+The same scripts on net14465 (61 pins, driver place14466, BUFx6f), which met
+the limit at dpr and went over it at dpr_eco after run 015's reroute, until
+eco/kit_eco_swap.tcl put its driver on SLVT. The dpr_eco column is the
+kit-update ECO's database (run 016) with sign-off's extraction of level
+dpr_eco, which has the update's capacitance:
+
+=================================  ==============  ==============  ==============
+Figure, net14465 at SS, LVT        dpr extraction  dpr_eco         Global-routing
+driver                                             extraction      estimate
+=================================  ==============  ==============  ==============
+Worst load slew, _077132_/A1       284.7 ps        327.7 ps        237.4 ps
+Driver input, output slew          166.9, 135.3    173.6, 143.4    147.2, 137.4
+                                   ps              ps              ps
+Driver pi model: Rpi, C1           1.68 kohm,      1.81 kohm,      1.26 kohm,
+                                   47.8 fF         51.8 fF         48.1 fF
+Net resistance                     8,988 ohm       9,207 ohm       9,251 ohm
+Wire capacitance                   25.0 fF         29.2 fF         22.8 fF
+Path resistance to _077132_/A1     3,502 ohm       3,947 ohm       2,891 ohm
+Elmore delay to _077132_/A1        87.3 ps         103.9 ps        64.5 ps
+Routed wire, vias                  137.4 um, 297   139.6 um, 301   --
+=================================  ==============  ==============  ==============
+
+On this net too the global-routing estimate's path resistance (2,891 ohm)
+and wire capacitance (22.8 fF) lie under the extraction's; the reroute
+changed its wire little (2.2 um and 4 vias more), and the step from 284.7 to
+327.7 ps comes with the update's capacitance (25.0 to 29.2 fF of wire), 13%
+more path resistance on the new wires, and a driver input slew 6.7 ps
+slower.
+
 What this leaves open
 ---------------------
 
@@ -90,5 +122,5 @@ What this leaves open
   wider margin, or a repair of nets near the bar on global-routing
   estimates, changes level dpr's stages and needs a rebuild, which was not
   run.
-- Only net13352 was measured; net14465, which went over the limit after run
-  015's reroute, was not.
+- Only net13352 and net14465 were measured; how many other nets lie near
+  the bar at global routing with such a gap was not counted.
