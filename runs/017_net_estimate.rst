@@ -64,10 +64,14 @@ neighbouring nets (614 coupling entries).
 Reading
 -------
 
-- The placement estimate, on which repair_design works in both ECOs, sees a
+- The placement estimate, on which the kit-update ECO's repair_design works
+  (eco/kit_eco.tcl: ``estimate_parasitics -placement`` before it), sees a
   third of the net's path resistance (1,960 against 5,220 ohm) and a quarter
-  of its Elmore delay: it has no vias, and its Steiner tree is shorter than
-  the routed wire. So repair_design could not see this miss, and the
+  of its Elmore delay. Its tree has about as much wire as the route (5,347
+  ohm at the estimate's 32.3 ohm/um, about 166 um, against 160.7 um routed),
+  but it reaches that pin by about 61 um with no via, where the routed tree
+  takes a longer path through its vias. So repair_design could not see this
+  miss, and the
   extracted-slew split of commit acc2b72 is needed as long as the ECO repairs
   on placement estimates.
 - The global-routing estimate is close in total resistance (7,243 ohm) but

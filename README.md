@@ -186,10 +186,11 @@ What is open at dpr_eco:
 - The miss starts at dpr. With the driver at LVT, net13352's worst pin
   reads 323.8 ps on sign-off's extraction, 251.3 ps on the global-routing
   estimate, just under the 256 ps bar that the 20% slew margin sets there,
-  and 136.7 ps on the placement estimate on which both ECOs' repair_design
-  works (run 017, [runs/017_net_estimate.rst](runs/017_net_estimate.rst)).
+  and 136.7 ps on the placement estimate on which the kit-update ECO's
+  repair_design works (eco/kit_eco.tcl) (run 017, [runs/017_net_estimate.rst](runs/017_net_estimate.rst)).
   The placement estimate sees a third of the path resistance to that pin
-  (no vias: the routed net has 170, 2.9 kohm of its 7.1); the global-routing
+  (a shorter path and no vias; the routed net has 170 vias, 2.9 kohm at the
+  kit's via values); the global-routing
   estimate has 14% less path resistance and 15% less wire capacitance than
   the extraction, 63% of whose wire capacitance is coupling. So the slew
   margin at global routing does not cover every net; widening it or
