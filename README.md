@@ -76,6 +76,8 @@ figures). The same targets hold on the updated kit: SLVT flops, latches and
 clock gates and four-input AOI and OAI cells banned, wire capacitance 12% up
 on M2 to M4 and 8% on M5 to M7 in extraction and estimates.
 
+![Routed layout of the kit-update ECO of release 1.0, every signal net routed again from its guides (run 016)](runs/img/016_kit_eco.png)
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Setup on the frozen database with the update | (before the ECO) | -22.0 ps at SS on 59 endpoints, no hold miss, 0 banned cells | runs 015 and 016, a6a42ea |
