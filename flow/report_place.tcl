@@ -14,7 +14,14 @@ set block [ord::get_db_block]
 # Cells and supplies
 # -----------------------------------------------------------------------------
 
-dpr::write_counts $block [file join $reports place_counts.txt] "placement"
+set counts [dpr::write_counts $block [file join $reports place_counts.txt] "placement"]
+# The lockup latches are dont_touch from scan stitching on (flow/scan_stitch.tcl),
+# so placement's repair_design must leave them DLLx1 in LVT
+foreach entry [dict get $counts clocked_off_lvt] {
+  if { [string match scan_lockup_* $entry] } {
+    error "dpr: lockup latch left LVT at placement: $entry"
+  }
+}
 dpr::write_utilization [file join $reports place_utilization.txt]
 dpr::check_supplies
 dpr::check_constrained

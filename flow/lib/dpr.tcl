@@ -210,6 +210,7 @@ proc dpr::write_counts { block path stage } {
   set macro_count 0
   set macro_area 0.0
   set physical 0
+  set clocked_off_lvt {}
   set per_micron [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -236,6 +237,10 @@ proc dpr::write_counts { block path stage } {
     if { [string match {*_SL} $name] } {
       incr slvt
     }
+    # Flops, latches and clock gates are LVT in the plan
+    if { [regexp {^(DFF|SDF|DHL|DLL|ICG)} $name] && ![string match *_ASAP7_75t_L $name] } {
+      lappend clocked_off_lvt "[$inst getName] $name"
+    }
     if { $name in $banned } {
       incr banned_count
     }
@@ -254,17 +259,22 @@ proc dpr::write_counts { block path stage } {
     [format "%-24s %d" "physical_only_cells" $physical] \
     [format "%-24s %d" "slvt_cells" $slvt] \
     [format "%-24s %.1f" "slvt_pct" $slvt_share] \
-    [format "%-24s %d" "banned_on_update" $banned_count]]
+    [format "%-24s %d" "banned_on_update" $banned_count] \
+    [format "%-24s %d" "clocked_not_lvt" [llength $clocked_off_lvt]]]
 
   set handle [open $path w]
   puts $handle [join $lines "\n"]
   close $handle
   puts [join $lines "\n"]
+  foreach entry $clocked_off_lvt {
+    puts "dpr: clocked cell not in LVT: $entry"
+  }
   if { $slvt_share > 35.0 } {
     puts "dpr: SLVT share $slvt_share % is above the specification's 35 %"
   }
   return [dict create cells $cells flops $flops cell_area $cell_area \
-    macro_area $macro_area slvt_pct $slvt_share banned $banned_count]
+    macro_area $macro_area slvt_pct $slvt_share banned $banned_count \
+    clocked_off_lvt $clocked_off_lvt]
 }
 
 # Cells and macros over the core, without and with taps
