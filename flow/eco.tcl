@@ -84,6 +84,18 @@ puts "dpr: $slew_misses slew and capacitance misses, $hold_misses hold misses at
 if { $slew_misses || $hold_misses } {
   set record [dpr::placement_record]
   remove_fillers
+
+  # The repairs below add cells whose nets the extraction does not hold. They
+  # work on global routing's estimate of every net, from the guides that the
+  # routed database keeps, and never on wire-load models: a rebuild at d136ea4
+  # ran both repairs here without any estimate, and the log read EST-0027
+  # twice. A miss of the extraction that this estimate does not show gets no
+  # cell here; the threshold swaps on the new extraction (flow/eco_swap.tcl)
+  # take it after routing.
+  estimate_parasitics -global_routing
+  set estimated_slew [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  set estimated_hold [dpr::hold_misses 0.0]
+  puts "dpr: on the global-routing estimate, $estimated_slew slew and capacitance misses, $estimated_hold hold misses at FF"
   global_route -start_incremental
 
   # repair_design runs only on an extracted miss: in run 013 its 10% margin

@@ -551,11 +551,6 @@ proc dpr::stitch_scan_chains { { report_file "" } } {
       lassign $step kind from to
       set name "scan_lockup_${chain}_$number"
       set latch [odb::dbInst_create $block $lockup_master $name]
-      # dont_touch from here on: placement's repair_design (3_4_place_resized)
-      # made scan_lockup_0_1 a DLLx2 in RVT in runs 009, 010 and 014,
-      # against the plan's LVT for every clocked cell, and the closure ECO had
-      # to swap it back. The flag is kept in the database for every later stage.
-      $latch setDoNotTouch 1
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [dict get $clock_net_of $from]
       set net [odb::dbNet_create $block "${name}_q"]
@@ -664,4 +659,15 @@ proc dpr::stitch_scan_chains { { report_file "" } } {
 # -----------------------------------------------------------------------------
 
 dpr::stitch_scan_chains [file join $::env(REPORTS_DIR) scan_chains.txt]
+
+# The lockup latches are dont_touch from here on, once their pins are
+# connected: placement's repair_design (3_4_place_resized) made
+# scan_lockup_0_1 a DLLx2 in RVT in runs 009, 010 and 014, against the plan's
+# LVT for every clocked cell, and the closure ECO had to swap it back. The
+# flag is kept in the database for every later stage.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match scan_lockup_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
 dpr::check_constrained
