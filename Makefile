@@ -96,7 +96,7 @@ ci-flow: floorplan
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 place: ci-flow
-	$(call run_stage,place,flow/report_place.tcl flow/kit_update_rc.tcl flow/image.tcl,Clock tree,global_place,$(RESULTS)/3_place.odb, \
+	$(call run_stage,place,flow/place_resize.tcl flow/report_place.tcl flow/kit_update_rc.tcl flow/image.tcl,Clock tree,global_place,$(RESULTS)/3_place.odb, \
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	  $(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_6_report && \
 	  $(ORFS) run RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=3_7_image OR_ARGS=-gui \

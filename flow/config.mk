@@ -79,6 +79,7 @@ export MACRO_ROWS_HALO_Y     = 1.08
 
 export PRE_GLOBAL_PLACE_TCL  = $(DPR_FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(DPR_FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(DPR_FLOW_DIR)/place_resize.tcl
 export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1

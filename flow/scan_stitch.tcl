@@ -659,15 +659,4 @@ proc dpr::stitch_scan_chains { { report_file "" } } {
 # -----------------------------------------------------------------------------
 
 dpr::stitch_scan_chains [file join $::env(REPORTS_DIR) scan_chains.txt]
-
-# The lockup latches are dont_touch from here on, once their pins are
-# connected: placement's repair_design (3_4_place_resized) made
-# scan_lockup_0_1 a DLLx2 in RVT in runs 009, 010 and 014, against the plan's
-# LVT for every clocked cell, and the closure ECO had to swap it back. The
-# flag is kept in the database for every later stage.
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match scan_lockup_* [$inst getName]] } {
-    $inst setDoNotTouch 1
-  }
-}
 dpr::check_constrained
