@@ -192,7 +192,7 @@ foreach pattern { hv_* pl_* rc_in_* eg_* hv_ready pl_tready rc_out_* } {
   lappend port_flops {*}[dpr::flops_loaded_by $pattern] {*}[dpr::flops_driving $pattern]
 }
 set branches {}
-foreach flop [lsort -unique $port_flops] {
+foreach flop [dpr::sort_insts $port_flops] {
   set head_pin [dpr::branch_head $flop]
   if { $head_pin ne "" } {
     dict lappend branches [[$head_pin getInst] getName] $flop
@@ -249,7 +249,7 @@ foreach pattern { hv_* pl_* rc_in_* eg_tready } {
 }
 set core_latency [dpr::mean_clock_latency core_clk]
 set offsets {}
-foreach flop [lsort -unique $capture_flops] {
+foreach flop [dpr::sort_insts $capture_flops] {
   set pin [get_pins -quiet [$flop getName]/CLK]
   if { [llength $pin] == 1 } {
     lappend offsets [expr { [get_property $pin arrival_max_rise] - [lindex $core_latency 0] }]

@@ -46,7 +46,7 @@ foreach { group patterns } { payload { pl_* } recirculation { rc_in_* } } {
   set pins {}
   set x 0
   set y 0
-  foreach flop [lsort -unique $flops] {
+  foreach flop [dpr::sort_insts $flops] {
     set clock_pin [$flop findITerm CLK]
     set net [$clock_pin getNet]
     if { $net eq "NULL" || [$net getName] ne "core_clk" } {

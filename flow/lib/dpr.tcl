@@ -112,7 +112,19 @@ proc dpr::flops_loaded_by { port_pattern } {
       set nets $next
     }
   }
-  return [lsort -unique $flops]
+  return [dpr::sort_insts $flops]
+}
+
+# Database instances, each once, in the order of their names. A plain lsort
+# orders the handles by their addresses, which change from run to run: the
+# recirculation strips' member order in 2_2_floorplan_macro differed between
+# two builds of one commit (run 018), and every later stage with it.
+proc dpr::sort_insts { insts } {
+  set by_name [dict create]
+  foreach inst $insts {
+    dict set by_name [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $by_name]] { dict get $by_name $name }]
 }
 
 # Flops driving ports matching a pattern, through repeaters only
@@ -144,7 +156,7 @@ proc dpr::flops_driving { port_pattern } {
       }
     }
   }
-  return [lsort -unique $flops]
+  return [dpr::sort_insts $flops]
 }
 
 # Nets at the bottom of a clock tree: those that reach a flop's clock pin,
