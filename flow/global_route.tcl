@@ -36,8 +36,12 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 global_route -start_incremental
 # A margin of 10% left one 51-pin net (a BUFx12f load) 6% over the limit
 # once extracted in run 009, 15 to 19 loads at every corner: the estimate
-# was 15% low there, so the margin is 20%.
-repair_design -slew_margin 20 -cap_margin 10 -verbose
+# was 15% low there, so the margin was 20%. Run 017 then measured net13352 of
+# run 014 at 251.3 ps on this estimate and 323.8 ps on sign-off's extraction
+# (22% low, the estimate has a third of the via and wire resistance), under
+# the 20% bar of 256 ps. A bar of 240 ps (25%) puts that net at 309 ps once
+# extracted.
+repair_design -slew_margin 25 -cap_margin 10 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 
