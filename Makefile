@@ -137,7 +137,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/dpr/eco
 ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/dpr/eco
 
 eco: final kit-update
-	$(call run_stage,eco,flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_swap.tcl flow/eco_lib.tcl flow/report_route.tcl flow/report_shift.tcl flow/report_update.tcl flow/image.tcl constraints/dpr_shift.sdc $(KIT_UPDATE)/rcx_patterns_update.rules,End,final,$(ECO_RESULTS)/6_final.gds, \
+	$(call run_stage,eco,flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh scripts/route_diff.py flow/eco_swap.tcl flow/eco_lib.tcl flow/report_route.tcl flow/report_shift.tcl flow/report_update.tcl flow/image.tcl constraints/dpr_shift.sdc $(KIT_UPDATE)/rcx_patterns_update.rules,End,final,$(ECO_RESULTS)/6_final.gds, \
 	  rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS) && \
 	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(RESULTS)/5_route.sdc $(RESULTS)/2_floorplan.sdc $(ECO_RESULTS)/ && \
 	  cp $(FLOW_WORK)/objects/asap7/dpr/base/klayout.lyt $(FLOW_WORK)/objects/asap7/dpr/base/klayout_tech.lef $(ECO_OBJECTS)/ && \
@@ -167,7 +167,7 @@ clean-flow:
 # Four-state run and cell checks
 # -----------------------------------------------------------------------------
 
-.PHONY: fourstate fourstate-bad check-cells check-cells-bad
+.PHONY: fourstate fourstate-bad check-cells check-cells-bad route-diff-bad
 
 DB ?= $(RESULTS)/3_place.odb
 
@@ -184,6 +184,11 @@ check-cells:
 # Passes only when the check fails on a copy of $(DB) with planted faults
 check-cells-bad:
 	DPR_DONT_USE=$(BANNED_LIST) CHECK_WORK=build/checks scripts/check_cells.sh $(DB) case
+
+# Passes only when the ECO route's count of kept and rerouted nets
+# (scripts/route_diff.py) reads its cases right, a malformed one included
+route-diff-bad:
+	scripts/route_diff_bad.sh build/route_diff_cases
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -52,14 +52,15 @@ kit-update-bad:
 
 # A copy of the frozen database is closed again on the updated kit
 kit-eco: eco kit-update
-	$(call run_stage,kit_eco,eco/kit_eco.tcl eco/kit_extract.tcl eco/kit_eco_route.tcl eco/kit_eco_swap.tcl flow/eco_lib.tcl flow/report_route.tcl flow/report_shift.tcl flow/image.tcl $(KIT_UPDATE)/dont_use.txt $(KIT_UPDATE)/replacements.tsv $(KIT_UPDATE)/layer_rc.tcl $(KIT_UPDATE)/rcx_patterns_update.rules,End,eco,$(KIT_ECO_RESULTS)/6_final.gds, \
+	$(call run_stage,kit_eco,eco/kit_eco.tcl eco/kit_extract.tcl flow/eco_route.tcl flow/eco_route.sh scripts/route_diff.py eco/kit_eco_swap.tcl flow/eco_lib.tcl flow/report_route.tcl flow/report_shift.tcl flow/image.tcl $(KIT_UPDATE)/dont_use.txt $(KIT_UPDATE)/replacements.tsv $(KIT_UPDATE)/layer_rc.tcl $(KIT_UPDATE)/rcx_patterns_update.rules,End,eco,$(KIT_ECO_RESULTS)/6_final.gds, \
 	  rm -rf $(KIT_ECO_RESULTS) $(FLOW_WORK)/reports/asap7/dpr/kit_eco && mkdir -p $(KIT_ECO_RESULTS) $(KIT_ECO_OBJECTS) && \
 	  cp $(FROZEN_ODB) $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/2_floorplan.sdc $(KIT_ECO_RESULTS)/ && \
 	  cp $(ECO_OBJECTS)/klayout.lyt $(ECO_OBJECTS)/klayout_tech.lef $(KIT_ECO_OBJECTS)/ && \
 	  $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES) DPR_KIT_ECO_PHASE=extract run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=8_0_kit_extract && \
 	  $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES) DPR_KIT_ECO_PHASE=edit DPR_KIT_ECO_ROUTE=1 run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=8_1_kit_eco && \
 	  if [ -f $(KIT_ECO_RESULTS)/8_1_edit.odb ]; then \
-	    $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=eco/kit_eco_route.tcl RUN_LOG_NAME_STEM=8_1_route && \
+	    flow/eco_route.sh 8_1 $(KIT_ECO_RESULTS) $(FLOW_WORK)/logs/asap7/dpr/kit_eco \
+	      $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_route.tcl && \
 	    $(KIT_ORFS) do-6_final.sdc do-6_report && \
 	    $(KIT_ORFS) DONT_USE_CELLS="$(KIT_DONT_USE)" run RUN_SCRIPT=eco/kit_eco_swap.tcl RUN_LOG_NAME_STEM=8_1_swap; \
 	  fi && \

@@ -4,9 +4,11 @@
 # extraction: slew drivers, then setup and hold
 # -----------------------------------------------------------------------------
 
-# The ECO's route (eco/kit_eco_route.tcl) lays every wire again, so a net
-# that met the slew limit on the frozen routing can miss it on the new one.
-# In run 015 the second routed result passed every timing check of sign-off
+# The ECO's route (flow/eco_route.sh with the stem 8_1) keeps the wires of
+# the nets that the ECO did not edit, but its retries end in a route of every
+# net from its guides, and a net that met the slew limit on the frozen
+# routing can miss it on new wires. In run 015 the block routed again from
+# its guides passed every timing check of sign-off
 # at dpr_eco but slew: 11 load pins of net14465 (61 pins, driven by a
 # BUFx6f in LVT) read up to 327.7 ps at SS. Each net with a pin over the
 # limit first gets its driver's SLVT twin, which keeps footprint and wires

@@ -23,6 +23,7 @@ steps=(
   "check-floorplan-bad"
   "check-cells-ci"
   "check-cells-bad-ci"
+  "route-diff-bad"
 )
 
 passed=0
