@@ -68,7 +68,7 @@ endef
 # Flow stages
 # -----------------------------------------------------------------------------
 
-.PHONY: dont-use macro-views synth floorplan place ci-flow cts grt route final eco views clean-flow
+.PHONY: dont-use macro-views synth floorplan place ci-flow cts grt route final eco views unit-pictures clean-flow
 
 dont-use:
 	$(call run_stage,dont_use,flow/dont_use.py $(BANNED_LIBERTY),Synthesis,,$(BANNED_LIST), \
@@ -159,6 +159,21 @@ eco: final kit-update
 views: final
 	$(call run_stage,views,flow/config.mk,End,final,$(RESULTS)/dpr.lef, \
 	  $(ORFS) do-generate_abstract)
+
+# Placement pictures with the cells coloured by unit, of level dpr (the
+# closure ECO's database) and of level dpr_eco (the kit-update ECO's)
+UNIT_PICTURES = $(FLOW_WORK)/pictures
+
+unit-pictures:
+	mkdir -p $(UNIT_PICTURES)
+	DPR_ODB=$(ECO_RESULTS)/6_final.odb DPR_UNIT_CSV=$(UNIT_PICTURES)/dpr_units.csv \
+	  openroad -no_init -no_splash -exit scripts/unit_cells.tcl
+	$(PYTHON) scripts/unit_picture.py $(UNIT_PICTURES)/dpr_units.csv $(FLOW_WORK)/dpr_units.png \
+	  --title "Level dpr: cells by unit"
+	DPR_ODB=$(FLOW_WORK)/results/asap7/dpr/kit_eco/6_final.odb DPR_UNIT_CSV=$(UNIT_PICTURES)/dpr_eco_units.csv \
+	  openroad -no_init -no_splash -exit scripts/unit_cells.tcl
+	$(PYTHON) scripts/unit_picture.py $(UNIT_PICTURES)/dpr_eco_units.csv $(FLOW_WORK)/dpr_eco_units.png \
+	  --title "Level dpr_eco: cells by unit"
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(STAMPS)
