@@ -2,7 +2,7 @@ Run 012: kit-update ECO by threshold swaps, sign-off at dpr_eco
 ===============================================================
 
 This run closes the kit update on the database that run 010 signed off
-(variant eco), in run 010's clone and build folder (/work/r10 there), with
+(variant eco), in run 010's clone and build folder, with
 ``make kit-eco`` at commit 7487e0b. The stages before it were kept by their
 content stamps, so the frozen database is run 010's.
 

@@ -4,7 +4,7 @@ Run 015: kit-update ECO on run 014's database, routed from the guides
 Run 014 signed off level dpr on a database built from an empty build folder,
 but its kit-update ECO needed five placed slew buffers, whose routing had
 never ended on this block. This run routes that ECO, in run 014's clone and
-build folder (/work/rel3 there, build/ a link to /var/cache/dpr-rel3), with
+build folder, with
 the clone brought forward to each commit named below. Every stage up to the
 closure ECO (variant eco, the frozen database of level dpr) was kept by its
 content stamp, so the frozen database is run 014's, which

@@ -6,7 +6,7 @@ built at acc2b72, with the post-route script of 36f7915
 (eco/kit_eco_swap.tcl) run once more by hand on it. This run builds the
 kit-update ECO by make alone at commit a6a42ea, records it, and then runs
 ``make signoff`` with the release bars on both levels. It ran in run 014's
-clone (/work/rel3, build/ a link to /var/cache/dpr-rel3), brought forward
+clone and build folder, brought forward
 from 36f7915 to a6a42ea; the commits between change documents and
 runs/signoff.csv only.
 

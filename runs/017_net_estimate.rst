@@ -6,7 +6,7 @@ estimates, saw no slew miss on net13352, while sign-off's extraction of the
 routed net put 9 of its pins over the 320 ps limit; at level dpr the closure
 ECO had already swapped its driver to SLVT for the same reason (run 014).
 This run measures the net under the three kinds of parasitics, on run 014's
-databases in run 016's build folder (/var/cache/dpr-rel3), at commit
+databases in run 016's build folder, at commit
 a6a42ea's flow. No design file changes.
 
 Scripts (scripts/net_rc/, committed with this record):
