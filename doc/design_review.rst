@@ -354,3 +354,74 @@ change, and each now has a bench step that was run on the RTL of commit
      - +test=latency counts from the transfer cycle and reads 8 cycles for
        each of 24 packets.
 
+
+7 Review of the flow for release 1.1
+====================================
+
+Release 1.0 was signed off in a build folder that held earlier stages, and a
+rebuild of its commit from an empty folder showed five faults of the flow
+rather than of the design. Each is listed with its fix and the run that
+shows it; run 018 (runs/018_release_1_1.rst) is the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - No.
+     - Fault
+     - Fix
+     - Run and evidence
+   * - F1
+     - The ECOs' detailed routing, started in a session of its own on a
+       routed database, rerouted nets that no edit had touched and stopped
+       with DRT-1231 on scan pins of untouched flops (runs 009 to 016), so
+       the kit-update ECO routed every net again from its guides.
+     - The non-default rule of the tree's nets is lifted during the ECO
+       route from every net that keeps its wires, and put back after
+       (flow/eco_route.tcl, commit c45d4d5). Both ECOs route through
+       flow/eco_route.sh, whose last retry, a route of every net from its
+       guides, is reported; scripts/route_diff.py counts the nets kept and
+       rerouted.
+     - Run 018's trace on the kit's gcd design: the unedited routed
+       database read 4 M1 spacing markers at a clock net's pins in iteration
+       0 and came back with 5 nets rerouted, 2 of them clock nets; with the
+       rule lifted, 0 markers and 0 nets rerouted; with one net buffered,
+       only that net. The block's figures are in run 018.
+   * - F2
+     - The closure ECO ran repair_design and hold repair without any
+       parasitic estimate, on wire-load models (EST-0027).
+     - flow/eco.tcl estimates parasitics from global routing's guides,
+       which the routed database keeps, before its repairs (commit 2ce2fee).
+     - grt::have_routes reads 1 on a routed database loaded alone, and
+       estimate_parasitics -global_routing runs there (run 018, gcd). Logs
+       of the rebuild: run 018.
+   * - F3
+     - Two builds of one commit gave different databases from the
+       floorplan on: the recirculation strips' member lists were sorted by
+       the handles' addresses (lsort on database handles), which change
+       from run to run.
+     - Instance lists are ordered by name (dpr::sort_insts, commit
+       e8007b8) in the strip lists, the tree's branch heads and the
+       capture-register offsets.
+     - Before the fix, the written DEF first differed at
+       2_2_floorplan_macro (GROUPS section). After it, three builds of the
+       synthesis-to-placement stages, two side by side in different folders
+       and the release run, wrote the same netlist and the same DEF at
+       2_floorplan, 3_3_place_gp and 3_place (HPWL 709,438.7 um each).
+   * - F4
+     - Placement's repair_design made the lockup latch scan_lockup_0_1 a
+       DLLx2 in RVT (runs 009, 010, 014).
+     - flow/place_resize.tcl bars, for that repair only, every latch but
+       DLLx1 in LVT and every clocked cell off LVT (commit 3247975).
+       dont_touch on the latches stopped that repair with RSZ-3006, since a
+       net that a latch loads could then not be buffered.
+     - The placement report counts 0 clocked cells off LVT in all three
+       builds of run 018, and fails on a lockup latch off LVT.
+   * - F5
+     - Level dpr_eco lost hold margin at FF (+0.95 ps against +2.2 ps at
+       dpr) and clock-pin slew margin at TT (58.5 ps against 52.8 ps of 60
+       ps) in release 1.0, where the kit-update ECO rerouted every net,
+       clock nets included.
+     - The kit-update ECO keeps the wires of every net that it does not
+       edit (F1).
+     - Run 018.

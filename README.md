@@ -257,8 +257,10 @@ The project needs these tools on the PATH, as the `chip` machine has them:
 It runs the model tests, `signoff run signoff/dpr.toml --only
 lock,design,bench,coverage,mutants`, the four-state run and its failing case,
 the flow through global placement with its checks armed, `signoff run --early`
-on the placed database, the floorplan check and its failing case, and the
-cell checks and their failing case. It prints `ci: N passed, N failed`.
+on the placed database, the floorplan check and its failing case, the
+cell checks and their failing case, and the failing cases of the ECO
+route's count of kept and rerouted nets (`make route-diff-bad`). It prints
+`ci: N passed, N failed`.
 
 ## Build
 
@@ -267,9 +269,10 @@ cell checks and their failing case. It prints `ci: N passed, N failed`.
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage under `build/flow/`; a stage reruns only when the content of its inputs changes |
 | `make eco` | the closure ECO on the routed database (threshold swaps for setup, hold and slew; slew and hold repair with incremental routing only where a swap cannot mend a miss), as the flow variant `eco`, which sign-off reads, and its timing with the kit update's extraction |
 | `make kit-update` | the kit update's banned list, extraction rules and wire estimates under `build/flow/kit_update/` (eco/kit_update.py) |
-| `make kit-eco`, `make kit-eco-signoff` | the kit-update ECO on the closed database (eco/kit_eco.tcl, variant `kit_eco`: threshold swaps with the routing kept, or placed edits, after which the block is routed again from its guides by eco/kit_eco_route.tcl and swapped again on the new extraction by eco/kit_eco_swap.tcl) and its sign-off at level dpr_eco |
+| `make kit-eco`, `make kit-eco-signoff` | the kit-update ECO on the closed database (eco/kit_eco.tcl, variant `kit_eco`: threshold swaps with the routing kept, or placed edits, whose nets flow/eco_route.sh routes with every other net's wires kept, before swaps on the new extraction by eco/kit_eco_swap.tcl) and its sign-off at level dpr_eco |
 | `make kit-eco-count`, `make kit-eco-checks` | changed and moved instances against the frozen database; the own checks on the ECO's database (cell check with the update's banned list, scan shift, four-state run, count) |
 | `make views-frozen`, `make views-kit-eco` | hand-off views of each delivery under `build/handoff/` (GDS, LEF abstract, netlist, Liberty and SPEF for SS, TT and FF each written in a session of its own, SDC of each mode); built from run 010's and run 012's databases |
+| `make unit-pictures` | placement pictures of both levels with the cells coloured by unit and a legend (scripts/unit_cells.tcl, scripts/unit_picture.py) |
 | `make pin-order` | doc/pin_order.csv from the floorplan database (scripts/pin_order.tcl) |
 | `make signoff` | both levels: the layout to GDS and its closure ECO, the kit-update ECO, the sign-off command at dpr and at dpr_eco side by side, and the project's own checks on each (scripts/signoff_all.sh); `SIGNOFF_ARGS=--record` writes the figures into runs/signoff.csv, `SIGNOFF_ARGS=--release` applies the release bars, `SIGNOFF_JOBS` sets each command's jobs (12) |
 | `make fourstate`, `make scan-shift`, `make check-cells`, `make check-floorplan` | the own checks, each with a `-bad` target that shows it failing |
