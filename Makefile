@@ -291,3 +291,13 @@ power-sources:
 # -----------------------------------------------------------------------------
 
 include eco/kit_eco.mk
+
+# The ten worst setup endpoints at SS of each level, on the final report's
+# extraction of each (the update's rules at dpr_eco), with their path class
+# and make-up (scripts/worst_endpoints.tcl)
+.PHONY: worst-endpoints
+worst-endpoints:
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=scripts/worst_endpoints.tcl RUN_LOG_NAME_STEM=7_8_worst \
+	  DPR_WORST_OUT=$(abspath $(FLOW_WORK))/dpr_worst_endpoints.txt
+	$(KIT_ORFS) run RUN_SCRIPT=scripts/worst_endpoints.tcl RUN_LOG_NAME_STEM=8_8_worst \
+	  DPR_WORST_OUT=$(abspath $(FLOW_WORK))/dpr_eco_worst_endpoints.txt
