@@ -8,6 +8,16 @@ source [file join $::env(DPR_FLOW_DIR) scan.tcl]
 
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The flow scripts' floorplan step ends with repair_timing on the unplaced
+# netlist, which has no parasitics to work on: the resizer falls back to
+# wire-load models (EST-0027). On this block it made no move (run 018's
+# build: 0 removed, resized, inserted or cloned, 0 pin swaps), so it is
+# skipped here, and placement's repairs are the first. The proc is the flow
+# scripts' own (util.tcl), replaced for this session only.
+proc repair_timing_helper { args } {
+  puts "dpr: the floorplan step's repair_timing is skipped, no parasitics before placement"
+}
+
 # -----------------------------------------------------------------------------
 # Scan flops and constraints
 # -----------------------------------------------------------------------------
