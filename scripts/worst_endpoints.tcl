@@ -6,9 +6,9 @@
 # DPR_WORST_OUT=FILE): reads the variant's 6_final.odb, 6_final.sdc and the
 # final report's extraction 6_final.spef. For each endpoint: slack, start and
 # end, class (register to register, input, output, macro), the number of
-# cells on the data path (the launching register included), the path's cell
-# and wire delay, the clock skew of a register-to-register path (capture
-# minus launch clock arrival) and the slowest stage.
+# cell stages from the path's first point on, the path's cell and wire
+# delay, the clock skew of a register-to-register path (capture minus launch
+# clock arrival) and the slowest stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -54,6 +54,9 @@ foreach path_end $ends {
   }
   lappend records [list $slack $start $end $points]
 }
+
+# Ten worst over every path group
+set records [lrange [lsort -real -index 0 $records] 0 9]
 
 set lines [list [format "%-8s %-8s %5s %9s %9s %8s  %-40s %-40s %s" \
   slack_ps class cells cell_ps wire_ps skew_ps startpoint endpoint slowest_stage]]
