@@ -646,12 +646,14 @@ proc dpr::unroute_near_pin { pin_name reach } {
   return $unrouted
 }
 
-# Removes the wires of every signal net: the router then routes the whole
-# block again from the global-route guides that the ECO left
+# Removes the wires of every signal net: the router then routes them again
+# from the global-route guides that the ECO left. Clock nets keep their wires
+# (the tree's timing was closed on them), with their non-default rule lifted
+# for the route as every kept net's (flow/eco_route.tcl).
 proc dpr::unroute_all { } {
   set unrouted 0
   foreach net [[ord::get_db_block] getNets] {
-    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
       continue
     }
     set wire [$net getWire]
@@ -660,6 +662,6 @@ proc dpr::unroute_all { } {
       incr unrouted
     }
   }
-  puts "dpr: $unrouted nets unrouted, guides kept"
+  puts "dpr: $unrouted signal nets unrouted, guides kept; clock nets keep their wires"
   return $unrouted
 }

@@ -9,7 +9,8 @@
 # arguments. Without STEM_edit.odb (the ECO made no placement edit) nothing
 # runs. A try that stops with DRT-1231 adds its pin to STEM_reroute.txt, the
 # third adds "all", so that the fourth routes every signal net from its
-# guides, which is reported; any other stop, or a fourth, fails the stage.
+# guides, clock nets keeping their wires, which is reported; any other stop,
+# or a fourth, fails the stage.
 # After the route, scripts/route_diff.py counts the nets whose wires the try
 # kept and rerouted, into LOG_DIR/STEM_route_diff.txt.
 set -euo pipefail
@@ -26,7 +27,7 @@ for try in 1 2 3 4; do
   if "$@" DPR_ECO_STEM=$stem RUN_LOG_NAME_STEM=${stem}_route_$try; then
     echo "eco_route: routed at try $try"
     if [ "$try" = 4 ]; then
-      echo "eco_route: try 4 routed every signal net again from its guides"
+      echo "eco_route: try 4 routed every signal net again from its guides; clock nets kept their wires"
     fi
     # Nets kept and rerouted, against the wires that the first try started
     # from (the ECO's database, its edited nets unrouted)

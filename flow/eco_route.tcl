@@ -9,10 +9,11 @@
 # globally; every other net keeps its wires and its guides. Before each retry
 # eco_route.sh appends to STEM_reroute.txt the pin on which the router
 # stopped with DRT-1231 (a pin without access point), or the word "all" for
-# the last try; the wires around each listed pin, or every signal wire, are
-# then removed before routing, and the router takes those nets again from
-# their guides. The fourth try is therefore a route of the whole block from
-# its guides, and eco_route.sh reports it as such.
+# the last try; the wires around each listed pin, or every signal net's wires
+# (clock nets keep theirs), are then removed before routing, and the router
+# takes those nets again from their guides. The fourth try is therefore a
+# route of every signal net from its guides, and eco_route.sh reports it as
+# such.
 #
 # Non-default rules. The tree's nets carry the rule CTS_NDR_0 (double
 # spacing). Routed again in a session of its own, a database whose wires had
