@@ -387,6 +387,13 @@ kit_eco::timing_summary [file join $reports 8_kit_eco_swapped.txt] \
 set misses [dict create]
 dict set misses setup [kit_eco::failing_endpoints max slow]
 dict set misses hold [expr { [kit_eco::failing_endpoints min slow] + [kit_eco::failing_endpoints min fast] }]
+# Endpoints under 1 ps of hold at FF on the update's extraction get a hold
+# cell each below, where they keep 100 ps of setup at SS
+lassign [dpr::hold_ends 1.0 100.0] hold_ends hold_short
+dict set misses hold_margin [llength $hold_ends]
+if { [llength $hold_short] } {
+  puts "kit_eco: [llength $hold_short] endpoints under 1 ps of hold have under 100 ps of setup, no hold cell: $hold_short"
+}
 dict set misses slew [sta::max_slew_violation_count]
 set slew_plan [kit_eco::slew_split_plan]
 dict set misses capacitance [sta::max_capacitance_violation_count]
@@ -456,15 +463,17 @@ kit_eco::step "slew and capacitance"
 puts "kit_eco: [kit_eco::split_slew_nets $slew_plan BUFx4f_ASAP7_75t_L] buffers split nets with an extracted slew miss"
 repair_design -slew_margin 10 -cap_margin 10
 
-# Hold is repaired only where the update's extraction shows a miss after the
-# swaps. On placement estimates, run 014's rebuild put 8 hold buffers in for
-# endpoints that the extraction passed, each of them a placed cell and a
-# rerouted net.
-if { [dict get $misses hold] } {
+# Hold cells go only where the update's extraction shows an endpoint under
+# 1 ps after the swaps, one ahead of each such endpoint. On placement
+# estimates, repair_timing put 8 hold buffers in run 014's rebuild and 23 in
+# run 018's build for endpoints that the extraction passed, and in run 018
+# none at the one endpoint that it failed (u_slot_xbar.data_select[665]/D,
+# -0.28 ps at FF after the route).
+if { [llength $hold_ends] } {
   kit_eco::step "hold"
-  repair_timing -hold -hold_margin 5
+  puts "kit_eco: [dpr::insert_hold_cells $hold_ends kit_eco_hold] hold cells ahead of endpoints under 1 ps on the update's extraction"
 } else {
-  puts "kit_eco: no hold miss on the update's extraction, no hold repair"
+  puts "kit_eco: no endpoint under 1 ps of hold on the update's extraction, no hold cell"
 }
 
 # New cells and nets of the repairs carry the ECO's prefix, so that they stay

@@ -81,17 +81,29 @@ set slew_misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_
 set hold_misses [dpr::hold_misses 0.0]
 puts "dpr: $slew_misses slew and capacitance misses, $hold_misses hold misses at FF"
 
-if { $slew_misses || $hold_misses } {
+# Hold margin for the kit update. Its extraction took 1.25 ps of hold at FF
+# from release 1.0 (+2.2 to +0.95 ps) and 0.63 ps in run 018 (+0.35 to -0.28
+# ps on u_slot_xbar.data_select[665]/D, behind an RVT inverter that no swap
+# could slow). So every endpoint under 2 ps at FF on this extraction after
+# the swaps gets one hold cell, where it keeps 100 ps of setup at SS.
+lassign [dpr::hold_ends 2.0 100.0] hold_ends hold_short
+puts "dpr: [llength $hold_ends] endpoints under 2 ps of hold at FF get a hold cell"
+if { [llength $hold_short] } {
+  puts "dpr: [llength $hold_short] endpoints under 2 ps of hold have under 100 ps of setup, no hold cell: $hold_short"
+}
+
+if { $slew_misses || $hold_misses || [llength $hold_ends] } {
   set record [dpr::placement_record]
   remove_fillers
 
-  # The repairs below add cells whose nets the extraction does not hold. They
-  # work on global routing's estimate of every net, from the guides that the
-  # routed database keeps, and never on wire-load models: a rebuild at d136ea4
-  # ran both repairs here without any estimate, and the log read EST-0027
-  # twice. A miss of the extraction that this estimate does not show gets no
-  # cell here; the threshold swaps on the new extraction (flow/eco_swap.tcl)
-  # take it after routing.
+  # repair_design below adds cells whose nets the extraction does not hold.
+  # It works on global routing's estimate of every net, from the guides that
+  # the routed database keeps, and never on wire-load models: a rebuild at
+  # d136ea4 ran it and hold repair here without any estimate, and the log
+  # read EST-0027 twice. A slew miss of the extraction that this estimate
+  # does not show gets no cell here; the threshold swaps on the new
+  # extraction (flow/eco_swap.tcl) take it after routing. The hold cells were
+  # chosen on the extraction above.
   estimate_parasitics -global_routing
   set estimated_slew [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
   set estimated_hold [dpr::hold_misses 0.0]
@@ -105,13 +117,10 @@ if { $slew_misses || $hold_misses } {
     repair_design -slew_margin 10 -cap_margin 10
   }
 
+  # Hold cells go where the extraction showed an endpoint under the margin,
+  # one ahead of each, chosen above before the estimate replaced it
   dpr::eco_step "hold"
-  set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-  unset_dont_use $hold_cells
-  # A margin of 1 ps rather than the flow's 5: each placed cell costs a
-  # rerouted net, and the routed block's own extraction decides
-  repair_timing -hold -hold_margin 1
-  set_dont_use $hold_cells
+  puts "dpr: [dpr::insert_hold_cells $hold_ends dpr_eco_hold] hold cells placed"
 
   global_connect
   dpr::eco_step "legalization"

@@ -587,6 +587,80 @@ proc dpr::slow_reset_input { sync } {
 }
 
 # -----------------------------------------------------------------------------
+# Hold cells where the extraction shows the need
+# -----------------------------------------------------------------------------
+
+# Endpoints under MARGIN ps of hold slack at the fast corner, judged on the
+# parasitics loaded (the routed extraction), as pin names, split into those
+# with at least SETUP_GUARD ps of setup slack at the slow corner and those
+# without. In run 018 the closure ECO left u_slot_xbar.data_select[665]/D at
+# +0.35 ps of hold at FF behind an RVT inverter that no swap could slow; the
+# kit update's extraction then read -0.28 ps, and the kit-update ECO's
+# repair_timing on placement estimates put 23 hold buffers elsewhere and
+# none there.
+proc dpr::hold_ends { margin setup_guard } {
+  set ends {}
+  set guarded {}
+  set short {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    lappend ends [get_full_name $pin]
+  }
+  foreach end $ends {
+    set setup [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $end]] 0]
+    if { $setup ne "" && [get_property $setup slack] < $setup_guard } {
+      lappend short $end
+    } else {
+      lappend guarded $end
+    }
+  }
+  return [list $guarded $short]
+}
+
+# One HB1xp67 ahead of each pin of ENDS, put in by odb as in global routing's
+# delay-cell passes (flow/global_route.tcl): the pin moves to a new net that
+# the cell drives from the old one, and legalization places the cell from
+# the pin's location. Cells and nets are named PREFIX_N.
+proc dpr::insert_hold_cells { ends prefix } {
+  set block [ord::get_db_block]
+  set hold_cell [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+  if { $hold_cell eq "NULL" } {
+    error "dpr: no HB1xp67_ASAP7_75t_R master"
+  }
+  set count 0
+  foreach end $ends {
+    set iterm [sta::sta_to_db_pin [get_pins $end]]
+    set old_net [$iterm getNet]
+    set name "${prefix}_$count"
+    set cell [odb::dbInst_create $block $hold_cell $name]
+    set new_net [odb::dbNet_create $block "${name}_net"]
+    set box [$iterm getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $new_net
+    foreach cell_term [$cell getITerms] {
+      set mterm [$cell_term getMTerm]
+      if { [$mterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { [$mterm getIoType] eq "INPUT" } {
+        $cell_term connect $old_net
+      } else {
+        $cell_term connect $new_net
+      }
+    }
+    puts "dpr: hold cell $name ahead of $end"
+    incr count
+  }
+  return $count
+}
+
+# -----------------------------------------------------------------------------
 # Pins without access point
 # -----------------------------------------------------------------------------
 
