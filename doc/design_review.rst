@@ -386,15 +386,20 @@ shows it; run 018 (runs/018_release_1_1.rst) is the record.
        database read 4 M1 spacing markers at a clock net's pins in iteration
        0 and came back with 5 nets rerouted, 2 of them clock nets; with the
        rule lifted, 0 markers and 0 nets rerouted; with one net buffered,
-       only that net. The block's figures are in run 018.
+       only that net. On the block (run 018) the kit-update ECO's route
+       read no marker on kept wires before its first stop; DRT-1231 still
+       stopped two tries on untouched scan pins, and the third kept every
+       clock net and all but 93 of 82,453 nets.
    * - F2
      - The closure ECO ran repair_design and hold repair without any
        parasitic estimate, on wire-load models (EST-0027).
      - flow/eco.tcl estimates parasitics from global routing's guides,
        which the routed database keeps, before its repairs (commit 2ce2fee).
      - grt::have_routes reads 1 on a routed database loaded alone, and
-       estimate_parasitics -global_routing runs there (run 018, gcd). Logs
-       of the rebuild: run 018.
+       estimate_parasitics -global_routing runs there (run 018, gcd). On
+       run 018's routed block the closure ECO's trial ran its edits on that
+       estimate. The only EST-0027 in run 018's logs was the flow scripts'
+       floorplan repair, which made no move and is skipped since 783104a.
    * - F3
      - Two builds of one commit gave different databases from the
        floorplan on: the recirculation strips' member lists were sorted by
@@ -424,4 +429,8 @@ shows it; run 018 (runs/018_release_1_1.rst) is the record.
        clock nets included.
      - The kit-update ECO keeps the wires of every net that it does not
        edit (F1).
-     - Run 018.
+     - Run 018: clock-pin slew at TT 49.8 ps at dpr and 53.7 ps at
+       dpr_eco with every clock wire kept. Hold at FF did not come back
+       (+0.35 to -0.285 ps on one endpoint that no swap can slow); commit
+       1a8ede6 gives such endpoints hold cells in both ECOs, not yet signed
+       off.

@@ -142,9 +142,14 @@ closure stage of dpr. It takes these steps:
    of step 7, each net with a pin over the slew limit on the update's
    extraction that no driver swap mended gets a BUFx4f at the centre of its
    far loads (since commit acc2b72), since the estimates may not see it.
-9. ``eco/kit_eco_route.tcl`` (since commit 584b154) removes the wires of
-   every signal net, clock nets included, and routes the block again in
-   detail from the stored guides, with the placement as the ECO left it;
+9. ``flow/eco_route.sh`` with ``flow/eco_route.tcl`` (since commit
+   c45d4d5, as the closure ECO) routes the edited nets in detail with every
+   other net's wires and guides kept; the non-default rule of the tree's
+   nets is lifted for the route and put back after. A try that stops with
+   DRT-1231 is followed by one with the wires around the named pin removed;
+   the fourth try reroutes every signal net from its guides, clock nets
+   keeping their wires (commit af0b0c1). ``scripts/route_diff.py`` counts
+   the nets kept and rerouted into ``8_1_route_diff.txt``;
    then it places fill and writes ``6_1_fill.odb``. ORFS extracts it with
    the update's rules, and ``eco/kit_eco_swap.tcl`` (since commit 36f7915)
    takes each net over the slew limit on that extraction to its driver's
@@ -155,16 +160,16 @@ closure stage of dpr. It takes these steps:
 
 Steps 8 and 9 run only with ``DPR_KIT_ECO_ROUTE=1``, which ``make kit-eco``
 sets. ``make kit-eco-trial`` stops before them and writes
-``8_kit_eco_placed.odb``. A detailed route that keeps the untouched nets'
-wires has not ended on this block: run 011 counted 1.5 million violations
-30% into the first iteration, twice (runs/011_kit_eco.rst), and in run 015
-(runs/015_kit_eco_route.rst) 263 M1 and 531 M2 spacing markers on untouched
-wires stayed through two iterations and the router stopped twice with
-DRT-1231 on scan pins of untouched flops. Routed from the guides, the same
-edits of run 015 reached 0 violations at iteration 5 in 54 minutes. The
-cost is that every wire, clock nets included, is new: the clock's worst
-port-register offset moved from 34.9 to 39.7 ps at SS, and 74 more cells
-went to SLVT after the route.
+``8_kit_eco_placed.odb``. Until run 018 a detailed route that kept the
+untouched nets' wires had not ended on this block (runs 011 and 015: M1 and
+M2 spacing markers on untouched wires, DRT-1231 on scan pins of untouched
+flops), and from 584b154 the ECO rerouted every net from the guides, which
+moved the clock's figures (clock-pin slew at TT 52.8 to 58.5 ps in release
+1.0). With the rule lifted, run 018's route read no marker on kept wires;
+DRT-1231 stopped two tries, and the third kept all 2,190 clock nets and all
+but 93 of 82,453 nets (runs/018_release_1_1.rst). Since commit 1a8ede6 the
+ECO's hold cells go one ahead of each endpoint under 1 ps of hold at FF on
+the update's extraction, in place of repair_timing on placement estimates.
 
 4 Changed and moved instances
 =============================

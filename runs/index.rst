@@ -52,4 +52,10 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 016  a6a42ea  release run, dpr       +8.0      0.0       +2.2 (FF)   --        pass        12,853      016_release.rst
 016  a6a42ea  release run, dpr_eco   +5.6      0.0       +0.95 (FF)  --        pass        12,854      016_release.rst
 017  a6a42ea  net13352 estimates     --        --        --          --        --          --          017_net_estimate.rst
+018  b1deffa  placement              +11.3     0.0       --          --        --          11,735      018_release_1_1.rst
+018  b1deffa  global routing         +18.8     0.0       +4.3 (FF)   0         --          12,857      018_release_1_1.rst
+018  059d30e  ECO, sign-off          +5.2      0.0       +0.35 (FF)  --        pass        12,857      018_release_1_1.rst
+018  059d30e  kit ECO, wires kept    +5.8      0.0       -0.3 (FF)   --        0 (router)  12,859      018_release_1_1.rst
+018  059d30e  kit ECO, sign-off      +5.8      0.0       -0.29 (FF)  --        hold fail   12,859      018_release_1_1.rst
+018  1a8ede6  ECO trial, hold cells  --        --        --          --        0 (router)  --          018_release_1_1.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

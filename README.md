@@ -9,7 +9,9 @@ AXI4-Stream packet, one beat per cycle. It also carries a 512-bit
 recirculation bus across the block through two flop stages. The block is
 flat, in ASAP7, at 1.1 GHz, with ten SRAM macros.
 
-![Routed layout of the database rebuilt from an empty build folder, after its closure ECO (run 014)](runs/img/014_final.png)
+![Routed layout of level dpr built from an empty build folder, after its closure ECO (run 018)](runs/img/018_final.png)
+
+![Cells of level dpr coloured by unit, with a legend (run 018, make unit-pictures)](runs/img/018_dpr_units.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour [doc/interface.rst](doc/interface.rst), the plan
@@ -19,22 +21,90 @@ rules [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Targets and results
 
-Release 1.0 is commit a6a42ea: there `make signoff
-SIGNOFF_ARGS=--release` built both levels, ran the sign-off command on each
-with the release bars and the project's own checks, and gave "SIGNOFF PASS
-dpr: 29 passed" and "SIGNOFF PASS dpr_eco: 30 passed", with every own check
-passing (run 016, [runs/016_release.rst](runs/016_release.rst)). Level
-dpr's database is the one that make built from an empty build folder in
-run 014 ([runs/014_release.rst](runs/014_release.rst); layout at 050b3ff,
-closure ECO at b7562ba), kept at a6a42ea by the stages' content stamps;
-level dpr_eco's, the kit-update ECO on it, was built by `make kit-eco` at
-a6a42ea. The release run's record check read every figure of both levels
-equal to runs/signoff.csv (23 of 23 and 25 of 25), so the tables' figures
-from runs 014 and 015 are also those of the release. The tables hold the
-specification's targets against what was measured, each with the run and
-commit that produced it.
+Release 1.1 is not made yet. Run 018 ([runs/018_release_1_1.rst](runs/018_release_1_1.rst))
+fixed the flow faults F1 to F5 of section 7 of
+[doc/design_review.rst](doc/design_review.rst) and built both levels from an
+empty build folder (flow at b1deffa, ECOs at 059d30e) with `make signoff
+SIGNOFF_ARGS=--record`: "SIGNOFF PASS dpr: 28 passed", every own check of
+both levels passing, and "SIGNOFF FAIL" at dpr_eco on one hold endpoint at FF
+(-0.285 ps, listed in signoff/pending). The fix for that miss (commit
+1a8ede6: hold cells where the extraction shows an endpoint under a margin,
+in both ECOs) ran to the ECOs' placement edits on run 018's database but has
+not been routed or signed off, and the release run that the next step
+needs, `make signoff SIGNOFF_ARGS=--release` in a clean checkout with an
+empty build folder, has not been run. The tables below give run 018's
+figures; release 1.0's follow them as history.
 
-### Level dpr
+Release 1.0 is commit a6a42ea (run 016,
+[runs/016_release.rst](runs/016_release.rst)): "SIGNOFF PASS dpr: 29
+passed" and "SIGNOFF PASS dpr_eco: 30 passed", in a build folder that held
+run 014's stages.
+
+### Level dpr (run 018)
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Throughput, latency, bench | at least 563 Gb/s; at most 11 cycles; 12 runs | 563.3 Gb/s, 8 cycles, 16 of 16 bench items pass | run 018 sign-off, 059d30e |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 control | 100% lines (507), 100% branches (220); 30 of 30, 19 of 20 (survivor 109) | run 018 sign-off, 059d30e |
+| Cells after synthesis | about 52,000 | 70,296, 17,774 flops (same netlist in three builds) | run 018, b1deffa |
+| Macros, outline | 10, at least 3,651 um2; 1.5 to 1, 34,000 to 35,100 um2 | 10, 3,651.6 um2; 227.61 x 151.74 um, 34,538 um2 | run 018 sign-off |
+| Utilization at placement entry | 46% | 46.07% | run 018, b1deffa |
+| Placed setup at SS | WNS no worse than -45 ps | +11.3 ps (kit), -17.0 ps (update's capacitance) | run 018, b1deffa |
+| Clock tree | met | 4,174 hold cells | run 018, b1deffa |
+| Global routing | no overflow on M2 to M7 | no overflow; setup +18.8 ps, hold +4.3 ps after its repairs | run 018, b1deffa |
+| Detailed routing | clean | 0 router markers after iteration 4, 0 antenna violations, 59 min at 14 threads | run 018, b1deffa |
+| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops; shift simulation of the final netlist passes | run 018, 059d30e |
+| SLVT share, banned cells, clocked cells | at most 35%; 0; LVT | 5.94% SLVT (4,811 of 81,059); 0 banned; 0 clocked cells off LVT at every stage | run 018, 059d30e |
+| Setup at sign-off, 909 ps | met | +5.2 ps SS, +135.7 ps TT, +187.7 ps FF | run 018 sign-off, 059d30e |
+| Hold at sign-off, function and shift | met at every corner | +18.0 ps SS, +7.9 ps TT, +0.35 ps FF | run 018 sign-off, 059d30e |
+| Slew | at most 320 ps | 291.3 ps worst (SS), 0 pins over | run 018 sign-off, 059d30e |
+| Clock-pin slew at TT | at most 60 ps | 49.8 ps | run 018 sign-off, 059d30e |
+| Port registers against the mean | 45.45 ps | 37.6 ps SS, 25.9 ps TT, 22.3 ps FF | run 018 sign-off, 059d30e |
+| Power, workload at TT | no target | 54.13 mW | run 018 sign-off, 059d30e |
+| Static IR drop | at most 3% per rail | 0.81% VDD, 1.29% VSS (9.04 mV) | run 018 sign-off, 059d30e |
+| Routing, DRC, LVS | clean on M1 to M7 | sign-off drc, lvs and routing pass; the kit has no antenna rules | run 018 sign-off, 059d30e |
+
+The ten worst setup endpoints at SS are register-to-register paths from
+u_stack_fifo.u_head.q[641] to u_beat_asm.u_out (13 to 17 cell stages,
+capture clock 14 to 48 ps early); run 018 lists them.
+
+### Level dpr_eco (run 018)
+
+![Routed layout of the kit-update ECO of run 018, the wires of all but 93 signal nets kept](runs/img/018_kit_eco.png)
+
+![Cells of level dpr_eco coloured by unit (run 018)](runs/img/018_dpr_eco_units.png)
+
+Measured on the kit-update ECO of run 018's level dpr, built by make at
+059d30e. The same targets hold on the updated kit: SLVT flops, latches and
+clock gates and four-input AOI and OAI cells banned, wire capacitance 12% up
+on M2 to M4 and 8% on M5 to M7 in extraction and estimates.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Setup on the frozen database with the update | (before the ECO) | -22.1 ps at SS on 84 endpoints, hold -0.2 ps at FF on 1, 0 banned cells | run 018, 059d30e |
+| ECO edits | no banned instance | 441 threshold swaps to SLVT, 24 added cells (23 hold buffers and 1 slew buffer on placement estimates) | run 018, 059d30e |
+| Wires kept | every net that the ECO does not edit | all 2,190 clock nets; 82,312 of 82,453 nets kept, 93 rerouted (91 by the DRT-1231 retries), 48 routed (the 24 edited nets and nets without wires) | run 018, scripts/route_diff.py |
+| Changed instances | at most 5% | 0.574% (465 of 81,069: 24 added, 441 resized) | run 018 sign-off |
+| Moved instances | at most 2% | 0% | run 018 sign-off |
+| Frozen ports, logic, clock tree, pins, pin order, outline | unchanged | frozen check 6 of 6 | run 018 sign-off |
+| Banned-on-update cells, SLVT share | 0; at most 35% | 0 of 90; 6.48% | run 018, cell check with the update's list |
+| Setup at sign-off, 909 ps | met | +5.8 ps SS, +126.0 ps TT, +180.3 ps FF | run 018 sign-off |
+| Hold at sign-off, function and shift | met at every corner | +17.3 ps SS, +7.2 ps TT, **-0.285 ps FF** (one endpoint, u_slot_xbar.data_select[665]/D; listed in signoff/pending) | run 018 sign-off |
+| Slew | at most 320 ps | 318.6 ps worst (SS, u_recirc.rc_out_data[120]/D), 0 pins over | run 018 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 53.7 ps (49.8 ps at dpr; the clock wires kept, the update's capacitance added) | run 018 sign-off |
+| Port registers against the mean | 45.45 ps | 37.9 ps SS, 26.8 ps TT, 23.1 ps FF | run 018 sign-off |
+| Scan | 24 chains | shift simulation of the ECO's netlist passes | run 018 |
+| Power, workload at TT | no target | 55.11 mW | run 018 sign-off |
+| Static IR drop | at most 3% per rail | 0.82% VDD, 1.32% VSS (9.27 mV) | run 018 sign-off |
+| Routing, DRC, LVS | clean on M1 to M7 | router 0 markers at try 3; sign-off drc, lvs and routing pass | run 018 sign-off |
+| Throughput, latency, bench, coverage, mutants | as dpr | bench 16 of 16, coverage and mutants pass as at dpr | run 018 sign-off |
+
+Its ten worst setup endpoints at SS are the same class as at dpr (stack
+FIFO head to beat-assembler output, +5.8 to +8.5 ps).
+
+## Release 1.0 (history)
+
+### Level dpr (release 1.0)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -68,7 +138,7 @@ Run 010 ([runs/010_clean_signoff.rst](runs/010_clean_signoff.rst), commit
 from, measured setup +9.6 ps SS and hold +2.4 ps FF, slew 308.7 ps, clock-pin
 slew 47.6 ps, port registers 30.5 ps, IR drop 1.29% and 54.06 mW.
 
-### Level dpr_eco (kit update)
+### Level dpr_eco (release 1.0)
 
 Measured on the kit-update ECO of run 014's database (run 015, and again
 in the release run 016 at a6a42ea on the ECO built by make, with the same
@@ -131,73 +201,48 @@ closure ECO; its rebuild came out of routing with no hold miss, its ECO
 needed 17 setup swaps and one slew swap and kept the routing, and it was
 signed off with SIGNOFF PASS. signoff/pending holds no row.
 
-What is open at dpr:
+Run 018 ([runs/018_release_1_1.rst](runs/018_release_1_1.rst)) rebuilt both
+levels from an empty build folder after fixing the flow faults of section 7
+of [doc/design_review.rst](doc/design_review.rst): instance lists ordered by
+name (two builds and the release build wrote the same DEF at every stage
+through global routing), the lockup latches kept LVT through placement's
+repair, the closure ECO's repairs on global routing's estimate, the
+floorplan step's repair on wire-load models skipped, and ECO routes that
+keep the wires of unedited nets. Level dpr passed sign-off. The kit-update
+ECO kept the wires of all 2,190 clock nets and of all but 93 signal nets,
+and missed hold at FF by 0.285 ps on one endpoint.
 
-- The flow does not give the same database on every run with the same
-  inputs and thread counts: run 013's rebuild differed from run 010 from
-  detailed placement on, and run 014's two rebuilds at 050b3ff differed at
-  placement (HPWL 709,416.9 and 709,457.3 um). The first difference has not
-  been traced, so each rebuild is judged by its own sign-off.
-- The placement stage's repair still resizes the lockup latch
-  scan_lockup_0_1 to DLLx2 in RVT; the ECO stage swaps it back to LVT (same
-  footprint). Keeping it out of that repair needs a rebuild from placement.
-- The closure ECO's detailed routing (flow/eco_route.sh), when cells must
-  be added, keeps the untouched wires and has not routed this block to the
-  end (runs 010, 013 and 014: DRT-1231). Run 014's closure ECO needed no
-  placed cell. The kit-update ECO routes from the guides instead since
-  584b154 (run 015); the closure ECO was left as it is, since changing it
-  rebuilds level dpr's database.
-- Mutant 109 survives (30 of 30 and 19 of 20 caught, run 014 sign-off and
-  again in run 016's release run): it holds a carry of the STALLS_OUT
-  counter's top segment, which steps only after 2^32 events (about 3.9 s of
-  core_clk), and no register presets a counter. The sign-off command's bench
-  rules (`signoff help function`, section design) allow no reach inside the
-  design and at most twelve runs, which the bench already has, and an extra
-  bench does not count at a release; so no test of this project reaches that
-  carry.
+What is open:
+
+- dpr_eco hold at FF: -0.285 ps on u_slot_xbar.data_select[665]/D (one RVT
+  inverter from u_slot_xbar.data_lookup[665], capture clock 36.6 ps late),
+  +0.35 ps at dpr. Commit 1a8ede6 gives each endpoint under 2 ps at FF after
+  the closure ECO's swaps, and under 1 ps after the kit-update ECO's, one
+  hold cell chosen on the extraction; on run 018's database that put 11
+  cells in the closure ECO and 3 in the kit-update ECO (that endpoint
+  among them). The closure ECO with those cells was routed on a copy (try
+  2, 55 nets rerouted, every clock net kept); neither ECO has been signed
+  off with it, and the kit-update ECO has not been routed with it.
+- Release 1.1's run, `make signoff SIGNOFF_ARGS=--release` in a clean
+  checkout with an empty build folder, has not been run; with the closure
+  ECO's hold cells the database of level dpr changes from run 018's, so its
+  figures must be recorded before a release run can agree with
+  runs/signoff.csv.
+- DRT-1231 still stops the ECO route on scan pins of flops that no edit
+  touched (u_slot_xbar.data_select[245]/SE in both ECOs' routes of run
+  018, then u_slot_xbar.data_lookup[446]/SI); the retries that remove the
+  wires around the named pin carried the kit-update ECO's route to its end
+  at the third try and the closure ECO's trial route at the second. The cause is not traced, and the smallest case on this
+  block (the unedited database with one net's wires removed) was not run.
+- Detailed routing was run once per database, so whether the router gives
+  the same wires twice is not shown.
+- Mutant 109 survives (30 of 30 and 19 of 20 caught): it holds a carry of
+  the STALLS_OUT counter's top segment, which steps only after 2^32 events
+  (about 3.9 s of core_clk), and no register presets a counter. The
+  sign-off command's bench rules (`signoff help function`, section design)
+  allow no reach inside the design and at most twelve runs, which the bench
+  already has, so no test of this project reaches that carry.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
-
-Level dpr_eco is signed off on run 014's database (runs 015 and 016). There the
-update costs -22.0 ps of setup at SS on 59 endpoints and no hold, and the
-database holds no banned cell. The ECO (eco/kit_eco.tcl,
-[doc/kit_update.rst](doc/kit_update.rst)) swaps 299 logic cells to SLVT;
-net13352 stays 20.8 ps over the slew limit with its driver in SLVT already,
-so since commit acc2b72 a BUFx4f takes its 19 far loads, and a second one
-the far load of another net, and repair_design adds 5 buffers for misses of
-the estimates. A detailed route that keeps the untouched wires has never
-ended on this block (runs 011, 014, 015), so since commit 584b154 the ECO
-removes every signal wire and routes the block again from its guides
-(eco/kit_eco_route.tcl: 57 minutes at 14 threads in run 016, 0
-violations), and since 36f7915 it then swaps on the routed extraction
-(eco/kit_eco_swap.tcl: one slew driver and 78 cells to SLVT). In run 016
-`make kit-eco` at a6a42ea built this ECO by make alone, and its edits, route
-and swaps came out as in run 015.
-
-What is open at dpr_eco:
-
-- Rerouting every wire moves figures that the frozen database had settled:
-  at sign-off the worst port-register offset rose from 34.9 to 36.3 ps at
-  SS (limit 45.45 ps), the clock-pin slew at TT from 52.8 to 58.5 ps
-  (limit 60 ps), one net (net14465) went over the slew limit and back by a
-  driver swap, and hold at FF is +0.95 ps.
-- Why the router, with the untouched wires kept, leaves 263 M1 and 531 M2
-  spacing markers and stops with DRT-1231 on untouched scan pins has not
-  been traced. The closure ECO of level dpr (flow/eco_route.sh) still keeps
-  the wires; its routing path has never been needed since run 010, and
-  changing it rebuilds level dpr's database.
-- The miss starts at dpr. With the driver at LVT, net13352's worst pin
-  reads 323.8 ps on sign-off's extraction, 251.3 ps on the global-routing
-  estimate, just under the 256 ps bar that the 20% slew margin sets there,
-  and 136.7 ps on the placement estimate on which the kit-update ECO's
-  repair_design works (eco/kit_eco.tcl) (run 017, [runs/017_net_estimate.rst](runs/017_net_estimate.rst)).
-  The placement estimate sees a third of the path resistance to that pin
-  (a shorter path and no vias; the routed net has 170 vias, 2.9 kohm at the
-  kit's via values); the global-routing
-  estimate has 14% less path resistance and 15% less wire capacitance than
-  the extraction, 63% of whose wire capacitance is coupling. So the slew
-  margin at global routing does not cover every net; widening it or
-  repairing nets near the bar changes level dpr's stages and needs a
-  rebuild, which has not been run.
 
 The hand-off views (`make views-frozen`, `make views-kit-eco`) were built for
 both deliveries from run 010's and run 012's databases, `make views-frozen`
@@ -209,7 +254,8 @@ own); none is committed. The pin order is committed as
 
 ## Release
 
-Release 1.0 is commit a6a42ea, with run 016
+Release 1.1 has not been made: its release run is open (Status). Release
+1.0 is commit a6a42ea, with run 016
 ([runs/016_release.rst](runs/016_release.rst)). In a clone of the
 repository at that commit, `make signoff SIGNOFF_ARGS=--release
 SIGNOFF_JOBS=7` (03:24 to 04:10 on 2026-12-22) gave:
