@@ -400,7 +400,9 @@ their own (clone at 1a8ede6):
   unrouted, read 677, 34, 8 and 0 markers after iterations 0 to 3 and
   ended in 22 minutes. scripts/route_diff.py: 82,363 nets kept, 55
   rerouted (52 of them by the retry), 22 routed (the edited nets), all
-  2,190 clock nets kept.
+  2,190 clock nets kept. On the final report's extraction of that route
+  (do-6_report and flow/eco_swap.tcl, which swapped nothing) setup read
+  +5.25 ps and hold +2.16 ps, against +5.23 and +0.35 ps without the cells.
 
 Neither ECO has been signed off with these commits, and the kit-update
 ECO has not been routed with them, so the hold miss stays open.

@@ -29,8 +29,9 @@ SIGNOFF_ARGS=--record`: "SIGNOFF PASS dpr: 28 passed", every own check of
 both levels passing, and "SIGNOFF FAIL" at dpr_eco on one hold endpoint at FF
 (-0.285 ps, listed in signoff/pending). The fix for that miss (commit
 1a8ede6: hold cells where the extraction shows an endpoint under a margin,
-in both ECOs) ran to the ECOs' placement edits on run 018's database but has
-not been routed or signed off, and the release run that the next step
+in both ECOs) ran to the ECOs' placement edits on run 018's database, and
+the closure ECO's edits were routed on a copy, but neither is signed off,
+and the release run that the next step
 needs, `make signoff SIGNOFF_ARGS=--release` in a clean checkout with an
 empty build folder, has not been run. The tables below give run 018's
 figures; release 1.0's follow them as history.
@@ -221,7 +222,8 @@ What is open:
   hold cell chosen on the extraction; on run 018's database that put 11
   cells in the closure ECO and 3 in the kit-update ECO (that endpoint
   among them). The closure ECO with those cells was routed on a copy (try
-  2, 55 nets rerouted, every clock net kept); neither ECO has been signed
+  2, 55 nets rerouted, every clock net kept), after which the final
+  report's extraction read hold +2.16 ps and setup +5.25 ps; neither ECO has been signed
   off with it, and the kit-update ECO has not been routed with it.
 - Release 1.1's run, `make signoff SIGNOFF_ARGS=--release` in a clean
   checkout with an empty build folder, has not been run; with the closure
