@@ -665,9 +665,11 @@ proc dpr::insert_hold_cells { ends prefix } {
 # -----------------------------------------------------------------------------
 
 # An ECO's detailed route can stop with DRT-1231 on the pin of a cell that no
-# edit touched: the kept wires of other nets cover every access point that
-# the router finds for it (run 009's ECO stopped three times so on a stack
-# buffer flop's SE pin). Removes the wires of the pin's own net and of every
+# edit touched (run 009's ECO stopped three times so on a stack buffer flop's
+# SE pin). Run 018's stops were traced to kept wires cut at a routing-cell
+# edge on the pin (dpr::unroute_boundary_ends, which now runs before every
+# try); this proc stays as the retry for a stop of another kind. Removes the
+# wires of the pin's own net and of every
 # signal net whose global-route guides on M1 to M3 come within REACH microns
 # of the pin, so that the router takes them all again from their guides.
 # Clock nets keep their wires.
@@ -738,4 +740,104 @@ proc dpr::unroute_all { } {
   }
   puts "dpr: $unrouted signal nets unrouted, guides kept; clock nets keep their wires"
   return $unrouted
+}
+
+# Kept wires that end on a pin at a routing-cell boundary. The router's
+# workers cover blocks of seven global-routing cells, and each pass shifts
+# the blocks; a wire that a pass leaves across a block edge is stored cut at
+# that edge. Where such a cut lies on a pin shape of the net, a later route
+# that keeps the wire (incremental mode) hands the pin to the worker on each
+# side of the edge, and a worker whose box holds none of the pin's access
+# points stops with DRT-1231 ("does not have access point").
+# Run 018's two stops were of this kind: u_slot_xbar.data_select[245]/SE
+# (SDFHx1, M2 pin shape 62.851 to 63.869 um, its net's wire cut at x =
+# 63.840 um, a block edge of the first pass, the access points all west of
+# it) and u_slot_xbar.data_lookup[446]/SI (M2 pin to 80.942 um, wire cut at
+# 80.940 um, a block edge of the third pass, where the route stopped). Removes
+# the wires of every signal net with such an end, so that the router takes
+# those nets again from their guides; clock nets keep their wires. Returns the
+# count of nets unrouted, and lists each net with its pin and point.
+proc dpr::unroute_boundary_ends { } {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set edge_x [dict create]
+  set edge_y [dict create]
+  foreach x [$grid getGridX] {
+    dict set edge_x $x 1
+  }
+  foreach y [$grid getGridY] {
+    dict set edge_y $y 1
+  }
+  set path_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+    $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+  set point_ops [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    # Points of the net's paths that lie on a cell edge, with their layer
+    set ends {}
+    $decoder begin $wire
+    set layer ""
+    set op [$decoder next]
+    while { $op != $odb::dbWireDecoder_END_DECODE } {
+      if { $op in $path_ops } {
+        set layer [[$decoder getLayer] getName]
+      } elseif { $op in $point_ops } {
+        lassign [$decoder getPoint] x y
+        if { [dict exists $edge_x $x] || [dict exists $edge_y $y] } {
+          lappend ends [list $layer $x $y]
+        }
+      }
+      set op [$decoder next]
+    }
+    if { $ends eq {} } {
+      continue
+    }
+    set hit ""
+    foreach iterm [$net getITerms] {
+      foreach pair [$iterm getGeometries] {
+        lassign $pair shape_layer rect
+        if { [$shape_layer getType] ne "ROUTING" } {
+          continue
+        }
+        set xl [$rect xMin]
+        set yl [$rect yMin]
+        set xh [$rect xMax]
+        set yh [$rect yMax]
+        foreach end $ends {
+          lassign $end layer x y
+          # The point lies on the pin shape and on an edge, so that the
+          # workers on both sides of the edge hold it
+          if { $layer eq [$shape_layer getName] && $x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh } {
+            set hit [list [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+              $layer [dpr::um $x] [dpr::um $y]]
+            break
+          }
+        }
+        if { $hit ne "" } {
+          break
+        }
+      }
+      if { $hit ne "" } {
+        break
+      }
+    }
+    if { $hit ne "" } {
+      lappend found [list $net $hit]
+    }
+  }
+  foreach entry $found {
+    lassign $entry net hit
+    puts "dpr: wire end on a pin at a cell edge: [join $hit { }]"
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "dpr: [llength $found] signal nets with a wire end on a pin at a routing-cell edge unrouted, guides kept"
+  return [llength $found]
 }

@@ -6,7 +6,10 @@
 # flow/eco_route.sh runs this script up to four times on STEM_edit.odb, where
 # DPR_ECO_STEM is 7_1 for the closure ECO and 8_1 for the kit-update ECO. The
 # ECO has removed the wires of the nets that it edited and routed them
-# globally; every other net keeps its wires and its guides. Before each retry
+# globally; every other net keeps its wires and its guides, but for the nets
+# whose kept wire ends on one of their pins at a routing-cell edge, which
+# each try takes again from their guides (dpr::unroute_boundary_ends, the
+# cause of run 018's DRT-1231 stops). Before each retry
 # eco_route.sh appends to STEM_reroute.txt the pin on which the router
 # stopped with DRT-1231 (a pin without access point), or the word "all" for
 # the last try; the wires around each listed pin, or every signal net's wires
@@ -34,6 +37,11 @@ source [file join $::env(DPR_FLOW_DIR) lib dpr.tcl]
 source [file join $::env(DPR_FLOW_DIR) eco_lib.tcl]
 set stem $::env(DPR_ECO_STEM)
 load_design ${stem}_edit.odb ${stem}_edit.sdc
+
+# Kept wires that end on a pin at a routing-cell edge stop the router with
+# DRT-1231 (dpr::unroute_boundary_ends); those nets are taken again from
+# their guides in every try
+dpr::unroute_boundary_ends
 
 set reroute [file join $::env(RESULTS_DIR) ${stem}_reroute.txt]
 if { [file exists $reroute] } {
