@@ -103,7 +103,7 @@ place: ci-flow
 	    DPR_IMAGE_ODB=3_place.odb DPR_IMAGE_PNG=$(FLOW_WORK)/place.png)
 
 cts: place
-	$(call run_stage,cts,flow/clock_pre.tcl flow/clock_post.tcl flow/clock_latency.tcl,Routing and finishing,place,$(RESULTS)/4_cts.odb, \
+	$(call run_stage,cts,flow/clock_pre.tcl flow/clock_post.tcl flow/clock_latency.tcl flow/eco_lib.tcl,Routing and finishing,place,$(RESULTS)/4_cts.odb, \
 	  $(ORFS) do-cts)
 
 # Global routing is a stage of its own, so that congestion and timing can be
