@@ -361,7 +361,8 @@ change, and each now has a bench step that was run on the RTL of commit
 Release 1.0 was signed off in a build folder that held earlier stages, and a
 rebuild of its commit from an empty folder showed five faults of the flow
 rather than of the design. Each is listed with its fix and the run that
-shows it; run 018 (runs/018_release_1_1.rst) is the record.
+shows it; run 018 (runs/018_release_1_1.rst) and run 019
+(runs/019_release_1_1_record.rst) are the records.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +382,10 @@ shows it; run 018 (runs/018_release_1_1.rst) is the record.
        (flow/eco_route.tcl, commit c45d4d5). Both ECOs route through
        flow/eco_route.sh, whose last retry, a route of every net from its
        guides, is reported; scripts/route_diff.py counts the nets kept and
-       rerouted.
+       rerouted. The cause of DRT-1231 (run 019): kept wires stored cut at
+       a worker edge on a pin of their net; the nets with such an end are
+       taken from their guides before every try (dpr::unroute_boundary_ends,
+       commit 18e9dfa).
      - Run 018's trace on the kit's gcd design: the unedited routed
        database read 4 M1 spacing markers at a clock net's pins in iteration
        0 and came back with 5 nets rerouted, 2 of them clock nets; with the
@@ -389,7 +393,14 @@ shows it; run 018 (runs/018_release_1_1.rst) is the record.
        only that net. On the block (run 018) the kit-update ECO's route
        read no marker on kept wires before its first stop; DRT-1231 still
        stopped two tries on untouched scan pins, and the third kept every
-       clock net and all but 93 of 82,453 nets.
+       clock net and all but 93 of 82,453 nets. Run 019 traced both stops
+       to wire ends at 63.840 and 80.940 um, edges of the router's passes
+       0 and 2, on M2 pin shapes of SDFHx1 flops; 111 nets of run 018's
+       database have such an end. With 18e9dfa, run 019's closure ECO
+       routed at try 1 in 15 minutes, no DRT-1231, kept 82,301 nets and
+       2,189 of 2,190 clock nets (6 kept nets rerouted by the router, one
+       clock net among them); its kit-update ECO needed no placement edit
+       and kept every wire (sign-off's frozen check: 0 nets rerouted).
    * - F2
      - The closure ECO ran repair_design and hold repair without any
        parasitic estimate, on wire-load models (EST-0027).
@@ -413,6 +424,9 @@ shows it; run 018 (runs/018_release_1_1.rst) is the record.
        synthesis-to-placement stages, two side by side in different folders
        and the release run, wrote the same netlist and the same DEF at
        2_floorplan, 3_3_place_gp and 3_place (HPWL 709,438.7 um each).
+       Run 019, a fourth build, wrote the same DEF as run 018 at every
+       stage through 4_cts, 5_1_grt, 5_2_route and 5_route, so detailed
+       routing at 14 threads repeated too.
    * - F4
      - Placement's repair_design made the lockup latch scan_lockup_0_1 a
        DLLx2 in RVT (runs 009, 010, 014).
@@ -432,5 +446,6 @@ shows it; run 018 (runs/018_release_1_1.rst) is the record.
      - Run 018: clock-pin slew at TT 49.8 ps at dpr and 53.7 ps at
        dpr_eco with every clock wire kept. Hold at FF did not come back
        (+0.35 to -0.285 ps on one endpoint that no swap can slow); commit
-       1a8ede6 gives such endpoints hold cells in both ECOs, not yet signed
-       off.
+       1a8ede6 gives such endpoints hold cells in both ECOs. Run 019, with
+       11 hold cells from the closure ECO: hold at FF +2.16 ps at dpr and
+       +2.17 ps at dpr_eco, clock-pin slew at TT 49.8 and 53.7 ps.

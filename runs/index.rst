@@ -58,4 +58,7 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 018  059d30e  kit ECO, wires kept    +5.8      0.0       -0.3 (FF)   --        0 (router)  12,859      018_release_1_1.rst
 018  059d30e  kit ECO, sign-off      +5.8      0.0       -0.29 (FF)  --        hold fail   12,859      018_release_1_1.rst
 018  1a8ede6  ECO trial, hold cells  --        --        --          --        0 (router)  --          018_release_1_1.rst
+019  db68fcb  detailed routing, GDS  -12.5     --        --          0         0 (router)  12,857      019_release_1_1_record.rst
+019  18e9dfa  ECO, sign-off          +5.3      0.0       +2.16 (FF)  --        pass        12,858      019_release_1_1_record.rst
+019  18e9dfa  kit ECO, sign-off      +5.1      0.0       +2.17 (FF)  --        pass        12,858      019_release_1_1_record.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

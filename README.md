@@ -9,9 +9,9 @@ AXI4-Stream packet, one beat per cycle. It also carries a 512-bit
 recirculation bus across the block through two flop stages. The block is
 flat, in ASAP7, at 1.1 GHz, with ten SRAM macros.
 
-![Routed layout of level dpr built from an empty build folder, after its closure ECO (run 018)](runs/img/018_final.png)
+![Routed layout of level dpr built from an empty build folder, after its closure ECO (run 019)](runs/img/019_final.png)
 
-![Cells of level dpr coloured by unit, with a legend (run 018, make unit-pictures)](runs/img/018_dpr_units.png)
+![Cells of level dpr coloured by unit, with a legend (run 019, make unit-pictures)](runs/img/019_dpr_units.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour [doc/interface.rst](doc/interface.rst), the plan
@@ -21,87 +21,84 @@ rules [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Targets and results
 
-Release 1.1 is not made yet. Run 018 ([runs/018_release_1_1.rst](runs/018_release_1_1.rst))
-fixed the flow faults F1 to F5 of section 7 of
-[doc/design_review.rst](doc/design_review.rst) and built both levels from an
-empty build folder (flow at b1deffa, ECOs at 059d30e) with `make signoff
-SIGNOFF_ARGS=--record`: "SIGNOFF PASS dpr: 28 passed", every own check of
-both levels passing, and "SIGNOFF FAIL" at dpr_eco on one hold endpoint at FF
-(-0.285 ps, listed in signoff/pending). The fix for that miss (commit
-1a8ede6: hold cells where the extraction shows an endpoint under a margin,
-in both ECOs) ran to the ECOs' placement edits on run 018's database, and
-the closure ECO's edits were routed on a copy, but neither is signed off,
-and the release run that the next step
-needs, `make signoff SIGNOFF_ARGS=--release` in a clean checkout with an
-empty build folder, has not been run. The tables below give run 018's
-figures; release 1.0's follow them as history.
+Release 1.1 is not made yet; its release run (run 020: `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of 356a55e with an empty build
+folder) was started on 2026-12-22 at 23:56. Run 019
+([runs/019_release_1_1_record.rst](runs/019_release_1_1_record.rst)) built
+both levels from an empty build folder (flow as run 018, ECOs at 18e9dfa)
+with `make signoff SIGNOFF_ARGS=--record`: "SIGNOFF PASS dpr: 28 passed",
+every own check of both levels passing, and at dpr_eco every check passing
+but the stale pending row of run 018's hold miss, which commit 356a55e
+removes; signed off again without that row, "SIGNOFF PASS dpr_eco: 29
+passed". runs/signoff.csv holds run 019's figures. The tables below give
+run 019's figures; release 1.0's follow them as history.
 
 Release 1.0 is commit a6a42ea (run 016,
 [runs/016_release.rst](runs/016_release.rst)): "SIGNOFF PASS dpr: 29
 passed" and "SIGNOFF PASS dpr_eco: 30 passed", in a build folder that held
 run 014's stages.
 
-### Level dpr (run 018)
+### Level dpr (run 019)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, latency, bench | at least 563 Gb/s; at most 11 cycles; 12 runs | 563.3 Gb/s, 8 cycles, 16 of 16 bench items pass | run 018 sign-off, 059d30e |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 control | 100% lines (507), 100% branches (220); 30 of 30, 19 of 20 (survivor 109) | run 018 sign-off, 059d30e |
-| Cells after synthesis | about 52,000 | 70,296, 17,774 flops (same netlist in three builds) | run 018, b1deffa |
-| Macros, outline | 10, at least 3,651 um2; 1.5 to 1, 34,000 to 35,100 um2 | 10, 3,651.6 um2; 227.61 x 151.74 um, 34,538 um2 | run 018 sign-off |
-| Utilization at placement entry | 46% | 46.07% | run 018, b1deffa |
-| Placed setup at SS | WNS no worse than -45 ps | +11.3 ps (kit), -17.0 ps (update's capacitance) | run 018, b1deffa |
-| Clock tree | met | 4,174 hold cells | run 018, b1deffa |
-| Global routing | no overflow on M2 to M7 | no overflow; setup +18.8 ps, hold +4.3 ps after its repairs | run 018, b1deffa |
-| Detailed routing | clean | 0 router markers after iteration 4, 0 antenna violations, 59 min at 14 threads | run 018, b1deffa |
-| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops; shift simulation of the final netlist passes | run 018, 059d30e |
-| SLVT share, banned cells, clocked cells | at most 35%; 0; LVT | 5.94% SLVT (4,811 of 81,059); 0 banned; 0 clocked cells off LVT at every stage | run 018, 059d30e |
-| Setup at sign-off, 909 ps | met | +5.2 ps SS, +135.7 ps TT, +187.7 ps FF | run 018 sign-off, 059d30e |
-| Hold at sign-off, function and shift | met at every corner | +18.0 ps SS, +7.9 ps TT, +0.35 ps FF | run 018 sign-off, 059d30e |
-| Slew | at most 320 ps | 291.3 ps worst (SS), 0 pins over | run 018 sign-off, 059d30e |
-| Clock-pin slew at TT | at most 60 ps | 49.8 ps | run 018 sign-off, 059d30e |
-| Port registers against the mean | 45.45 ps | 37.6 ps SS, 25.9 ps TT, 22.3 ps FF | run 018 sign-off, 059d30e |
-| Power, workload at TT | no target | 54.13 mW | run 018 sign-off, 059d30e |
-| Static IR drop | at most 3% per rail | 0.81% VDD, 1.29% VSS (9.04 mV) | run 018 sign-off, 059d30e |
-| Routing, DRC, LVS | clean on M1 to M7 | sign-off drc, lvs and routing pass; the kit has no antenna rules | run 018 sign-off, 059d30e |
+| Throughput, latency, bench | at least 563 Gb/s; at most 11 cycles; 12 runs | 563.3 Gb/s, 8 cycles, 16 of 16 bench items pass | run 019 sign-off |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 control | 100% lines (507), 100% branches (220); 30 of 30, 19 of 20 (survivor 109) | run 019 sign-off |
+| Cells after synthesis | about 52,000 | 70,296, 17,774 flops (same netlist in four builds) | run 019, db68fcb |
+| Macros, outline | 10, at least 3,651 um2; 1.5 to 1, 34,000 to 35,100 um2 | 10, 3,651.6 um2; 227.61 x 151.74 um, 34,538 um2 | run 019 sign-off |
+| Utilization at placement entry | 46% | 46.07% | run 018 and 019 (same DEF) |
+| Placed setup at SS | WNS no worse than -45 ps | +11.3 ps (kit), -17.0 ps (update's capacitance) | run 018 and 019 (same DEF) |
+| Clock tree | met | 4,174 hold cells | run 018 and 019 (same DEF) |
+| Global routing | no overflow on M2 to M7 | no overflow; setup +18.8 ps, hold +4.3 ps after its repairs | run 018 and 019 (same DEF) |
+| Detailed routing | clean | 0 router markers after iteration 4, 0 antenna violations, 57 min at 14 threads; the same DEF as run 018 | run 019, db68fcb |
+| Closure ECO | no miss left | 29 SLVT swaps, 11 hold cells; routed at try 1, 82,301 nets and 2,189 of 2,190 clock nets kept | run 019, 18e9dfa |
+| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops; shift simulation of the final netlist passes | run 019 |
+| SLVT share, banned cells, clocked cells | at most 35%; 0; LVT | 5.93% SLVT (4,811 of 81,070); 0 banned; 0 clocked cells off LVT at every stage | run 019, cell check |
+| Setup at sign-off, 909 ps | met | +5.3 ps SS, +135.4 ps TT, +187.7 ps FF | run 019 sign-off |
+| Hold at sign-off, function and shift | met at every corner | +19.0 ps SS, +9.8 ps TT, +2.16 ps FF | run 019 sign-off |
+| Slew | at most 320 ps | 291.3 ps worst (SS), 0 pins over | run 019 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 49.8 ps | run 019 sign-off |
+| Port registers against the mean | 45.45 ps | 37.7 ps SS, 25.9 ps TT, 22.3 ps FF | run 019 sign-off |
+| Power, workload at TT | no target | 54.13 mW | run 019 sign-off |
+| Static IR drop | at most 3% per rail | 0.81% VDD, 1.29% VSS (9.04 mV) | run 019 sign-off |
+| Routing, DRC, LVS | clean on M1 to M7 | sign-off drc, lvs and routing pass; the kit has no antenna rules | run 019 sign-off |
 
 The ten worst setup endpoints at SS are register-to-register paths from
 u_stack_fifo.u_head.q[641] to u_beat_asm.u_out (13 to 17 cell stages,
-capture clock 14 to 48 ps early); run 018 lists them.
+capture clock 14 to 48 ps early); run 019 lists them.
 
-### Level dpr_eco (run 018)
+### Level dpr_eco (run 019)
 
-![Routed layout of the kit-update ECO of run 018, the wires of all but 93 signal nets kept](runs/img/018_kit_eco.png)
+The kit-update ECO of run 019 added and moved no cell, so its layout and
+its unit picture are those of level dpr above.
 
-![Cells of level dpr_eco coloured by unit (run 018)](runs/img/018_dpr_eco_units.png)
-
-Measured on the kit-update ECO of run 018's level dpr, built by make at
-059d30e. The same targets hold on the updated kit: SLVT flops, latches and
+Measured on the kit-update ECO of run 019's level dpr, built by make at
+18e9dfa. The same targets hold on the updated kit: SLVT flops, latches and
 clock gates and four-input AOI and OAI cells banned, wire capacitance 12% up
 on M2 to M4 and 8% on M5 to M7 in extraction and estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup on the frozen database with the update | (before the ECO) | -22.1 ps at SS on 84 endpoints, hold -0.2 ps at FF on 1, 0 banned cells | run 018, 059d30e |
-| ECO edits | no banned instance | 441 threshold swaps to SLVT, 24 added cells (23 hold buffers and 1 slew buffer on placement estimates) | run 018, 059d30e |
-| Wires kept | every net that the ECO does not edit | all 2,190 clock nets; 82,312 of 82,453 nets kept, 93 rerouted (91 by the DRT-1231 retries), 48 routed (the 24 edited nets and nets without wires) | run 018, scripts/route_diff.py |
-| Changed instances | at most 5% | 0.574% (465 of 81,069: 24 added, 441 resized) | run 018 sign-off |
-| Moved instances | at most 2% | 0% | run 018 sign-off |
-| Frozen ports, logic, clock tree, pins, pin order, outline | unchanged | frozen check 6 of 6 | run 018 sign-off |
-| Banned-on-update cells, SLVT share | 0; at most 35% | 0 of 90; 6.48% | run 018, cell check with the update's list |
-| Setup at sign-off, 909 ps | met | +5.8 ps SS, +126.0 ps TT, +180.3 ps FF | run 018 sign-off |
-| Hold at sign-off, function and shift | met at every corner | +17.3 ps SS, +7.2 ps TT, **-0.285 ps FF** (one endpoint, u_slot_xbar.data_select[665]/D; listed in signoff/pending) | run 018 sign-off |
-| Slew | at most 320 ps | 318.6 ps worst (SS, u_recirc.rc_out_data[120]/D), 0 pins over | run 018 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 53.7 ps (49.8 ps at dpr; the clock wires kept, the update's capacitance added) | run 018 sign-off |
-| Port registers against the mean | 45.45 ps | 37.9 ps SS, 26.8 ps TT, 23.1 ps FF | run 018 sign-off |
-| Scan | 24 chains | shift simulation of the ECO's netlist passes | run 018 |
-| Power, workload at TT | no target | 55.11 mW | run 018 sign-off |
-| Static IR drop | at most 3% per rail | 0.82% VDD, 1.32% VSS (9.27 mV) | run 018 sign-off |
-| Routing, DRC, LVS | clean on M1 to M7 | router 0 markers at try 3; sign-off drc, lvs and routing pass | run 018 sign-off |
-| Throughput, latency, bench, coverage, mutants | as dpr | bench 16 of 16, coverage and mutants pass as at dpr | run 018 sign-off |
+| Setup on the frozen database with the update | (before the ECO) | -22.0 ps at SS on 83 endpoints, no hold miss, 0 banned cells | run 019 |
+| ECO edits | no banned instance | 440 threshold swaps to SLVT; no endpoint under 1 ps of hold after them, so no added cell and no route | run 019 |
+| Wires kept | every net that the ECO does not edit | every net: no route; sign-off's frozen check counts 0 nets rerouted | run 019 sign-off |
+| Changed instances | at most 5% | 0.543% (440 of 81,080, all resized) | run 019 sign-off, eco/count_changes.tcl |
+| Moved instances | at most 2% | 0% | run 019 sign-off |
+| Frozen ports, logic, clock tree, pins, pin order, outline | unchanged | frozen check 6 of 6 | run 019 sign-off |
+| Banned-on-update cells, SLVT share | 0; at most 35% | 0 of 90; 6.48% | run 019, cell check with the update's list |
+| Setup at sign-off, 909 ps | met | +5.1 ps SS, +126.0 ps TT, +180.5 ps FF | run 019 sign-off |
+| Hold at sign-off, function and shift | met at every corner | +19.0 ps SS, +9.6 ps TT, +2.17 ps FF | run 019 sign-off |
+| Slew | at most 320 ps | 318.6 ps worst (SS, u_recirc.rc_out_data[120]/D), 0 pins over | run 019 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 53.7 ps (49.8 ps at dpr; the clock wires kept, the update's capacitance added) | run 019 sign-off |
+| Port registers against the mean | 45.45 ps | 37.9 ps SS, 26.8 ps TT, 23.1 ps FF | run 019 sign-off |
+| Scan | 24 chains | shift simulation of the ECO's netlist passes | run 019 |
+| Power, workload at TT | no target | 55.11 mW | run 019 sign-off |
+| Static IR drop | at most 3% per rail | 0.82% VDD, 1.32% VSS (9.27 mV) | run 019 sign-off |
+| Routing, DRC, LVS | clean on M1 to M7 | sign-off drc, lvs and routing pass | run 019 sign-off |
+| Throughput, latency, bench, coverage, mutants | as dpr | bench 16 of 16, coverage and mutants pass as at dpr | run 019 sign-off |
 
 Its ten worst setup endpoints at SS are the same class as at dpr (stack
-FIFO head to beat-assembler output, +5.8 to +8.5 ps).
+FIFO head to beat-assembler output, +5.1 to +8.1 ps).
 
 ## Release 1.0 (history)
 
@@ -205,39 +202,31 @@ signed off with SIGNOFF PASS. signoff/pending holds no row.
 Run 018 ([runs/018_release_1_1.rst](runs/018_release_1_1.rst)) rebuilt both
 levels from an empty build folder after fixing the flow faults of section 7
 of [doc/design_review.rst](doc/design_review.rst): instance lists ordered by
-name (two builds and the release build wrote the same DEF at every stage
-through global routing), the lockup latches kept LVT through placement's
-repair, the closure ECO's repairs on global routing's estimate, the
-floorplan step's repair on wire-load models skipped, and ECO routes that
-keep the wires of unedited nets. Level dpr passed sign-off. The kit-update
-ECO kept the wires of all 2,190 clock nets and of all but 93 signal nets,
-and missed hold at FF by 0.285 ps on one endpoint.
+name, the lockup latches kept LVT through placement's repair, the closure
+ECO's repairs on global routing's estimate, the floorplan step's repair on
+wire-load models skipped, and ECO routes that keep the wires of unedited
+nets. Level dpr passed sign-off; the kit-update ECO missed hold at FF by
+0.285 ps on one endpoint. Run 019
+([runs/019_release_1_1_record.rst](runs/019_release_1_1_record.rst)) traced
+the ECO route's DRT-1231 stops to kept wires stored cut at a router worker's
+edge on a pin of their net (fixed in 18e9dfa), and built both levels again
+from an empty build folder with the closure ECO's hold cells (1a8ede6): the
+same DEF as run 018 at every stage through detailed routing, the closure
+ECO routed at its first try, the kit-update ECO needed no placement edit,
+and hold at FF is +2.16 ps at dpr and +2.17 ps at dpr_eco.
 
 What is open:
 
-- dpr_eco hold at FF: -0.285 ps on u_slot_xbar.data_select[665]/D (one RVT
-  inverter from u_slot_xbar.data_lookup[665], capture clock 36.6 ps late),
-  +0.35 ps at dpr. Commit 1a8ede6 gives each endpoint under 2 ps at FF after
-  the closure ECO's swaps, and under 1 ps after the kit-update ECO's, one
-  hold cell chosen on the extraction; on run 018's database that put 11
-  cells in the closure ECO and 3 in the kit-update ECO (that endpoint
-  among them). The closure ECO with those cells was routed on a copy (try
-  2, 55 nets rerouted, every clock net kept), after which the final
-  report's extraction read hold +2.16 ps and setup +5.25 ps; neither ECO has been signed
-  off with it, and the kit-update ECO has not been routed with it.
-- Release 1.1's run, `make signoff SIGNOFF_ARGS=--release` in a clean
-  checkout with an empty build folder, has not been run; with the closure
-  ECO's hold cells the database of level dpr changes from run 018's, so its
-  figures must be recorded before a release run can agree with
-  runs/signoff.csv.
-- DRT-1231 still stops the ECO route on scan pins of flops that no edit
-  touched (u_slot_xbar.data_select[245]/SE in both ECOs' routes of run
-  018, then u_slot_xbar.data_lookup[446]/SI); the retries that remove the
-  wires around the named pin carried the kit-update ECO's route to its end
-  at the third try and the closure ECO's trial route at the second. The cause is not traced, and the smallest case on this
-  block (the unedited database with one net's wires removed) was not run.
-- Detailed routing was run once per database, so whether the router gives
-  the same wires twice is not shown.
+- Release 1.1's run (run 020), started at 23:56 on 2026-12-22 in a clean
+  checkout of 356a55e with an empty build folder.
+- The closure ECO's router rerouted 6 nets that kept their wires at the
+  start of its route, one clock net among them
+  (clknet_leaf_29_core_clk_capture_recirculation); not traced.
+- The trace of DRT-1231 rests on the preferred access point of each pin:
+  this OpenROAD returns no full list of a pin's access points per instance
+  class to Tcl or Python.
+- The kit-update ECO chooses a slew buffer, when one is needed, on
+  placement estimates (none was needed in run 019).
 - Mutant 109 survives (30 of 30 and 19 of 20 caught): it holds a carry of
   the STALLS_OUT counter's top segment, which steps only after 2^32 events
   (about 3.9 s of core_clk), and no register presets a counter. The
