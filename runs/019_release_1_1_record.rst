@@ -205,6 +205,20 @@ register to register, +5.3 to +12.1 ps, 13 to 17 cell stages of 542 to 587
 ps, 116 to 166 ps of wire, and the capture clock 14 to 48 ps ahead of the
 launch clock.
 
+.. code-block:: text
+
+   slack_ps class    cells   cell_ps   wire_ps  skew_ps  endpoint
+       +5.3 reg-reg     17     568.3     152.7    -31.4  u_beat_asm.u_out.q[313]/D
+       +6.1 reg-reg     14     566.9     131.1    -45.3  u_beat_asm.u_out.q[356]/D
+       +6.3 reg-reg     14     562.9     131.9    -47.2  u_beat_asm.u_out.q[361]/D
+       +6.6 reg-reg     16     553.4     141.5    -47.3  u_beat_asm.u_out.q[336]/D
+       +8.7 reg-reg     15     541.7     151.6    -47.3  u_beat_asm.u_out.q[352]/D
+       +9.9 reg-reg     17     549.2     165.6    -32.5  u_beat_asm.u_out.q[310]/D
+      +10.0 reg-reg     14     587.3     147.9    -13.9  u_beat_asm.u_out.q[6]/D
+      +10.4 reg-reg     14     579.4     131.1    -36.8  u_beat_asm.u_out.q[203]/D
+      +11.0 reg-reg     15     574.4     116.4    -47.5  u_beat_asm.u_out.q[340]/D
+      +12.1 reg-reg     13     568.9     121.3    -46.4  u_beat_asm.u_out.q[359]/D
+
 Kit-update ECO
 --------------
 
@@ -218,6 +232,20 @@ frozen database is kept. Changed instances 440 of 81,080 frozen instances
 moved and 0 nets rerouted. The ten worst SS setup endpoints at dpr_eco are
 again from u_stack_fifo.u_head.q[641] to u_beat_asm.u_out (+5.1 to +8.1
 ps).
+
+.. code-block:: text
+
+   slack_ps class    cells   cell_ps   wire_ps  skew_ps  endpoint
+       +5.1 reg-reg     15     518.8     175.5    -48.4  u_beat_asm.u_out.q[352]/D
+       +5.8 reg-reg     16     563.7     130.2    -47.5  u_beat_asm.u_out.q[359]/D
+       +6.2 reg-reg     13     555.5     137.7    -47.7  u_beat_asm.u_out.q[370]/D
+       +6.2 reg-reg     12     555.3     136.9    -48.3  u_beat_asm.u_out.q[338]/D
+       +6.5 reg-reg     15     568.4     171.7    -11.7  u_beat_asm.u_out.q[27]/D
+       +6.5 reg-reg     15     530.3     162.1    -48.4  u_beat_asm.u_out.q[336]/D
+       +6.8 reg-reg     16     555.8     137.0    -48.1  u_beat_asm.u_out.q[364]/D
+       +6.8 reg-reg     15     578.8     158.6    -14.0  u_beat_asm.u_out.q[61]/D
+       +7.1 reg-reg     15     554.6     137.7    -47.7  u_beat_asm.u_out.q[366]/D
+       +8.1 reg-reg     15     572.4     165.9    -11.8  u_beat_asm.u_out.q[29]/D
 
 Sign-off of dpr_eco
 -------------------
