@@ -168,10 +168,17 @@ against the wires at the try's start:
 
 The 133 are the 22 nets of the hold cells and the 111 unrouted before the
 route. The router rerouted 6 nets that kept their wires at the start,
-among them one clock net, clknet_leaf_29_core_clk_capture_recirculation,
-and rc_in_data[202] and [207]; why the router took these up was not
-traced (its marker reports by iteration are in the stage's reports). On
-the final report's extraction setup read +5.25 ps and hold +2.16 ps.
+among them one clock net, clknet_leaf_29_core_clk_capture_recirculation.
+The marker reports of iterations 1 and 2 (7_1_route_1_drc.rpt-1 and -2)
+show why for two of them: net16110, one of the 111 (the SE net of
+u_recirc.east_data[286]), was routed into a short with net19327 on M3 after
+iteration 1 and with that clock net after iteration 2, and the router's
+next pass took up the nets at its markers. The other four (net19097,
+net2341, rc_in_data[202] and [207]) appear in no report from iteration 1
+on; iteration 0's 810 markers were not written to a report, so their cause
+is not shown. So the nets taken from their guides cost, here, one clock
+net's wires. On the final report's extraction setup read +5.25 ps and hold
++2.16 ps.
 
 Sign-off of dpr
 ---------------
@@ -291,10 +298,11 @@ What this run leaves open
 
 - Release 1.1's run, ``make signoff SIGNOFF_ARGS=--release`` in a clean
   checkout of 356a55e with an empty build folder, started at 23:56 (run 020).
-- Why the closure ECO's router rerouted 6 kept nets, one clock net among
-  them; the kit-update ECO of this build routed nothing, so F1's wire
-  keeping on the block rests on the closure ECO's route here and on run
-  018's kit-update ECO.
+- The closure ECO's router rerouted 6 kept nets, one clock net among them
+  (two of them at shorts left by a net that the route took from its
+  guides; four not traced). The kit-update ECO of this build routed
+  nothing, so F1's wire keeping on the block rests on the closure ECO's
+  route here and on run 018's kit-update ECO.
 - The full list of a pin's access points per instance class was not read
   (see F1 above); the trace rests on the preferred access points, the
   router's source and the stored wires.

@@ -221,7 +221,9 @@ What is open:
   checkout of 356a55e with an empty build folder.
 - The closure ECO's router rerouted 6 nets that kept their wires at the
   start of its route, one clock net among them
-  (clknet_leaf_29_core_clk_capture_recirculation); not traced.
+  (clknet_leaf_29_core_clk_capture_recirculation, taken up at a short left
+  by a net that the route took from its guides); four of the six are not
+  traced.
 - The trace of DRT-1231 rests on the preferred access point of each pin:
   this OpenROAD returns no full list of a pin's access points per instance
   class to Tcl or Python.
