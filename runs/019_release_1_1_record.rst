@@ -296,8 +296,14 @@ runs/signoff.csv holds this run's figures (commit 356a55e).
 What this run leaves open
 -------------------------
 
-- Release 1.1's run, ``make signoff SIGNOFF_ARGS=--release`` in a clean
-  checkout of 356a55e with an empty build folder, started at 23:56 (run 020).
+- Release 1.1's run (run 020), ``make signoff SIGNOFF_ARGS=--release
+  SIGNOFF_JOBS=7`` in a clean checkout of 356a55e with an empty build
+  folder, started at 23:56 and was stopped after the closure ECO's stamp
+  (the session's time); it goes on with the same command in the same build
+  folder. Its DEF equalled this run's at 2_floorplan, 3_place, 4_cts,
+  5_1_grt (cc60e3d688a4) and 5_route (ef6079bfdff5), and its closure ECO
+  routed at try 1 with the same counts (82,301 kept, 6 rerouted, 133
+  routed, 1 clock net rerouted).
 - The closure ECO's router rerouted 6 kept nets, one clock net among them
   (two of them at shorts left by a net that the route took from its
   guides; four not traced). The kit-update ECO of this build routed

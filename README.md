@@ -23,7 +23,8 @@ rules [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 Release 1.1 is not made yet; its release run (run 020: `make signoff
 SIGNOFF_ARGS=--release` in a clean checkout of 356a55e with an empty build
-folder) was started on 2026-12-22 at 23:56. Run 019
+folder) was started on 2026-12-22 at 23:56 and stopped after its closure
+ECO, to go on in the same build folder (Status). Run 019
 ([runs/019_release_1_1_record.rst](runs/019_release_1_1_record.rst)) built
 both levels from an empty build folder (flow as run 018, ECOs at 18e9dfa)
 with `make signoff SIGNOFF_ARGS=--record`: "SIGNOFF PASS dpr: 28 passed",
@@ -217,8 +218,14 @@ and hold at FF is +2.16 ps at dpr and +2.17 ps at dpr_eco.
 
 What is open:
 
-- Release 1.1's run (run 020), started at 23:56 on 2026-12-22 in a clean
-  checkout of 356a55e with an empty build folder.
+- Release 1.1's run (run 020): `make signoff SIGNOFF_ARGS=--release
+  SIGNOFF_JOBS=7`, started at 23:56 on 2026-12-22 in a clean checkout of
+  356a55e with an empty build folder. It was stopped after the closure ECO's
+  stamp, before the kit-update ECO and both sign-off runs, and goes on with
+  the same command in the same checkout and build folder. So far its DEF
+  equals run 019's at 2_floorplan, 3_place, 4_cts, 5_1_grt and 5_route, and
+  its closure ECO routed at try 1 with the same net counts (82,301 kept, 6
+  rerouted, 133 routed).
 - The closure ECO's router rerouted 6 nets that kept their wires at the
   start of its route, one clock net among them
   (clknet_leaf_29_core_clk_capture_recirculation, taken up at a short left
