@@ -68,7 +68,7 @@ endef
 # Flow stages
 # -----------------------------------------------------------------------------
 
-.PHONY: dont-use macro-views synth floorplan place ci-flow cts grt route final eco views unit-pictures clean-flow
+.PHONY: dont-use macro-views synth floorplan place ci-flow cts grt route final eco unit-pictures clean-flow
 
 dont-use:
 	$(call run_stage,dont_use,flow/dont_use.py $(BANNED_LIBERTY),Synthesis,,$(BANNED_LIST), \
@@ -156,9 +156,9 @@ eco: final kit-update
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=7_5_image OR_ARGS=-gui \
 	    DPR_IMAGE_ODB=6_final.odb DPR_IMAGE_PNG=$(FLOW_WORK)/eco.png)
 
-views: final
-	$(call run_stage,views,flow/config.mk,End,final,$(RESULTS)/dpr.lef, \
-	  $(ORFS) do-generate_abstract)
+# No target runs the flow's do-generate_abstract: with CORNERS = slow fast
+# loaded in one session its Liberty view would mix the corners. The hand-off
+# views are written one corner a session (make views-frozen, views-kit-eco).
 
 # Placement pictures with the cells coloured by unit, of level dpr (the
 # closure ECO's database) and of level dpr_eco (the kit-update ECO's)
