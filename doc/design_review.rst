@@ -361,8 +361,9 @@ change, and each now has a bench step that was run on the RTL of commit
 Release 1.0 was signed off in a build folder that held earlier stages, and a
 rebuild of its commit from an empty folder showed five faults of the flow
 rather than of the design. Each is listed with its fix and the run that
-shows it; run 018 (runs/018_release_1_1.rst) and run 019
-(runs/019_release_1_1_record.rst) are the records.
+shows it; run 018 (runs/018_release_1_1.rst), run 019
+(runs/019_release_1_1_record.rst) and release 1.1's run 020
+(runs/020_release_1_1.rst) are the records.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +402,7 @@ shows it; run 018 (runs/018_release_1_1.rst) and run 019
        2,189 of 2,190 clock nets (6 kept nets rerouted by the router, one
        clock net among them); its kit-update ECO needed no placement edit
        and kept every wire (sign-off's frozen check: 0 nets rerouted).
+       Run 020, release 1.1's run, repeated these counts in both ECOs.
    * - F2
      - The closure ECO ran repair_design and hold repair without any
        parasitic estimate, on wire-load models (EST-0027).
@@ -426,7 +428,9 @@ shows it; run 018 (runs/018_release_1_1.rst) and run 019
        2_floorplan, 3_3_place_gp and 3_place (HPWL 709,438.7 um each).
        Run 019, a fourth build, wrote the same DEF as run 018 at every
        stage through 4_cts, 5_1_grt, 5_2_route and 5_route, so detailed
-       routing at 14 threads repeated too.
+       routing at 14 threads repeated too. Run 020, release 1.1's run
+       from an empty build folder, a fifth build, wrote the same DEF again
+       at 2_floorplan, 3_place, 4_cts, 5_1_grt and 5_route.
    * - F4
      - Placement's repair_design made the lockup latch scan_lockup_0_1 a
        DLLx2 in RVT (runs 009, 010, 014).
@@ -448,4 +452,5 @@ shows it; run 018 (runs/018_release_1_1.rst) and run 019
        (+0.35 to -0.285 ps on one endpoint that no swap can slow); commit
        1a8ede6 gives such endpoints hold cells in both ECOs. Run 019, with
        11 hold cells from the closure ECO: hold at FF +2.16 ps at dpr and
-       +2.17 ps at dpr_eco, clock-pin slew at TT 49.8 and 53.7 ps.
+       +2.17 ps at dpr_eco, clock-pin slew at TT 49.8 and 53.7 ps. Run
+       020 (release 1.1) signed off both levels with the same figures.

@@ -61,4 +61,7 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 019  db68fcb  detailed routing, GDS  -12.5     --        --          0         0 (router)  12,857      019_release_1_1_record.rst
 019  18e9dfa  ECO, sign-off          +5.3      0.0       +2.16 (FF)  --        pass        12,858      019_release_1_1_record.rst
 019  18e9dfa  kit ECO, sign-off      +5.1      0.0       +2.17 (FF)  --        pass        12,858      019_release_1_1_record.rst
+020  356a55e  detailed routing, GDS  -12.5     --        --          0         0 (router)  12,857      020_release_1_1.rst
+020  356a55e  release run, dpr       +5.3      0.0       +2.16 (FF)  --        pass        12,858      020_release_1_1.rst
+020  356a55e  release run, dpr_eco   +5.1      0.0       +2.17 (FF)  --        pass        12,858      020_release_1_1.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

@@ -9,9 +9,9 @@ AXI4-Stream packet, one beat per cycle. It also carries a 512-bit
 recirculation bus across the block through two flop stages. The block is
 flat, in ASAP7, at 1.1 GHz, with ten SRAM macros.
 
-![Routed layout of level dpr built from an empty build folder, after its closure ECO (run 019)](runs/img/019_final.png)
+![Routed layout of level dpr built from an empty build folder, after its closure ECO (release 1.1, run 020)](runs/img/020_final.png)
 
-![Cells of level dpr coloured by unit, with a legend (run 019, make unit-pictures)](runs/img/019_dpr_units.png)
+![Cells of level dpr coloured by unit, with a legend (release 1.1, run 020, make unit-pictures)](runs/img/020_dpr_units.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour [doc/interface.rst](doc/interface.rst), the plan
@@ -21,82 +21,82 @@ rules [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Targets and results
 
-Release 1.1 is not made yet; its release run (run 020: `make signoff
-SIGNOFF_ARGS=--release` in a clean checkout of 356a55e with an empty build
-folder) was started on 2026-12-22 at 23:56 and stopped after its closure
-ECO, to go on in the same build folder (Status). Run 019
-([runs/019_release_1_1_record.rst](runs/019_release_1_1_record.rst)) built
-both levels from an empty build folder (flow as run 018, ECOs at 18e9dfa)
-with `make signoff SIGNOFF_ARGS=--record`: "SIGNOFF PASS dpr: 28 passed",
-every own check of both levels passing, and at dpr_eco every check passing
-but the stale pending row of run 018's hold miss, which commit 356a55e
-removes; signed off again without that row, "SIGNOFF PASS dpr_eco: 29
-passed". runs/signoff.csv holds run 019's figures. The tables below give
-run 019's figures; release 1.0's follow them as history.
+Release 1.1 is commit 356a55e, with run 020
+([runs/020_release_1_1.rst](runs/020_release_1_1.rst)): in a clean clone at
+that commit with an empty build folder, `make signoff SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=7` built both levels and gave "SIGNOFF PASS dpr: 29 passed"
+and "SIGNOFF PASS dpr_eco: 30 passed" with the release bars, every own check
+of both levels passing, and record checks of 23 of 23 and 25 of 25 figures
+equal to runs/signoff.csv (run 019's figures). The run spanned two sessions
+in the same build folder (3 h 25 min of run time, no stage run by hand).
+The tables below give run 020's figures; its databases through detailed
+routing are those of runs 018 and 019 (same DEF hash at every stage), and
+its later stages and sign-off figures equal run 019's. Release 1.0's
+figures follow as history.
 
 Release 1.0 is commit a6a42ea (run 016,
 [runs/016_release.rst](runs/016_release.rst)): "SIGNOFF PASS dpr: 29
 passed" and "SIGNOFF PASS dpr_eco: 30 passed", in a build folder that held
 run 014's stages.
 
-### Level dpr (run 019)
+### Level dpr (release 1.1, run 020)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, latency, bench | at least 563 Gb/s; at most 11 cycles; 12 runs | 563.3 Gb/s, 8 cycles, 16 of 16 bench items pass | run 019 sign-off |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 control | 100% lines (507), 100% branches (220); 30 of 30, 19 of 20 (survivor 109) | run 019 sign-off |
-| Cells after synthesis | about 52,000 | 70,296, 17,774 flops (same netlist in four builds) | run 019, db68fcb |
-| Macros, outline | 10, at least 3,651 um2; 1.5 to 1, 34,000 to 35,100 um2 | 10, 3,651.6 um2; 227.61 x 151.74 um, 34,538 um2 | run 019 sign-off |
-| Utilization at placement entry | 46% | 46.07% | run 018 and 019 (same DEF) |
-| Placed setup at SS | WNS no worse than -45 ps | +11.3 ps (kit), -17.0 ps (update's capacitance) | run 018 and 019 (same DEF) |
-| Clock tree | met | 4,174 hold cells | run 018 and 019 (same DEF) |
-| Global routing | no overflow on M2 to M7 | no overflow; setup +18.8 ps, hold +4.3 ps after its repairs | run 018 and 019 (same DEF) |
-| Detailed routing | clean | 0 router markers after iteration 4, 0 antenna violations, 57 min at 14 threads; the same DEF as run 018 | run 019, db68fcb |
-| Closure ECO | no miss left | 29 SLVT swaps, 11 hold cells; routed at try 1, 82,301 nets and 2,189 of 2,190 clock nets kept | run 019, 18e9dfa |
-| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops; shift simulation of the final netlist passes | run 019 |
-| SLVT share, banned cells, clocked cells | at most 35%; 0; LVT | 5.93% SLVT (4,811 of 81,070); 0 banned; 0 clocked cells off LVT at every stage | run 019, cell check |
-| Setup at sign-off, 909 ps | met | +5.3 ps SS, +135.4 ps TT, +187.7 ps FF | run 019 sign-off |
-| Hold at sign-off, function and shift | met at every corner | +19.0 ps SS, +9.8 ps TT, +2.16 ps FF | run 019 sign-off |
-| Slew | at most 320 ps | 291.3 ps worst (SS), 0 pins over | run 019 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 49.8 ps | run 019 sign-off |
-| Port registers against the mean | 45.45 ps | 37.7 ps SS, 25.9 ps TT, 22.3 ps FF | run 019 sign-off |
-| Power, workload at TT | no target | 54.13 mW | run 019 sign-off |
-| Static IR drop | at most 3% per rail | 0.81% VDD, 1.29% VSS (9.04 mV) | run 019 sign-off |
-| Routing, DRC, LVS | clean on M1 to M7 | sign-off drc, lvs and routing pass; the kit has no antenna rules | run 019 sign-off |
+| Throughput, latency, bench | at least 563 Gb/s; at most 11 cycles; 12 runs | 563.3 Gb/s, 8 cycles, 16 of 16 bench items pass | run 020 sign-off |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 control | 100% lines (507), 100% branches (220); 30 of 30, 19 of 20 (survivor 109) | run 020 sign-off |
+| Cells after synthesis | about 52,000 | 70,296, 17,774 flops (same netlist in five builds) | run 020, 356a55e |
+| Macros, outline | 10, at least 3,651 um2; 1.5 to 1, 34,000 to 35,100 um2 | 10, 3,651.6 um2; 227.61 x 151.74 um, 34,538 um2 | run 020 sign-off |
+| Utilization at placement entry | 46% | 46.07% | runs 018 to 020 (same DEF) |
+| Placed setup at SS | WNS no worse than -45 ps | +11.3 ps (kit), -17.0 ps (update's capacitance) | runs 018 to 020 (same DEF) |
+| Clock tree | met | 4,174 hold cells | runs 018 to 020 (same DEF) |
+| Global routing | no overflow on M2 to M7 | no overflow; setup +18.8 ps, hold +4.3 ps after its repairs | runs 018 to 020 (same DEF) |
+| Detailed routing | clean | 0 router markers after iteration 4, 0 antenna violations, 70 min at 14 threads (57 min in run 019); the same DEF as runs 018 and 019 | run 020, 356a55e |
+| Closure ECO | no miss left | 29 SLVT swaps, 11 hold cells; routed at try 1, 82,301 nets and 2,189 of 2,190 clock nets kept | run 020, 356a55e |
+| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops; shift simulation of the final netlist passes | run 020 |
+| SLVT share, banned cells, clocked cells | at most 35%; 0; LVT | 5.93% SLVT (4,811 of 81,070); 0 banned; 0 clocked cells off LVT at every stage | run 020, cell check |
+| Setup at sign-off, 909 ps | met | +5.3 ps SS, +135.4 ps TT, +187.7 ps FF | run 020 sign-off |
+| Hold at sign-off, function and shift | met at every corner | +19.0 ps SS, +9.8 ps TT, +2.16 ps FF | run 020 sign-off |
+| Slew | at most 320 ps | 291.3 ps worst (SS), 0 pins over | run 020 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 49.8 ps | run 020 sign-off |
+| Port registers against the mean | 45.45 ps | 37.7 ps SS, 25.9 ps TT, 22.3 ps FF | run 020 sign-off |
+| Power, workload at TT | no target | 54.13 mW | run 020 sign-off |
+| Static IR drop | at most 3% per rail | 0.81% VDD, 1.29% VSS (9.04 mV) | run 020 sign-off |
+| Routing, DRC, LVS | clean on M1 to M7 | sign-off drc, lvs and routing pass; the kit has no antenna rules | run 020 sign-off |
 
 The ten worst setup endpoints at SS are register-to-register paths from
 u_stack_fifo.u_head.q[641] to u_beat_asm.u_out (13 to 17 cell stages,
-capture clock 14 to 48 ps early); run 019 lists them.
+capture clock 14 to 48 ps early); run 020 lists them with the slowest stage of each.
 
-### Level dpr_eco (run 019)
+### Level dpr_eco (release 1.1, run 020)
 
-The kit-update ECO of run 019 added and moved no cell, so its layout and
+The kit-update ECO of run 020 added and moved no cell, so its layout and
 its unit picture are those of level dpr above.
 
-Measured on the kit-update ECO of run 019's level dpr, built by make at
-18e9dfa. The same targets hold on the updated kit: SLVT flops, latches and
+Measured on the kit-update ECO of run 020's level dpr, built by make at
+356a55e. The same targets hold on the updated kit: SLVT flops, latches and
 clock gates and four-input AOI and OAI cells banned, wire capacitance 12% up
 on M2 to M4 and 8% on M5 to M7 in extraction and estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup on the frozen database with the update | (before the ECO) | -22.0 ps at SS on 83 endpoints, no hold miss, 0 banned cells | run 019 |
-| ECO edits | no banned instance | 440 threshold swaps to SLVT; no endpoint under 1 ps of hold after them, so no added cell and no route | run 019 |
-| Wires kept | every net that the ECO does not edit | every net: no route; sign-off's frozen check counts 0 nets rerouted | run 019 sign-off |
-| Changed instances | at most 5% | 0.543% (440 of 81,080, all resized) | run 019 sign-off, eco/count_changes.tcl |
-| Moved instances | at most 2% | 0% | run 019 sign-off |
-| Frozen ports, logic, clock tree, pins, pin order, outline | unchanged | frozen check 6 of 6 | run 019 sign-off |
-| Banned-on-update cells, SLVT share | 0; at most 35% | 0 of 90; 6.48% | run 019, cell check with the update's list |
-| Setup at sign-off, 909 ps | met | +5.1 ps SS, +126.0 ps TT, +180.5 ps FF | run 019 sign-off |
-| Hold at sign-off, function and shift | met at every corner | +19.0 ps SS, +9.6 ps TT, +2.17 ps FF | run 019 sign-off |
-| Slew | at most 320 ps | 318.6 ps worst (SS, u_recirc.rc_out_data[120]/D), 0 pins over | run 019 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 53.7 ps (49.8 ps at dpr; the clock wires kept, the update's capacitance added) | run 019 sign-off |
-| Port registers against the mean | 45.45 ps | 37.9 ps SS, 26.8 ps TT, 23.1 ps FF | run 019 sign-off |
-| Scan | 24 chains | shift simulation of the ECO's netlist passes | run 019 |
-| Power, workload at TT | no target | 55.11 mW | run 019 sign-off |
-| Static IR drop | at most 3% per rail | 0.82% VDD, 1.32% VSS (9.27 mV) | run 019 sign-off |
-| Routing, DRC, LVS | clean on M1 to M7 | sign-off drc, lvs and routing pass | run 019 sign-off |
-| Throughput, latency, bench, coverage, mutants | as dpr | bench 16 of 16, coverage and mutants pass as at dpr | run 019 sign-off |
+| Setup on the frozen database with the update | (before the ECO) | -22.0 ps at SS on 83 endpoints, no hold miss, 0 banned cells | run 020 |
+| ECO edits | no banned instance | 440 threshold swaps to SLVT; no endpoint under 1 ps of hold after them, so no added cell and no route | run 020 |
+| Wires kept | every net that the ECO does not edit | every net: no route; sign-off's frozen check counts 0 nets rerouted | run 020 sign-off |
+| Changed instances | at most 5% | 0.543% (440 of 81,080, all resized) | run 020 sign-off, eco/count_changes.tcl |
+| Moved instances | at most 2% | 0% | run 020 sign-off |
+| Frozen ports, logic, clock tree, pins, pin order, outline | unchanged | frozen check 6 of 6 | run 020 sign-off |
+| Banned-on-update cells, SLVT share | 0; at most 35% | 0 of 90; 6.48% | run 020, cell check with the update's list |
+| Setup at sign-off, 909 ps | met | +5.1 ps SS, +126.0 ps TT, +180.5 ps FF | run 020 sign-off |
+| Hold at sign-off, function and shift | met at every corner | +19.0 ps SS, +9.6 ps TT, +2.17 ps FF | run 020 sign-off |
+| Slew | at most 320 ps | 318.6 ps worst (SS, u_recirc.rc_out_data[120]/D), 0 pins over | run 020 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 53.7 ps (49.8 ps at dpr; the clock wires kept, the update's capacitance added) | run 020 sign-off |
+| Port registers against the mean | 45.45 ps | 37.9 ps SS, 26.8 ps TT, 23.1 ps FF | run 020 sign-off |
+| Scan | 24 chains | shift simulation of the ECO's netlist passes | run 020 |
+| Power, workload at TT | no target | 55.11 mW | run 020 sign-off |
+| Static IR drop | at most 3% per rail | 0.82% VDD, 1.32% VSS (9.27 mV) | run 020 sign-off |
+| Routing, DRC, LVS | clean on M1 to M7 | sign-off drc, lvs and routing pass | run 020 sign-off |
+| Throughput, latency, bench, coverage, mutants | as dpr | bench 16 of 16, coverage and mutants pass as at dpr | run 020 sign-off |
 
 Its ten worst setup endpoints at SS are the same class as at dpr (stack
 FIFO head to beat-assembler output, +5.1 to +8.1 ps).
@@ -216,16 +216,14 @@ same DEF as run 018 at every stage through detailed routing, the closure
 ECO routed at its first try, the kit-update ECO needed no placement edit,
 and hold at FF is +2.16 ps at dpr and +2.17 ps at dpr_eco.
 
+Run 020 ([runs/020_release_1_1.rst](runs/020_release_1_1.rst)) is release
+1.1's run: `make signoff SIGNOFF_ARGS=--release` in a clean clone of 356a55e
+with an empty build folder, over two sessions, gave SIGNOFF PASS at both
+levels with the release bars and the figures of run 019, and the same DEF
+as runs 018 and 019 at every stage through detailed routing.
+
 What is open:
 
-- Release 1.1's run (run 020): `make signoff SIGNOFF_ARGS=--release
-  SIGNOFF_JOBS=7`, started at 23:56 on 2026-12-22 in a clean checkout of
-  356a55e with an empty build folder. It was stopped after the closure ECO's
-  stamp, before the kit-update ECO and both sign-off runs, and goes on with
-  the same command in the same checkout and build folder. So far its DEF
-  equals run 019's at 2_floorplan, 3_place, 4_cts, 5_1_grt and 5_route, and
-  its closure ECO routed at try 1 with the same net counts (82,301 kept, 6
-  rerouted, 133 routed).
 - The closure ECO's router rerouted 6 nets that kept their wires at the
   start of its route, one clock net among them
   (clknet_leaf_29_core_clk_capture_recirculation, taken up at a short left
@@ -235,7 +233,7 @@ What is open:
   this OpenROAD returns no full list of a pin's access points per instance
   class to Tcl or Python.
 - The kit-update ECO chooses a slew buffer, when one is needed, on
-  placement estimates (none was needed in run 019).
+  placement estimates (none was needed in runs 019 and 020).
 - Mutant 109 survives (30 of 30 and 19 of 20 caught): it holds a carry of
   the STALLS_OUT counter's top segment, which steps only after 2^32 events
   (about 3.9 s of core_clk), and no register presets a counter. The
@@ -254,32 +252,37 @@ own); none is committed. The pin order is committed as
 
 ## Release
 
-Release 1.1 has not been made: its release run is open (Status). Release
-1.0 is commit a6a42ea, with run 016
-([runs/016_release.rst](runs/016_release.rst)). In a clone of the
-repository at that commit, `make signoff SIGNOFF_ARGS=--release
-SIGNOFF_JOBS=7` (03:24 to 04:10 on 2026-12-22) gave:
+Release 1.1 is commit 356a55e, with run 020
+([runs/020_release_1_1.rst](runs/020_release_1_1.rst)). In a clean clone
+of the repository at that commit, with build/ a link to an empty folder,
+`make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=7` (23:56 on 2026-12-22 to
+02:25 on 2026-12-23, stopped after the closure ECO for the session's time,
+and the same command again from 02:50 to 03:46 in the same build folder)
+built both levels and gave:
 
 ```
 PASS  fourstate, fourstate-bad, scan-shift, scan-shift-bad, check-cells,
       check-cells-bad, check-floorplan, kit-update-bad, kit-eco
 PASS  kit-eco-check-cells, kit-eco-check-cells-bad, kit-eco-scan-shift,
       kit-eco-scan-shift-bad, kit-eco-count, kit-eco-count-bad
+PASS  signoff-run
 SIGNOFF PASS dpr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+PASS  kit-eco-signoff
 SIGNOFF PASS dpr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
 Both sign-off runs applied the release bars, and their record checks read
-23 of 23 and 25 of 25 figures equal to runs/signoff.csv. That clone's build
-folder held run 014's stages, so `make` kept level dpr's database (built
-from an empty build folder in run 014: layout at 050b3ff, closure ECO at
-b7562ba) by the stages' content stamps, which read every input of those
-stages unchanged at a6a42ea; it built the kit-update ECO at a6a42ea (1 h
-20 min, 14 threads in its route). A `make signoff` from an empty build
-folder runs the whole flow first (about three hours to the closure ECO in
-run 014) and, since the flow's placement differs between rebuilds, gives
-another database that would need its own sign-off; that was not run at
-a6a42ea.
+23 of 23 and 25 of 25 figures equal to runs/signoff.csv. Commits after
+356a55e change no input of a flow stage or check: run records, documents,
+a diagnosis target (`make eco-route-trace`) and the removal of an unused
+`views` target.
+
+Release 1.0 is commit a6a42ea, with run 016
+([runs/016_release.rst](runs/016_release.rst)): "SIGNOFF PASS dpr: 29
+passed" and "SIGNOFF PASS dpr_eco: 30 passed" at 03:24 to 04:10 on
+2026-12-22, in a clone whose build folder held run 014's stages, so that
+make kept level dpr's database by its stamps; a `make signoff` from an
+empty build folder was not run at a6a42ea.
 
 ## Tools
 
