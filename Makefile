@@ -156,6 +156,17 @@ eco: final kit-update
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=7_5_image OR_ARGS=-gui \
 	    DPR_IMAGE_ODB=6_final.odb DPR_IMAGE_PNG=$(FLOW_WORK)/eco.png)
 
+# Diagnosis of the closure ECO's route (not a stage, no stamp): its router
+# iterations 0 to TRACE_END_ITER on 7_1_edit.odb, with the markers after the
+# last of them and the kept nets that they rerouted (flow/eco_route_trace.tcl)
+TRACE_END_ITER ?= 1
+.PHONY: eco-route-trace
+eco-route-trace:
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_route_trace.tcl \
+	  DPR_ECO_STEM=7_1 RUN_LOG_NAME_STEM=7_1_trace DPR_TRACE_END_ITER=$(TRACE_END_ITER)
+	$(PYTHON) scripts/route_diff.py $(ECO_RESULTS)/7_1_trace_before.def $(ECO_RESULTS)/7_1_trace_after.def \
+	  --report $(FLOW_WORK)/logs/asap7/dpr/eco/7_1_trace_diff.txt
+
 # No target runs the flow's do-generate_abstract: with CORNERS = slow fast
 # loaded in one session its Liberty view would mix the corners. The hand-off
 # views are written one corner a session (make views-frozen, views-kit-eco).

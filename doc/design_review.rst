@@ -402,7 +402,10 @@ shows it; run 018 (runs/018_release_1_1.rst), run 019
        2,189 of 2,190 clock nets (6 kept nets rerouted by the router, one
        clock net among them); its kit-update ECO needed no placement edit
        and kept every wire (sign-off's frozen check: 0 nets rerouted).
-       Run 020, release 1.1's run, repeated these counts in both ECOs.
+       Run 020, release 1.1's run, repeated these counts in both ECOs,
+       and its trace (make eco-route-trace) found all six reroutes in the
+       route's last iteration, within 0.41 um of the markers of net16110,
+       one of the nets taken from their guides.
    * - F2
      - The closure ECO ran repair_design and hold repair without any
        parasitic estimate, on wire-load models (EST-0027).

@@ -152,6 +152,68 @@ ended on a pin at a routing-cell edge (flow/eco_lib.tcl,
 dpr::unroute_boundary_ends). The one rerouted clock net is
 clknet_leaf_29_core_clk_capture_recirculation, as in run 019.
 
+Trace of the six rerouted nets
+------------------------------
+
+Run 019 had traced two of the six kept nets that the closure ECO's router
+rerouted, and left four. ``make eco-route-trace`` (flow/eco_route_trace.tcl,
+added after this run) reruns the closure ECO's route on the database that
+its first try starts from, prepared as flow/eco_route.tcl prepares it (the
+111 nets with a kept end on a pin at a routing-cell edge unrouted, the
+non-default rule lifted from the nets that keep their wires), but stops the
+router after a given iteration and compares the wires with
+scripts/route_diff.py. It ran on a copy of run 019's build folder (whose
+7_1_edit.odb gave the same route counts as this run's) at 14 threads,
+twice: first with the end iteration fixed at 1 in the script, then with
+the script as committed and ``TRACE_END_ITER=2``:
+
+.. code-block:: text
+
+   last iteration   markers after it   kept nets rerouted   clock nets rerouted   wall time
+   1                810, 42            0                    0                     14 min 7 s
+   2                810, 42, 9         0                    0                     13 min 3 s
+
+The marker counts and the marker reports after iterations 1 and 2 equal
+those of run 019's route (7_1_route_1_drc.rpt-1 and -2, compared sorted),
+so the route repeats. No kept net changed in iterations 0 to 2: all six
+were rerouted in iteration 3, the last, which works on the 9 markers
+after iteration 2. Six of those nine lie on M3 between (212.616, 21.469)
+and (212.670, 21.667) um: a short of net16110 with
+clknet_leaf_29_core_clk_capture_recirculation, and five spacing and
+end-of-line markers of net16110 with net19280. The other three are a
+spacing marker of net15920 with VSS at (13.3, 77.7) um and two recheck
+markers of net16144 at (179.8, 148.0) um. net16110 is the SE net of u_recirc.east_data[286], one of the
+111 nets taken from their guides (its kept wire had ended on the SE pin at
+(216.60, 29.115) um, a cell edge). scripts/rerouted_near_markers.py
+(added after this run) read run 019's DEF before and after its route, its
+route_diff report and the trace's marker report after iteration 2:
+
+.. code-block:: text
+
+   python3 scripts/rerouted_near_markers.py build/flow/results/asap7/dpr/eco/7_1_route_1_before.def \
+     build/flow/results/asap7/dpr/eco/7_1_route_1_after.def build/flow/logs/asap7/dpr/eco/7_1_route_diff.txt \
+     build/flow/reports/asap7/dpr/eco/7_1_trace_drc.rpt
+
+   net                                            changed x (um)  changed y (um)  nearest marker (um)
+   clknet_leaf_29_core_clk_capture_recirculation  210.79-213.13   21.21-21.52     0.00  short with net16110
+   net19097                                       212.99-213.16   20.94-22.45     0.32  net16110 / net19280
+   net19327                                       212.52-212.75   21.45-21.61     0.00  short net16110 / clock
+   net2341                                        212.73-213.02   21.32-21.52     0.10  short net16110 / clock
+   rc_in_data[202]                                213.06-213.06   21.18-21.52     0.41  net16110 / net19280
+   rc_in_data[207]                                212.84-213.16   19.21-22.06     0.17  net16110 / net19280
+
+(The build folder there is the copy of run 019's. The script stops with
+exit code 2 on a marker entry that it cannot read, seen on a bad report.)
+Each rerouted net's changed wires and vias lie within 0.41 um of a
+net16110 marker.
+
+So the router's last iteration, clearing net16110's markers, rerouted the
+kept nets around them: each of the six reroutes, the clock net's
+included, comes from one net routed from its guides into a crowded spot
+near the east edge. Keeping those nets' wires would need the 111 nets routed without disturbing their neighbours,
+for example by cutting only the kept wire's piece at the cell edge rather
+than the whole net; that was not tried.
+
 Sign-off figures, both levels
 -----------------------------
 
@@ -254,8 +316,10 @@ What this run leaves open
 -------------------------
 
 - The closure ECO's router rerouted 6 nets that kept their wires at the
-  start of its route, one clock net among them; run 019 traced two of them
-  to shorts left by a net taken from its guides, and four are not traced.
+  start of its route, one clock net among them: all six in its last
+  iteration, at the markers of one net (net16110) that the route took from
+  its guides (traced above). A route of the 111 nets that leaves their
+  neighbours' wires in place was not tried.
 - The kit-update ECO of this release routed nothing, so its wire keeping
   was shown here by making no route; the ECO route that keeps wires is
   exercised on this block by the closure ECO (above) and by run 018's

@@ -226,9 +226,12 @@ What is open:
 
 - The closure ECO's router rerouted 6 nets that kept their wires at the
   start of its route, one clock net among them
-  (clknet_leaf_29_core_clk_capture_recirculation, taken up at a short left
-  by a net that the route took from its guides); four of the six are not
-  traced.
+  (clknet_leaf_29_core_clk_capture_recirculation). Run 020's trace (`make
+  eco-route-trace`) shows all six rerouted in the route's last iteration,
+  within 0.41 um of the markers of net16110, one of the 111 nets that the
+  route takes from their guides; a route of those nets that leaves their
+  neighbours' wires in place was not tried. The kit-update ECO of release
+  1.1 routed nothing and kept every wire.
 - The trace of DRT-1231 rests on the preferred access point of each pin:
   this OpenROAD returns no full list of a pin's access points per instance
   class to Tcl or Python.
@@ -274,7 +277,8 @@ SIGNOFF PASS dpr_eco: 30 passed; not applicable: antenna, rebuilt, levels, fault
 Both sign-off runs applied the release bars, and their record checks read
 23 of 23 and 25 of 25 figures equal to runs/signoff.csv. Commits after
 356a55e change no input of a flow stage or check: run records, documents,
-a diagnosis target (`make eco-route-trace`) and the removal of an unused
+diagnosis tools (`make eco-route-trace`, scripts/rerouted_near_markers.py)
+and the removal of an unused
 `views` target.
 
 Release 1.0 is commit a6a42ea, with run 016
@@ -322,6 +326,7 @@ route's count of kept and rerouted nets (`make route-diff-bad`). It prints
 | `make kit-eco-count`, `make kit-eco-checks` | changed and moved instances against the frozen database; the own checks on the ECO's database (cell check with the update's banned list, scan shift, four-state run, count) |
 | `make views-frozen`, `make views-kit-eco` | hand-off views of each delivery under `build/handoff/` (GDS, LEF abstract, netlist, Liberty and SPEF for SS, TT and FF each written in a session of its own, SDC of each mode); built from run 010's and run 012's databases |
 | `make unit-pictures` | placement pictures of both levels with the cells coloured by unit and a legend (scripts/unit_cells.tcl, scripts/unit_picture.py) |
+| `make eco-route-trace FLOW_WORK=... TRACE_END_ITER=N` | diagnosis, no stage: the closure ECO's route on a build folder's 7_1_edit.odb, stopped after router iteration N, with its marker report and the kept nets rerouted so far (flow/eco_route_trace.tcl); scripts/rerouted_near_markers.py places each rerouted net against a marker report |
 | `make pin-order` | doc/pin_order.csv from the floorplan database (scripts/pin_order.tcl) |
 | `make signoff` | both levels: the layout to GDS and its closure ECO, the kit-update ECO, the sign-off command at dpr and at dpr_eco side by side, and the project's own checks on each (scripts/signoff_all.sh); `SIGNOFF_ARGS=--record` writes the figures into runs/signoff.csv, `SIGNOFF_ARGS=--release` applies the release bars, `SIGNOFF_JOBS` sets each command's jobs (12) |
 | `make fourstate`, `make scan-shift`, `make check-cells`, `make check-floorplan` | the own checks, each with a `-bad` target that shows it failing |
