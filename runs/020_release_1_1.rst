@@ -309,8 +309,10 @@ runs/img/020_final.png is the routed layout after the closure ECO
 build/flow/kit_eco.png is the same file byte for byte, since that ECO
 moved and added nothing). runs/img/020_dpr_units.png is ``make
 unit-pictures``'s placement picture of level dpr with the cells coloured by
-unit; the level dpr_eco picture of the same command shows the same
-placement. Both were scaled down to 64 and 48 colours for the repository.
+unit, and runs/img/020_dpr_eco_units.png the same command's picture of
+level dpr_eco, from the kit-update ECO's database (the same placement,
+with 440 cells of another threshold). They were scaled down to 64 and 48
+colours for the repository.
 
 What this run leaves open
 -------------------------

@@ -70,8 +70,12 @@ capture clock 14 to 48 ps early); run 020 lists them with the slowest stage of e
 
 ### Level dpr_eco (release 1.1, run 020)
 
-The kit-update ECO of run 020 added and moved no cell, so its layout and
-its unit picture are those of level dpr above.
+The kit-update ECO of run 020 added and moved no cell and routed nothing,
+so its routed layout is that of level dpr above (the stage's picture
+build/flow/kit_eco.png is byte for byte build/flow/eco.png). Its placement
+picture by unit, from its own database:
+
+![Cells of level dpr_eco coloured by unit, with a legend (release 1.1, run 020, make unit-pictures)](runs/img/020_dpr_eco_units.png)
 
 Measured on the kit-update ECO of run 020's level dpr, built by make at
 356a55e. The same targets hold on the updated kit: SLVT flops, latches and
