@@ -160,75 +160,77 @@ is.
 8 Figures of the built design
 =============================
 
-The figures below are those of release 1.0 (runs/016_release.rst, commit
-a6a42ea): level dpr is the database that run 014 built from an empty build
-folder (runs/014_release.rst), signed off again with the release bars in run
-016. They come from the sign-off command's report of that run unless the row
-says otherwise.
+The figures below are those of release 1.1 (runs/020_release_1_1.rst,
+commit 356a55e): level dpr is the database that run 020 built from an
+empty build folder with ``make signoff SIGNOFF_ARGS=--release``. They come
+from the sign-off command's report of that run unless the row says
+otherwise.
 
 ==================================  ==============================================
-Item                                Release 1.0, level dpr
+Item                                Release 1.1, level dpr
 ==================================  ==============================================
 Outline                             227.61 x 151.74 um (34,538 um2), pins as in
                                     doc/pin_order.csv
-core_clk latency, mean of the       341.9 ps SS, 253.8 ps TT, 204.0 ps FF
+core_clk latency, mean of the       340.1 ps SS, 252.7 ps TT, 203.1 ps FF
 registers
-cfg_clk latency, mean of the        342.5 ps SS, 259.2 ps TT, 212.0 ps FF
+cfg_clk latency, mean of the        339.2 ps SS, 255.7 ps TT, 208.6 ps FF
 registers
-core_clk port registers from the    at most 34.9 ps SS, 24.9 ps TT, 19.1 ps FF
+core_clk port registers from the    at most 37.7 ps SS, 25.9 ps TT, 22.3 ps FF
 mean (3,239 registers)              (sign-off bar 45.45 ps)
-cfg_clk port registers from the     at most 9.2 ps SS (183 registers)
+cfg_clk port registers from the     at most 6.2 ps SS (183 registers)
 mean
-Output clock-to-output, eg_tvalid,  566.3 ps SS, 422.1 ps TT, 338.7 ps FF, rise,
+Output clock-to-output, eg_tvalid,  569.4 ps SS, 422.6 ps TT, 337.7 ps FF, rise,
 smallest load and slew              clock latency included (Liberty views of
-                                    ``make views-frozen``, built from this
-                                    database in run 015)
-Power, workload at TT               54.11 mW
-Static IR drop of the block         0.89% VDD, 1.38% VSS (limit 3% per rail),
+                                    ``make views-frozen`` on this database,
+                                    each corner in a session of its own)
+Power, workload at TT               54.13 mW
+Static IR drop of the block         0.81% VDD, 1.29% VSS (limit 3% per rail),
                                     with the feed points of section 4
-SLVT share                          5.88% (cell check)
+SLVT share                          5.93% (cell check)
 ==================================  ==============================================
 
 The chip's budget for its own M8 and M9 grid is what the supply budget leaves
-above the block's 1.38%. The first sign-off, run 010
-(runs/010_clean_signoff.rst), had a mean core_clk latency of 345.7 ps at SS,
-port registers up to 30.5 ps and eg_tvalid at 589.1 ps SS.
+above the block's 1.29%. Release 1.0 (runs/016_release.rst, commit a6a42ea)
+had a mean core_clk latency of 341.9 ps at SS, port registers up to 34.9 ps,
+eg_tvalid at 566.3 ps SS and 1.38% VSS drop; the first sign-off, run 010
+(runs/010_clean_signoff.rst), 345.7 ps, 30.5 ps and 589.1 ps.
 
 9 Kit update
 ============
 
 The kit update (doc/kit_update.rst) bans every SLVT flop, latch and clock gate
 and every four-input AOI and OAI cell, and raises wire capacitance by 12% on
-M2 to M4 and 8% on M5 to M7. Release 1.0's database of level dpr uses none
+M2 to M4 and 8% on M5 to M7. Release 1.1's database of level dpr uses none
 of the banned cells. With the update's extraction it misses setup by 22.0 ps
-at SS on 59 endpoints and has no hold miss. The kit-update ECO of release 1.0
-(runs 015 and 016) swaps 377 logic cells to SLVT and one slew driver, adds 7
-buffers (two of them split a net whose extracted slew was over the limit),
-and routes every signal net again from its guides, on the same outline,
-pins, pin order and placement (0.474% of the instances changed, none moved);
-the block is signed off again at level dpr_eco. The port budgets, drivers,
-loads and reset rules above do not change with the update. What changes for
-the integrator, from the release run's report at dpr_eco and the views of
-``make views-kit-eco`` (run 016):
+at SS on 83 endpoints and has no hold miss. The kit-update ECO of release 1.1
+(run 020) swaps 440 logic cells to SLVT and needs no other edit: no cell is
+added or moved and no wire is routed again, on the same outline, pins, pin
+order and placement (0.543% of the instances changed, none moved); the block
+is signed off again at level dpr_eco. The port budgets, drivers, loads and
+reset rules above do not change with the update. What changes for the
+integrator, from the release run's report at dpr_eco and the views of
+``make views-kit-eco`` on its database:
 
 ==================================  ==============================================
-Item                                Release 1.0, dpr_eco (dpr in brackets)
+Item                                Release 1.1, dpr_eco (dpr in brackets)
 ==================================  ==============================================
-core_clk latency, mean of the       351.0 ps SS, 260.3 ps TT, 209.1 ps FF
-registers                           (341.9, 253.8, 204.0)
-cfg_clk latency, mean of the        348.1 ps SS, 263.5 ps TT, 215.7 ps FF
-registers                           (342.5, 259.2, 212.0)
-core_clk port registers from the    at most 36.3 ps SS, 25.8 ps TT, 20.5 ps FF
-mean                                (34.9, 24.9, 19.1); bar 45.45 ps
-Clock-pin slew at TT                58.5 ps (52.8 ps); limit 60 ps
-Output clock-to-output, eg_tvalid,  596.3 ps SS, 444.4 ps TT, 356.1 ps FF
-smallest load and slew, rise        (566.3, 422.1, 338.7)
-Power, workload at TT               55.08 mW (54.11 mW)
-Static IR drop of the block         0.90% VDD, 1.41% VSS (0.89%, 1.38%)
-SLVT share                          6.35% (5.88%)
+core_clk latency, mean of the       349.5 ps SS, 259.2 ps TT, 208.2 ps FF
+registers                           (340.1, 252.7, 203.1)
+cfg_clk latency, mean of the        344.2 ps SS, 259.7 ps TT, 211.9 ps FF
+registers                           (339.2, 255.7, 208.6)
+core_clk port registers from the    at most 37.9 ps SS, 26.8 ps TT, 23.1 ps FF
+mean                                (37.7, 25.9, 22.3); bar 45.45 ps
+Clock-pin slew at TT                53.7 ps (49.8 ps); limit 60 ps
+Output clock-to-output, eg_tvalid,  583.7 ps SS, 433.3 ps TT, 346.0 ps FF
+smallest load and slew, rise        (569.4, 422.6, 337.7)
+Power, workload at TT               55.11 mW (54.13 mW)
+Static IR drop of the block         0.82% VDD, 1.32% VSS (0.81%, 1.29%)
+SLVT share                          6.48% (5.93%)
 ==================================  ==============================================
 
 A chip timed with the first delivery's views should take the second's:
-eg_tvalid leaves 17 to 30 ps later (the other outputs were not compared
-here), and the block's mean clock latency is 4 to 9 ps longer.
+eg_tvalid leaves 8 to 14 ps later and cfg_ack 4 to 6 ps later (the other
+outputs were not compared here), and the block's mean clock latency is 3 to
+9 ps longer, since the update's wire capacitance slows the same clock
+wires.
 

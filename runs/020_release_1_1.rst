@@ -314,6 +314,29 @@ level dpr_eco, from the kit-update ECO's database (the same placement,
 with 440 cells of another threshold). They were scaled down to 64 and 48
 colours for the repository.
 
+Hand-off views
+--------------
+
+After the run, ``make views-frozen`` and ``make views-kit-eco`` ran in the
+run's clone (04:36 to 04:54, beside a CI dry run): GDS, netlist, LEF
+abstract, Liberty and SPEF for SS, TT and FF, each Liberty view written in
+a session of its own with one corner loaded, and the SDC of each mode,
+under build/handoff/eco and build/handoff/kit_eco (not committed). The
+first value of each output's rising-edge table (smallest slew and load):
+
+.. code-block:: text
+
+   view      output      SS (ps)   TT (ps)   FF (ps)
+   dpr       cfg_ack     571.8     428.0     345.1
+   dpr       eg_tvalid   569.4     422.6     337.7
+   dpr_eco   cfg_ack     578.0     432.9     349.1
+   dpr_eco   eg_tvalid   583.7     433.3     346.0
+
+So the fast view does not carry the slow corner's delays. The Makefile's
+``views`` target, which ran the flow's do-generate_abstract with both
+corners of CORNERS loaded in one session, was removed after this run
+(e4df7ec); no run had used it.
+
 What this run leaves open
 -------------------------
 

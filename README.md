@@ -249,12 +249,11 @@ What is open:
   already has, so no test of this project reaches that carry.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
 
-The hand-off views (`make views-frozen`, `make views-kit-eco`) were built for
-both deliveries from run 010's and run 012's databases, `make views-frozen`
-again from run 014's database in run 015, and `make views-kit-eco` from the
-release's kit-update ECO in run 016 (first rising-edge arc, cfg_ack: 577.2
-ps SS, 432.2 ps TT, 348.2 ps FF, each view written in a session of its
-own); none is committed. The pin order is committed as
+The hand-off views of release 1.1 (`make views-frozen`, `make
+views-kit-eco`) were built from run 020's databases in its clone, each
+Liberty view written in a session of its own: the rising edge of cfg_ack
+reads 571.8 / 428.0 / 345.1 ps at SS / TT / FF for dpr and 578.0 / 432.9 /
+349.1 ps for dpr_eco (run 020 record); none is committed. The pin order is committed as
 [doc/pin_order.csv](doc/pin_order.csv).
 
 ## Release
@@ -328,7 +327,7 @@ route's count of kept and rerouted nets (`make route-diff-bad`). It prints
 | `make kit-update` | the kit update's banned list, extraction rules and wire estimates under `build/flow/kit_update/` (eco/kit_update.py) |
 | `make kit-eco`, `make kit-eco-signoff` | the kit-update ECO on the closed database (eco/kit_eco.tcl, variant `kit_eco`: threshold swaps with the routing kept, or placed edits, whose nets flow/eco_route.sh routes with every other net's wires kept, before swaps on the new extraction by eco/kit_eco_swap.tcl) and its sign-off at level dpr_eco |
 | `make kit-eco-count`, `make kit-eco-checks` | changed and moved instances against the frozen database; the own checks on the ECO's database (cell check with the update's banned list, scan shift, four-state run, count) |
-| `make views-frozen`, `make views-kit-eco` | hand-off views of each delivery under `build/handoff/` (GDS, LEF abstract, netlist, Liberty and SPEF for SS, TT and FF each written in a session of its own, SDC of each mode); built from run 010's and run 012's databases |
+| `make views-frozen`, `make views-kit-eco` | hand-off views of each delivery under `build/handoff/` (GDS, LEF abstract, netlist, Liberty and SPEF for SS, TT and FF each written in a session of its own, SDC of each mode); built from run 020's databases for release 1.1 |
 | `make unit-pictures` | placement pictures of both levels with the cells coloured by unit and a legend (scripts/unit_cells.tcl, scripts/unit_picture.py) |
 | `make eco-route-trace FLOW_WORK=... TRACE_END_ITER=N` | diagnosis, no stage: the closure ECO's route on a build folder's 7_1_edit.odb, stopped after router iteration N, with its marker report and the kept nets rerouted so far (flow/eco_route_trace.tcl); scripts/rerouted_near_markers.py places each rerouted net against a marker report |
 | `make pin-order` | doc/pin_order.csv from the floorplan database (scripts/pin_order.tcl) |
