@@ -269,6 +269,18 @@ Command                     Result
 8 Status
 ========
 
+Release 1.1 (runs/020_release_1_1.rst, commit 356a55e) applies the update to
+the database that run 020 built from an empty build folder. The update costs
+-22.0 ps of setup at SS on 83 endpoints and no hold; 440 SLVT swaps (rounds
+of 371, 64 and 5) close it with no endpoint under 1 ps of hold at FF, so the
+ECO makes no placement edit and routes nothing: every wire is kept, and
+sign-off's frozen check counts 0 nets rerouted. ``make signoff
+SIGNOFF_ARGS=--release`` gave "SIGNOFF PASS dpr_eco: 30 passed" (record
+check 25 of 25): setup +5.1 ps at SS, hold +2.17 ps at FF, slew 318.6 ps,
+clock-pin slew 53.7 ps at TT, 0.543% of the instances changed and none
+moved. Run 019 (runs/019_release_1_1_record.rst) gave the same figures.
+The release 1.0 runs follow.
+
 Run 015 (runs/015_kit_eco_route.rst) applied the update to run 014's
 database, which level dpr signed off with the release bars. There the
 update costs -22.0 ps of setup at SS on 59 endpoints; 299 SLVT swaps close
