@@ -24,10 +24,13 @@ output of the packet buffer) and of the egress MAC, as one reset of the port
 group. A core reset alone, with the sources running on, pairs every later header
 vector with the wrong payload, and leaves the MAC with a packet that never ends.
 
-cfg_rst_n resets only the register port and may be asserted alone. Each reset
-pin is held low for at least one cycle of its clock. The recirculation bus
-has no reset and keeps its two-cycle delay through both resets, so its
-neighbors need not be reset with the block.
+cfg_rst_n resets only the register port and may be asserted alone. A request
+held through a cfg reset is served as a new one afterwards, so a held TBL_CMD
+write then writes zero staging words into its template. The requester must
+therefore be reset with cfg_rst_n or drop cfg_req. Each reset pin is held low
+for at least one cycle of its clock. The recirculation bus has no reset and
+keeps its two-cycle delay through both resets, so its neighbors need not be
+reset with the block.
 
 3 Pins
 ======
@@ -39,8 +42,8 @@ Edge   Pins   Ports
 =====  =====  ==========================================================
 North  1,710  cfg_*, cfg_clk and cfg_rst_n at the west end, hv_* with
               core_clk and core_rst_n at the middle, pl_* at the east end
-South  629    scan_in, scan_out, scan_en and test_mode at the west end,
-              eg_* in lane order across the rest of the edge
+South  629    eg_* in lane order from the west end, then scan_en,
+              test_mode and the scan_in and scan_out pairs at the east end
 East   513    rc_in_valid, rc_in_data
 West   513    rc_out_valid, rc_out_data
 =====  =====  ==========================================================

@@ -183,7 +183,7 @@ The block accepts one header vector per cycle while the output keeps up. When
 each packet fits into one output beat, its payload beat is accepted no later
 than its header vector, and eg_tready is high, hv_ready is high in all cycles
 except the bubble of a table access (section 7) and the first 4 cycles
-after a core reset.
+after a core reset (counted as in section 6.1).
 
 The latency is defined for an idle block, in which no earlier packet remains
 and eg_tready is high from cycle t on. If the header vector is accepted in
@@ -198,21 +198,21 @@ The payload queue holds 128 beats, and a prefetch buffer ahead of the assembler
 holds 3 more. A payload beat is waiting from its acceptance until the last of
 its bytes has left on the egress. pl_tready is low only while at least 128
 accepted beats are waiting, during a core reset and in the first 4 core_clk
-cycles after it (section 6). While no beat can leave (no header vector accepted
-yet), pl_tready stays low from the 131st accepted beat on. pl_tready comes from
-a register, so the block counts a beat as arriving in every cycle in which
-pl_tready is high. With gaps in pl_tvalid it can therefore fall for single
-cycles once 130 beats are waiting.
+cycles after it (counted as in section 6.1). While no beat can leave (no header
+vector accepted yet), pl_tready stays low from the 131st accepted beat on.
+pl_tready comes from a register, so the block counts a beat as arriving in every
+cycle in which pl_tready is high. With gaps in pl_tvalid it can therefore fall
+for single cycles once 130 beats are waiting.
 
 The header path holds 9 header vectors between the pins and the assembler. A
 header vector is waiting from its acceptance until the last beat of its packet
 has left on the egress. hv_ready is low only while at least 8 accepted header
 vectors are waiting, in the one bubble cycle of a table access, during a core
-reset and in the first 4 core_clk cycles after it. While no packet can start (no
-payload beat accepted yet), hv_ready stays low from the 9th accepted vector on.
-The header path fills when the output falls behind the header vectors, which
-happens under egress back-pressure, with packets longer than one output beat, or
-when payload is late.
+reset and in the first 4 core_clk cycles after it (section 6.1). While no packet
+can start (no payload beat accepted yet), hv_ready stays low from the 9th
+accepted vector on. The header path fills when the output falls behind the
+header vectors, which happens under egress back-pressure, with packets longer
+than one output beat, or when payload is late.
 
 4 Recirculation bus
 ===================
@@ -234,7 +234,8 @@ the registers are 32 bits wide. The requester raises cfg_req together with
 cfg_write, cfg_addr and cfg_wdata, and holds all four until the cycle in which
 cfg_ack is high. cfg_ack is high for exactly one cycle per request, and the
 access completes at the edge ending that cycle. In that cycle cfg_rdata carries
-the read data of a read. In every cycle with cfg_ack low, cfg_rdata is zero.
+the read data of a read, and zero in the cfg_ack cycle of a write. In every
+cycle with cfg_ack low, cfg_rdata is zero.
 
 cfg_ack comes from a flop, so it is never high in the first cycle of a request.
 The requester may present the next request in the cycle after cfg_ack, and
@@ -258,23 +259,23 @@ reset meets a crossing access.
 The registers are listed below. The reset column names the reset that clears
 the register to zero.
 
-=============  =============  ======  ==========  ==================================================
-Address        Name           Access  Reset       Contents
-=============  =============  ======  ==========  ==================================================
-0x000          ID             RO                  0x4450_520A (0x4450_5200 + ENTRIES)
-0x001          STATUS         RO/W1C  cfg_rst_n   reset and error flags (section 5.3)
-0x004          TBL_DATA0      RW      cfg_rst_n   staging word, row bits [31:0]
-0x005          TBL_DATA1      RW      cfg_rst_n   staging word, row bits [63:32]
-0x006          TBL_DATA2      RW      cfg_rst_n   staging word, row bits [95:64]
-0x007          TBL_DATA3      RW      cfg_rst_n   staging word, row bits [127:96]
-0x008          TBL_CMD        RW      cfg_rst_n   table command (section 5.4), reads back bits 31
-                                                  and [7:0] of the last command written
-0x00C          CNT_SNAPSHOT   WO                  a write of any value takes a snapshot of all
-                                                  counters, a read returns zero
-0x010 + 2k     CNT_k_LO       RO      core_rst_n  snapshot of counter k, bits [31:0]
-0x011 + 2k     CNT_k_HI       RO      core_rst_n  snapshot of counter k, bits [47:32] in [15:0],
-                                                  bits [31:16] zero
-=============  =============  ======  ==========  ==================================================
+=============  =============  ======  ===================  ==================================================
+Address        Name           Access  Reset                Contents
+=============  =============  ======  ===================  ==================================================
+0x000          ID             RO                           0x4450_520A (0x4450_5200 + ENTRIES)
+0x001          STATUS         RO/W1C  cfg_rst_n (ABORTED)  reset and error flags (section 5.3)
+0x004          TBL_DATA0      RW      cfg_rst_n            staging word, row bits [31:0]
+0x005          TBL_DATA1      RW      cfg_rst_n            staging word, row bits [63:32]
+0x006          TBL_DATA2      RW      cfg_rst_n            staging word, row bits [95:64]
+0x007          TBL_DATA3      RW      cfg_rst_n            staging word, row bits [127:96]
+0x008          TBL_CMD        RW      cfg_rst_n            table command (section 5.4), reads back bits 31
+                                                           and [7:0] of the last command written
+0x00C          CNT_SNAPSHOT   WO                           a write of any value takes a snapshot of all
+                                                           counters, a read returns zero
+0x010 + 2k     CNT_k_LO       RO      core_rst_n           snapshot of counter k, bits [31:0]
+0x011 + 2k     CNT_k_HI       RO      core_rst_n           snapshot of counter k, bits [47:32] in [15:0],
+                                                           bits [31:16] zero
+=============  =============  ======  ===================  ==================================================
 
 k runs from 0 to 6, so the counter words occupy addresses 0x010 to 0x01D.
 
@@ -291,10 +292,14 @@ Bit    Name        Access  Meaning
                            by writing 1 or by a cfg reset
 =====  ==========  ======  ==============================================================
 
-CORE_RESET rises a few cfg_clk cycles after core_rst_n falls. It falls only
-after the core side of the crossing has resumed, at least 15 core_clk cycles
-after core_rst_n rises. A core reset that begins and ends while the cfg
-domain is in reset may not show in it.
+CORE_RESET is 1 in every STATUS read presented 4 cfg_clk cycles or more after
+core_rst_n falls. It falls only after the core side of the crossing has resumed,
+at least 15 core_clk cycles after core_rst_n rises, and with core_rst_n kept
+high it is 0 in every STATUS read presented 20 core_clk cycles plus 6 cfg_clk
+cycles or more after the rise. After a cfg reset, a STATUS read presented in the
+first three cfg_clk cycles after cfg_rst_n rises returns CORE_RESET 1 while the
+synchronizers of the cfg side settle. A core reset that begins and ends while
+the cfg domain is in reset may not show in it.
 
 5.4 Table access
 ----------------
@@ -306,7 +311,8 @@ copies the row into TBL_DATA0 to TBL_DATA3, from where it is read. In both cases
 cfg_ack for the TBL_CMD write comes when the core has done the access, so a
 following read of the staging words returns the row. Bits [30:8] of TBL_CMD have
 no function, are not stored, and read as zero. The staging words are ordinary
-read and write registers outside a read-back.
+read and write registers outside a read-back. A read-back that a core reset
+aborts leaves TBL_DATA0 to TBL_DATA3 unchanged.
 
 5.5 Counters
 ------------
@@ -348,7 +354,8 @@ snapshot clear, and pairing restarts at zero. The emit table keeps its content,
 because the macros have no reset. STATUS CORE_RESET shows the core reset
 (section 5.3).
 
-hv_ready and pl_tready rise within 4 core_clk cycles after core_rst_n rises.
+hv_ready and pl_tready rise within 4 core_clk cycles after core_rst_n rises,
+counted from the first core_clk edge after core_rst_n rises.
 The register port and the recirculation bus keep working through a core reset,
 apart from the crossing accesses (section 7).
 
@@ -405,18 +412,20 @@ time at the ports, across the two clocks.
      - They cannot overlap. Each takes effect in request order.
    * - Crossing access pending when core_rst_n falls
      - A crossing access (TBL_CMD write, CNT_SNAPSHOT write or CNT read) ends
-       with one cfg_ack. If the core had already finished it, it is served
-       normally. Otherwise it is aborted, which means that cfg_rdata is zero,
-       STATUS ABORTED is set, and a TBL_CMD write may or may not have taken
-       effect in the table. No acknowledge from before the reset completes a
-       later access.
+       with one cfg_ack, within 24 cfg_clk cycles of the later of the
+       access's first cycle and the fall of core_rst_n. If the core had
+       already finished it, it is served normally. Otherwise it is aborted,
+       which means that cfg_rdata is zero, STATUS ABORTED is set, and a
+       TBL_CMD write may or may not have taken effect in the table. No
+       acknowledge from before the reset completes a later access.
    * - Crossing access presented while core_rst_n is low
      - The access waits for the core to leave reset and is acknowledged within
        16 cfg_clk cycles even if the core stays in reset. If core_rst_n is
        still low when cfg_ack comes, the access was aborted as above. If
        core_rst_n rose before, the access is either aborted or served
        normally.
-   * - Crossing access presented in the first cycle after core_rst_n rises
+   * - Crossing access presented after core_rst_n rises and before STATUS
+       CORE_RESET reads 0
      - It is either aborted or served normally and returns its own data. The
        first crossing access presented after STATUS CORE_RESET reads 0 is
        served normally.
@@ -424,8 +433,13 @@ time at the ports, across the two clocks.
      - It completes normally. The core reset does not affect it.
    * - Register access and a cfg reset
      - The access is abandoned and gets no cfg_ack. A crossing access may or
-       may not take effect in the core (a table write may be done). No later
-       access is disturbed.
+       may not take effect in the core (a table write may be done), at the
+       latest before the next crossing access takes effect. No later access
+       is disturbed. A request still held when the cfg domain leaves reset is
+       served as a new one, so a held TBL_CMD write then writes the staging
+       words as the reset left them (zero) into its template. A requester
+       outside the cfg reset must therefore drop cfg_req or be reset with
+       cfg_rst_n.
    * - Request presented in the first cycle after cfg_rst_n rises
      - It completes normally. Its cfg_ack comes once the cfg domain has left
        reset, within 4 cfg_clk cycles plus the access time.
@@ -440,8 +454,8 @@ time at the ports, across the two clocks.
        is then processed normally. The first header vector and the first
        payload packet after the reset are pair number 0.
    * - Lookup of a template never written since power-up
-     - The content of the output packet is undefined, but its beats follow
-       section 3.3.
+     - The header stack comes from whatever the row holds. The payload and
+       later packets are not affected.
 
 8 Scan and test ports
 =====================

@@ -436,11 +436,13 @@ side starts a new crossing only with the acknowledge low and the core side
 resumed. Together these rules ensure that no acknowledge from before a reset can
 complete a later access.
 
-The 15-cycle wait covers the three cfg_clk cycles in which the cfg side may
-still start a crossing before it sees the core reset. It holds for cfg_clk at
-250 MHz and core_clk at no more than 1.3 GHz. The core side also relies on
-core_clk being the faster clock to see every low phase of the request. These are
-rules of use of the block (Integration Notes, section 5).
+Counted from the fall of core_rst_n, the wait (at least one cycle of reset, the
+two cycles of the reset synchronizer and the 15 cycles, about 18 core_clk cycles
+or 13.8 ns at 1.3 GHz) covers the three cfg_clk cycles (12 ns) in which the cfg
+side may still start a crossing before it sees the core reset. It holds for
+cfg_clk at 250 MHz and core_clk at no more than 1.3 GHz. The core side also
+relies on core_clk being the faster clock to see every low phase of the request.
+These are rules of use of the block (Integration Notes, section 5).
 
 7 Floorplan
 ===========
@@ -477,7 +479,7 @@ horizontal layers M4 and M6. The sketch below shows the intended arrangement.
    <-------+--------------- recirculation band on M4 and M6 ------------------<---+-------
            |              payload rotation, beat assembly, egress registers       |
            +----------------------------------------------------------------------+
-                      scan_*, test_mode            eg_* (579 pins)
+                      eg_* (579 pins)                            scan_*, test_mode
 
    ET  emit-table macro     PQ  payload queue macro     ch  shared pin channel
 
@@ -615,8 +617,8 @@ The placement step also times the design with the updated capacitance
 (flow/report_place.tcl). In run 002 it cost about 21 ps on the worst paths
 (placed WNS +49.6 ps with the kit's capacitance and +28.2 ps with the
 update's), and the first sign-off keeps that much setup margin on the paths
-that it hurts. Spare cells
-are placed at about 1% of the instances.
+that it hurts. The flow places no spare cells, so a buffer that an ECO adds is
+placed new in a free site.
 
 Outside the banned cells, flops, latches, clock gates and clock buffers are
 LVT, and other logic is RVT, LVT or SLVT with SLVT at most 35% of the cells.

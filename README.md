@@ -247,6 +247,8 @@ What is open:
   sign-off command's bench rules (`signoff help function`, section design)
   allow no reach inside the design and at most twelve runs, which the bench
   already has, so no test of this project reaches that carry.
+- The plan's spare cells (about 1% of the instances) are not placed by any
+  stage; an ECO buffer is placed new in a free site.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
 
 The hand-off views of release 1.1 (`make views-frozen`, `make
