@@ -193,7 +193,7 @@ clean-flow:
 # Four-state run and cell checks
 # -----------------------------------------------------------------------------
 
-.PHONY: fourstate fourstate-bad check-cells check-cells-bad route-diff-bad
+.PHONY: fourstate fourstate-bad check-cells check-cells-bad port-skew port-skew-bad route-diff-bad
 
 DB ?= $(RESULTS)/3_place.odb
 
@@ -210,6 +210,20 @@ check-cells:
 # Passes only when the check fails on a copy of $(DB) with planted faults
 check-cells-bad:
 	DPR_DONT_USE=$(BANNED_LIST) CHECK_WORK=build/checks scripts/check_cells.sh $(DB) case
+
+# Port registers within 30 ps of the mean clock arrival at SS, TT and FF, on
+# the routed database's extraction, one corner a session (scripts/port_skew.sh)
+SKEW_ODB   ?= $(ECO_RESULTS)/6_final.odb
+SKEW_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+SKEW_OUT   ?= build/port_skew/dpr
+
+port-skew:
+	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(FLOW_WORK)/views scripts/port_skew.sh $(SKEW_ODB) $(SKEW_RULES) $(SKEW_OUT) check
+
+# Passes only when the check fails on a copy of $(SKEW_ODB) with one output
+# register clocked late
+port-skew-bad:
+	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(FLOW_WORK)/views scripts/port_skew.sh $(SKEW_ODB) $(SKEW_RULES) $(SKEW_OUT)_case case
 
 # Passes only when the ECO route's count of kept and rerouted nets
 # (scripts/route_diff.py) reads its cases right, a malformed one included

@@ -540,24 +540,26 @@ core_clk enters at the middle of the north edge and drives one tree over almost
 all of the 17,769 flops of run 001 and the ten macros. The macro clock pins join
 the register tree rather than a separate macro tree, and the macro paths see the
 same insertion delay as the flops around them. The clock of each register on a
-port path arrives within 30 ps of the mean arrival over those registers, because
-the port budgets leave no room for skew at the boundary (section 12.4). cfg_clk
-has a small local tree in the north-west around the register port. Flops,
-latches, clock gates and clock buffers are LVT cells.
+port path arrives within 30 ps of the mean arrival over those registers, and
+within 30 ps of the mean over all core_clk flops, from which the port budgets
+count, because the budgets leave no room for skew at the boundary (section
+12.4). cfg_clk has a small local tree in the north-west around the register
+port. Flops, latches, clock gates and clock buffers are LVT cells.
 
-The input capture registers are clocked ahead of the mean, and the output
-registers near it. Every input is held only to the mean arrival (input minimum
-0 ps), and the early derate on that reference, the late derate on the capture
-clock, the 8 ps of hold uncertainty and the hold time add up to about 40 ps at
-FF. The header capture registers sit behind their clock gate, whose subtree
-brings them 9 to 23 ps ahead of the mean at SS. The payload and recirculation
-capture registers each hang from a clock buffer of their own, placed before
-the tree is built, which gives them a subtree in the same way. The tree
-builder balances such subtrees against the register tree only coarsely, so
-after the tree every branch head or clock gate above port registers whose
-registers average more than 32 ps ahead of the mean at SS gets a tree buffer
-ahead of its clock pin (25 to 30 ps each). The remaining input hold is met by
-one hold cell (HB4xp67) a bit.
+Every input is held only to the mean arrival (input minimum 0 ps), and the early
+derate on that reference, the late derate on the capture clock, the 8 ps of hold
+uncertainty and the hold time add up to about 40 ps at FF, which hold cells
+(HB1xp67 to HB4xp67) on each input bit cover. The header capture registers sit
+behind their clock gate and the egress data registers behind eight gate slices.
+The payload and recirculation capture registers each hang from a clock buffer of
+their own, placed before the tree is built, which gives them a subtree in the
+same way. The tree builder balances such subtrees against the register tree only
+coarsely, so after the tree each branch head or clock gate above port registers
+takes tree buffers ahead of its clock pin (24 to 30 ps each). It takes them
+while its earliest port register is more than 20 ps ahead of the mean at SS, and
+one more where that brings the mean of its port registers nearer the core_clk
+mean. No buffer may put a port register more than 20 ps after the mean, which
+leaves 10 ps of the 30 ps for routing.
 
 The hold repair of the tree and of global routing keeps 5 ps of margin at FF,
 which covers the step from global-route parasitics to the extracted sign-off

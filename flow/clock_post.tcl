@@ -148,22 +148,26 @@ estimate_parasitics -placement
 # Port-register branches
 # -----------------------------------------------------------------------------
 
-# Port budgets count from the mean clock arrival, and sign-off holds every
-# port register to 5% of the period from it. The tree builder balances the
-# gated subtrees against the register tree coarsely: on the first tree of the
-# 4.32 um floorplan three of the egress register's eight gate slices came 45
-# to 62 ps ahead of the mean at SS. The payload and recirculation capture
-# registers hang from branch heads of their own (clock_pre.tcl), which came
-# 14 to 41 ps ahead on trial trees. Every branch head that drives port
-# registers (those heads and the clock gates) is trimmed here: while its port
-# registers average more than 32 ps ahead of the mean at SS, a tree buffer
-# goes ahead of its clock pin, which delays the branch by 25 to 30 ps.
-proc dpr::branch_offset { flops mean } {
-  set sum 0.0
+# Port budgets count from the mean clock arrival, and every port register must
+# arrive within 30 ps of it. The tree builder balances the gated subtrees
+# against the register tree coarsely: on the first tree of the 4.32 um
+# floorplan three of the egress register's eight gate slices came 45 to 62 ps
+# ahead of the mean at SS. The payload and recirculation capture registers
+# hang from branch heads of their own (clock_pre.tcl), which came 14 to 41 ps
+# ahead on trial trees. Every branch head that drives port registers (those
+# heads and the clock gates) is trimmed here by tree buffers ahead of its clock
+# pin, 24 to 30 ps each. A branch takes buffers while its earliest port
+# register is more than 20 ps ahead of the mean at SS, and then one more if
+# that brings the mean of its port registers nearer the core_clk mean. A
+# buffer that would put the branch's latest port register more than 20 ps
+# after the mean is taken out again. The margin of 10 ps is for routing.
+proc dpr::branch_offsets { flops mean } {
+  set offsets {}
   foreach flop $flops {
-    set sum [expr { $sum + [get_property [get_pins [$flop getName]/CLK] arrival_max_rise] }]
+    lappend offsets [expr { [get_property [get_pins [$flop getName]/CLK] arrival_max_rise] - $mean }]
   }
-  return [expr { $sum / [llength $flops] - $mean }]
+  return [list [tcl::mathfunc::min {*}$offsets] [expr { [tcl::mathop::+ {*}$offsets] / [llength $offsets] }] \
+    [tcl::mathfunc::max {*}$offsets]]
 }
 
 # Clock gate or branch head above a flop, and the head's clock pin
@@ -191,22 +195,27 @@ set port_flops {}
 foreach pattern { hv_* pl_* rc_in_* eg_* hv_ready pl_tready rc_out_* } {
   lappend port_flops {*}[dpr::flops_loaded_by $pattern] {*}[dpr::flops_driving $pattern]
 }
+set port_flops [dpr::sort_insts [lsort -unique $port_flops]]
 set branches {}
-foreach flop [dpr::sort_insts $port_flops] {
+foreach flop $port_flops {
   set head_pin [dpr::branch_head $flop]
   if { $head_pin ne "" } {
     dict lappend branches [[$head_pin getInst] getName] $flop
   }
 }
 
-set branch_limit -32.0
+set early_limit -20.0
+set late_limit 20.0
 dict for { head_name flops } $branches {
   set head [$block findInst $head_name]
   set clock_pin [expr { [string match ICG* [[$head getMaster] getName]] ? "CLK" : "A" }]
   set label [string map {. _ / _ [ _ ] _ \\ {}} $head_name]
+  set before [dpr::branch_offsets $flops [lindex [dpr::mean_clock_latency core_clk] 0]]
+  set offsets $before
+  set added 0
   for { set stage 0 } { $stage < 3 } { incr stage } {
-    set offset [dpr::branch_offset $flops [lindex [dpr::mean_clock_latency core_clk] 0]]
-    if { $offset > $branch_limit } {
+    lassign $offsets earliest mean latest
+    if { $earliest >= $early_limit && $mean >= 0.0 } {
       break
     }
     set feed [[$head findITerm $clock_pin] getNet]
@@ -221,10 +230,24 @@ dict for { head_name flops } $branches {
     [$head findITerm $clock_pin] connect $net
     global_connect
     estimate_parasitics -placement
+    set trial [dpr::branch_offsets $flops [lindex [dpr::mean_clock_latency core_clk] 0]]
+    set keep [expr { [lindex $trial 2] <= $late_limit && \
+      ($earliest < $early_limit || abs([lindex $trial 1]) < abs($mean)) }]
+    if { !$keep } {
+      [$head findITerm $clock_pin] disconnect
+      [$head findITerm $clock_pin] connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      puts [format "dpr: branch %s, buffer %d taken out (%.1f / %.1f / %.1f ps)" \
+        $head_name $stage {*}$trial]
+      break
+    }
+    set offsets $trial
+    incr added
   }
-  set offset [dpr::branch_offset $flops [lindex [dpr::mean_clock_latency core_clk] 0]]
-  puts [format "dpr: branch %s, %d port registers %.1f ps from the core_clk mean at SS after %d buffers" \
-    $head_name [llength $flops] $offset $stage]
+  puts [format "dpr: branch %s, %d port registers from %.1f / %.1f / %.1f to %.1f / %.1f / %.1f ps (earliest / mean / latest) from the core_clk mean at SS, %d buffers" \
+    $head_name [llength $flops] {*}$before {*}$offsets $added]
 }
 
 # -----------------------------------------------------------------------------
@@ -240,24 +263,20 @@ dpr::split_slow_clock_nets 55.0
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
-# Input capture registers against the mean
+# Port registers against the mean
 # -----------------------------------------------------------------------------
 
-set capture_flops {}
-foreach pattern { hv_* pl_* rc_in_* eg_tready } {
-  lappend capture_flops {*}[dpr::flops_loaded_by $pattern]
-}
 set core_latency [dpr::mean_clock_latency core_clk]
 set offsets {}
-foreach flop [dpr::sort_insts $capture_flops] {
+foreach flop $port_flops {
   set pin [get_pins -quiet [$flop getName]/CLK]
   if { [llength $pin] == 1 } {
-    lappend offsets [expr { [get_property $pin arrival_max_rise] - [lindex $core_latency 0] }]
+    lappend offsets [list [expr { [get_property $pin arrival_max_rise] - [lindex $core_latency 0] }] [$flop getName]]
   }
 }
-set offsets [lsort -real $offsets]
-puts [format "dpr: input capture registers from the core_clk mean at SS, %.1f to %.1f ps (%d)" \
-  [lindex $offsets 0] [lindex $offsets end] [llength $offsets]]
+set offsets [lsort -real -index 0 $offsets]
+puts [format "dpr: port registers from the core_clk mean at SS, %.1f ps (%s) to %.1f ps (%s), %d registers" \
+  {*}[lindex $offsets 0] {*}[lindex $offsets end] [llength $offsets]]
 
 # -----------------------------------------------------------------------------
 # Repair

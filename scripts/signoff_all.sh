@@ -85,12 +85,18 @@ if [ -f "$kit_results/6_final.gds" ]; then
     "kit-eco-check-cells-bad:check-cells-bad DB=$kit_results/6_final.odb BANNED_LIST=$banned" \
     "kit-eco-scan-shift:scan-shift NETLIST=$kit_results/6_final.v" \
     "kit-eco-scan-shift-bad:scan-shift-bad NETLIST=$kit_results/6_final.v" \
+    "kit-eco-port-skew:port-skew SKEW_ODB=$kit_results/6_final.odb SKEW_RULES=build/flow/kit_update/rcx_patterns_update.rules SKEW_OUT=build/port_skew/dpr_eco" \
     "kit-eco-count:kit-eco-count" \
     "kit-eco-count-bad:kit-eco-count-bad"
 else
   echo "FAIL  kit-eco-signoff: $kit_results/6_final.gds was not built"
   unlisted=$((unlisted + 1))
 fi
+
+# Port registers of level dpr against the mean, while both sign-off runs go on
+run_steps \
+  "port-skew:port-skew SKEW_ODB=$results/6_final.odb SKEW_OUT=build/port_skew/dpr" \
+  "port-skew-bad:port-skew-bad SKEW_ODB=$results/6_final.odb SKEW_OUT=build/port_skew/dpr"
 
 wait_signoff signoff-run "$signoff_pid"
 if [ -n "$kit_pid" ]; then
