@@ -107,20 +107,23 @@ are held at 1, and core_rst_n and cfg_rst_n must be held deasserted for the
 whole of a shift.
 
 Port budgets count from the mean clock arrival at the block's core_clk
-registers. The block places its port registers around that mean as listed
-below, so that the input hold checks need little delay and every register
-stays inside the 45.45 ps (5% of the period) that sign-off allows. The
-figures of the built design are in the run records (runs/).
+registers. Every port register arrives within 30 ps of that mean, and
+within 30 ps of the mean over the port registers, at SS, TT and FF
+(scripts/port_skew.sh on the extraction of the routed block). The table
+below gives the offsets at SS of release 1.2 (runs/021_port_skew.rst),
+against the mean over all core_clk flops.
 
-==============================  ===================  ==========================
-Registers                       Clock branch         Offset from the mean, SS
-==============================  ===================  ==========================
-hv_* capture                    own clock gate       about -10 to -25 ps
-pl_* capture                    own branch head      trimmed to -32 ps or later
-rc_in_* capture                 own branch head      trimmed to -32 ps or later
-Egress and recirculation out    register tree, gate  near the mean, each gate
-                                slices               trimmed to -32 ps or later
-==============================  ===================  ==========================
+===============================  ===================  ==========================
+Registers                        Clock branch         Offset from the mean, SS
+===============================  ===================  ==========================
+hv_* capture                     own clock gate       +4.3 to +13.8 ps
+pl_* capture                     own branch head      -19.6 to -8.3 ps
+rc_in_* capture                  own branch head      -11.5 to -1.2 ps
+eg_tdata                         eight gate slices    -14.9 to +7.1 ps
+eg_tkeep, eg_tlast, eg_tvalid    register tree        +0.5 to +20.2 ps
+rc_out_*                         register tree        -5.2 to +14.0 ps
+hv_*, pl_* handshakes           register tree        -12.7 to -3.2 ps
+===============================  ===================  ==========================
 
 6 Port drivers and loads
 ========================
@@ -163,77 +166,75 @@ is.
 8 Figures of the built design
 =============================
 
-The figures below are those of release 1.1 (runs/020_release_1_1.rst,
-commit 356a55e): level dpr is the database that run 020 built from an
-empty build folder with ``make signoff SIGNOFF_ARGS=--release``. They come
+The figures below are those of run 021 (runs/021_port_skew.rst, commit
+1c33bad), which signed off both levels with the release bars. They come
 from the sign-off command's report of that run unless the row says
 otherwise.
 
 ==================================  ==============================================
-Item                                Release 1.1, level dpr
+Item                                Run 021, level dpr
 ==================================  ==============================================
 Outline                             227.61 x 151.74 um (34,538 um2), pins as in
                                     doc/pin_order.csv
-core_clk latency, mean of the       340.1 ps SS, 252.7 ps TT, 203.1 ps FF
+core_clk latency, mean of the       343.6 ps SS, 255.1 ps TT, 205.0 ps FF
 registers
-cfg_clk latency, mean of the        339.2 ps SS, 255.7 ps TT, 208.6 ps FF
+cfg_clk latency, mean of the        340.4 ps SS, 256.9 ps TT, 209.6 ps FF
 registers
-core_clk port registers from the    at most 37.7 ps SS, 25.9 ps TT, 22.3 ps FF
-mean (3,239 registers)              (sign-off bar 45.45 ps)
-cfg_clk port registers from the     at most 6.2 ps SS (183 registers)
+core_clk port registers from the    at most 20.2 ps SS, 18.5 ps TT, 17.7 ps FF
+mean (3,239 registers)              (limit 30 ps)
+cfg_clk port registers from the     at most 6.6 ps SS (183 registers)
 mean
-Output clock-to-output, eg_tvalid,  569.4 ps SS, 422.6 ps TT, 337.7 ps FF, rise,
+Output clock-to-output, eg_tvalid,  580.9 ps SS, 431.5 ps TT, 345.3 ps FF, rise,
 smallest load and slew              clock latency included (Liberty views of
                                     ``make views-frozen`` on this database,
                                     each corner in a session of its own)
-Power, workload at TT               54.13 mW
-Static IR drop of the block         0.81% VDD, 1.29% VSS (limit 3% per rail),
+Power, workload at TT               54.20 mW
+Static IR drop of the block         0.81% VDD, 1.30% VSS (limit 3% per rail),
                                     with the feed points of section 4
-SLVT share                          5.93% (cell check)
+SLVT share                          5.92% (cell check)
 ==================================  ==============================================
 
 The chip's budget for its own M8 and M9 grid is what the supply budget leaves
-above the block's 1.29%. Release 1.0 (runs/016_release.rst, commit a6a42ea)
-had a mean core_clk latency of 341.9 ps at SS, port registers up to 34.9 ps,
-eg_tvalid at 566.3 ps SS and 1.38% VSS drop; the first sign-off, run 010
-(runs/010_clean_signoff.rst), 345.7 ps, 30.5 ps and 589.1 ps.
+above the block's 1.30%. Release 1.1 (runs/020_release_1_1.rst, commit
+356a55e) had a mean core_clk latency of 340.1 ps at SS, port registers up
+to 37.7 ps from the mean and eg_tvalid at 569.4 ps SS.
 
 9 Kit update
 ============
 
 The kit update (doc/kit_update.rst) bans every SLVT flop, latch and clock gate
 and every four-input AOI and OAI cell, and raises wire capacitance by 12% on
-M2 to M4 and 8% on M5 to M7. Release 1.1's database of level dpr uses none
-of the banned cells. With the update's extraction it misses setup by 22.0 ps
-at SS on 83 endpoints and has no hold miss. The kit-update ECO of release 1.1
-(run 020) swaps 440 logic cells to SLVT and needs no other edit: no cell is
-added or moved and no wire is routed again, on the same outline, pins, pin
-order and placement (0.543% of the instances changed, none moved); the block
-is signed off again at level dpr_eco. The port budgets, drivers, loads and
+M2 to M4 and 8% on M5 to M7. Run 021's database of level dpr uses none of
+the banned cells. With the update's extraction it misses setup by 19.6 ps
+at SS on 21 endpoints and has no hold miss. The kit-update ECO of run 021
+swaps 121 logic cells to SLVT and needs no other edit: no cell is added or
+moved and no wire is routed again, on the same outline, pins, pin order and
+placement (0.149% of the instances changed, none moved); the block is
+signed off again at level dpr_eco. The port budgets, drivers, loads and
 reset rules above do not change with the update. What changes for the
-integrator, from the release run's report at dpr_eco and the views of
-``make views-kit-eco`` on its database:
+integrator, from run 021's report at dpr_eco and the views of ``make
+views-kit-eco`` on its database:
 
 ==================================  ==============================================
-Item                                Release 1.1, dpr_eco (dpr in brackets)
+Item                                Run 021, dpr_eco (dpr in brackets)
 ==================================  ==============================================
-core_clk latency, mean of the       349.5 ps SS, 259.2 ps TT, 208.2 ps FF
-registers                           (340.1, 252.7, 203.1)
-cfg_clk latency, mean of the        344.2 ps SS, 259.7 ps TT, 211.9 ps FF
-registers                           (339.2, 255.7, 208.6)
-core_clk port registers from the    at most 37.9 ps SS, 26.8 ps TT, 23.1 ps FF
-mean                                (37.7, 25.9, 22.3); bar 45.45 ps
-Clock-pin slew at TT                53.7 ps (49.8 ps); limit 60 ps
-Output clock-to-output, eg_tvalid,  583.7 ps SS, 433.3 ps TT, 346.0 ps FF
-smallest load and slew, rise        (569.4, 422.6, 337.7)
-Power, workload at TT               55.11 mW (54.13 mW)
-Static IR drop of the block         0.82% VDD, 1.32% VSS (0.81%, 1.29%)
-SLVT share                          6.48% (5.93%)
+core_clk latency, mean of the       352.9 ps SS, 261.7 ps TT, 210.2 ps FF
+registers                           (343.6, 255.1, 205.0)
+cfg_clk latency, mean of the        345.7 ps SS, 261.0 ps TT, 213.1 ps FF
+registers                           (340.4, 256.9, 209.6)
+core_clk port registers from the    at most 20.0 ps SS, 18.2 ps TT, 17.6 ps FF
+mean                                (20.2, 18.5, 17.7); limit 30 ps
+Clock-pin slew at TT                55.9 ps (51.6 ps); limit 60 ps
+Output clock-to-output, eg_tvalid,  596.1 ps SS, 442.6 ps TT, 354.2 ps FF
+smallest load and slew, rise        (580.9, 431.5, 345.3)
+Power, workload at TT               55.13 mW (54.20 mW)
+Static IR drop of the block         0.82% VDD, 1.33% VSS (0.81%, 1.30%)
+SLVT share                          6.07% (5.92%)
 ==================================  ==============================================
 
 A chip timed with the first delivery's views should take the second's:
-eg_tvalid leaves 8 to 14 ps later and cfg_ack 4 to 6 ps later (the other
+eg_tvalid leaves 9 to 15 ps later and cfg_ack 4 to 7 ps later (the other
 outputs were not compared here), and the block's mean clock latency is 3 to
-9 ps longer, since the update's wire capacitance slows the same clock
+10 ps longer, since the update's wire capacitance slows the same clock
 wires.
 

@@ -269,6 +269,16 @@ Command                     Result
 8 Status
 ========
 
+Run 021 (runs/021_port_skew.rst, commit 1c33bad) applies the update to the
+database of level dpr laid out again for the port-register target. The
+update costs -19.6 ps of setup at SS on 21 endpoints and no hold; 121 SLVT
+swaps (rounds of 119 and 2) close it, so the ECO makes no placement edit and
+routes nothing, and sign-off's frozen check counts 0 nets rerouted. ``signoff
+run signoff/dpr_eco.toml --release`` gave "SIGNOFF PASS dpr_eco: 30 passed"
+(record check 25 of 25): setup +5.2 ps at SS, hold +2.39 ps at FF, slew
+307.4 ps, clock-pin slew 55.9 ps at TT, 0.149% of the instances changed and
+none moved. Release 1.1 and the release 1.0 runs follow.
+
 Release 1.1 (runs/020_release_1_1.rst, commit 356a55e) applies the update to
 the database that run 020 built from an empty build folder. The update costs
 -22.0 ps of setup at SS on 83 endpoints and no hold; 440 SLVT swaps (rounds
@@ -279,7 +289,6 @@ SIGNOFF_ARGS=--release`` gave "SIGNOFF PASS dpr_eco: 30 passed" (record
 check 25 of 25): setup +5.1 ps at SS, hold +2.17 ps at FF, slew 318.6 ps,
 clock-pin slew 53.7 ps at TT, 0.543% of the instances changed and none
 moved. Run 019 (runs/019_release_1_1_record.rst) gave the same figures.
-The release 1.0 runs follow.
 
 Run 015 (runs/015_kit_eco_route.rst) applied the update to run 014's
 database, which level dpr signed off with the release bars. There the

@@ -64,4 +64,9 @@ Run  Commit   Stage reached          WNS (ps)  TNS (ns)  Hold (ps)   Overflow  D
 020  356a55e  detailed routing, GDS  -12.5     --        --          0         0 (router)  12,857      020_release_1_1.rst
 020  356a55e  release run, dpr       +5.3      0.0       +2.16 (FF)  --        pass        12,858      020_release_1_1.rst
 020  356a55e  release run, dpr_eco   +5.1      0.0       +2.17 (FF)  --        pass        12,858      020_release_1_1.rst
+021  ffa925f  clock tree             +2.6      --        +3.9        --        --          --          021_port_skew.rst
+021  ffa925f  global routing         +20.0     0.0       +3.5 (FF)   0         --          12,810      021_port_skew.rst
+021  ffa925f  detailed routing, GDS  -1.1      -0.00     --          0         0 (router)  12,810      021_port_skew.rst
+021  1c33bad  release sign-off, dpr  +7.0      0.0       +2.27 (FF)  --        pass        12,860      021_port_skew.rst
+021  1c33bad  release, dpr_eco       +5.2      0.0       +2.39 (FF)  --        pass        12,860      021_port_skew.rst
 ===  =======  =====================  ========  ========  ==========  ========  ==========  ==========  ================================

@@ -9,9 +9,9 @@ AXI4-Stream packet, one beat per cycle. It also carries a 512-bit
 recirculation bus across the block through two flop stages. The block is
 flat, in ASAP7, at 1.1 GHz, with ten SRAM macros.
 
-![Routed layout of level dpr built from an empty build folder, after its closure ECO (release 1.1, run 020)](runs/img/020_final.png)
+![Routed layout of level dpr after its closure ECO (run 021)](runs/img/021_final.png)
 
-![Cells of level dpr coloured by unit, with a legend (release 1.1, run 020, make unit-pictures)](runs/img/020_dpr_units.png)
+![Cells of level dpr coloured by unit, with a legend (run 021, make unit-pictures)](runs/img/021_dpr_units.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour [doc/interface.rst](doc/interface.rst), the plan
@@ -21,160 +21,100 @@ rules [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Targets and results
 
-Release 1.1 is commit 356a55e, with run 020
-([runs/020_release_1_1.rst](runs/020_release_1_1.rst)): in a clean clone at
-that commit with an empty build folder, `make signoff SIGNOFF_ARGS=--release
-SIGNOFF_JOBS=7` built both levels and gave "SIGNOFF PASS dpr: 29 passed"
-and "SIGNOFF PASS dpr_eco: 30 passed" with the release bars, every own check
-of both levels passing, and record checks of 23 of 23 and 25 of 25 figures
-equal to runs/signoff.csv (run 019's figures). The run spanned two sessions
-in the same build folder (3 h 25 min of run time, no stage run by hand).
-The tables below give run 020's figures; its databases through detailed
-routing are those of runs 018 and 019 (same DEF hash at every stage), and
-its later stages and sign-off figures equal run 019's. Release 1.0's
-figures follow as history.
+The block as built at commit 1c33bad is signed off at both levels with the
+release bars (run 021, [runs/021_port_skew.rst](runs/021_port_skew.rst)):
+"SIGNOFF PASS dpr: 29 passed" and "SIGNOFF PASS dpr_eco:
+30 passed", with record checks equal to runs/signoff.csv and
+every own check of both levels passing. Its clock-tree stage holds every
+port register within 30 ps of the mean (ffa925f). The stages through
+placement are those of release 1.1 (same inputs, same DEF); the layout
+from the clock tree on is new. The tables below give run 021's figures.
 
-Release 1.0 is commit a6a42ea (run 016,
-[runs/016_release.rst](runs/016_release.rst)): "SIGNOFF PASS dpr: 29
-passed" and "SIGNOFF PASS dpr_eco: 30 passed", in a build folder that held
-run 014's stages.
-
-### Level dpr (release 1.1, run 020)
+### Level dpr (run 021)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, latency, bench | at least 563 Gb/s; at most 11 cycles; 12 runs | 563.3 Gb/s, 8 cycles, 16 of 16 bench items pass | run 020 sign-off |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 control | 100% lines (507), 100% branches (220); 30 of 30, 19 of 20 (survivor 109) | run 020 sign-off |
-| Cells after synthesis | about 52,000 | 70,296, 17,774 flops (same netlist in five builds) | run 020, 356a55e |
-| Macros, outline | 10, at least 3,651 um2; 1.5 to 1, 34,000 to 35,100 um2 | 10, 3,651.6 um2; 227.61 x 151.74 um, 34,538 um2 | run 020 sign-off |
-| Utilization at placement entry | 46% | 46.07% | runs 018 to 020 (same DEF) |
-| Placed setup at SS | WNS no worse than -45 ps | +11.3 ps (kit), -17.0 ps (update's capacitance) | runs 018 to 020 (same DEF) |
-| Clock tree | met | 4,174 hold cells | runs 018 to 020 (same DEF) |
-| Global routing | no overflow on M2 to M7 | no overflow; setup +18.8 ps, hold +4.3 ps after its repairs | runs 018 to 020 (same DEF) |
-| Detailed routing | clean | 0 router markers after iteration 4, 0 antenna violations, 70 min at 14 threads (57 min in run 019); the same DEF as runs 018 and 019 | run 020, 356a55e |
-| Closure ECO | no miss left | 29 SLVT swaps, 11 hold cells; routed at try 1, 82,301 nets and 2,189 of 2,190 clock nets kept | run 020, 356a55e |
-| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops; shift simulation of the final netlist passes | run 020 |
-| SLVT share, banned cells, clocked cells | at most 35%; 0; LVT | 5.93% SLVT (4,811 of 81,070); 0 banned; 0 clocked cells off LVT at every stage | run 020, cell check |
-| Setup at sign-off, 909 ps | met | +5.3 ps SS, +135.4 ps TT, +187.7 ps FF | run 020 sign-off |
-| Hold at sign-off, function and shift | met at every corner | +19.0 ps SS, +9.8 ps TT, +2.16 ps FF | run 020 sign-off |
-| Slew | at most 320 ps | 291.3 ps worst (SS), 0 pins over | run 020 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 49.8 ps | run 020 sign-off |
-| Port registers against the mean | 45.45 ps | 37.7 ps SS, 25.9 ps TT, 22.3 ps FF | run 020 sign-off |
-| Power, workload at TT | no target | 54.13 mW | run 020 sign-off |
-| Static IR drop | at most 3% per rail | 0.81% VDD, 1.29% VSS (9.04 mV) | run 020 sign-off |
-| Routing, DRC, LVS | clean on M1 to M7 | sign-off drc, lvs and routing pass; the kit has no antenna rules | run 020 sign-off |
+| Throughput, latency, bench | at least 563 Gb/s; at most 11 cycles; 12 runs | 563.3 Gb/s, 8 cycles, 16 of 16 bench items pass | run 021 sign-off |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 control | 100% lines (507), 100% branches (220); 30 of 30, 19 of 20 (survivor 109) | run 021 sign-off |
+| Cells after synthesis | about 52,000 | 70,296, 17,774 flops | run 021, 1c33bad |
+| Macros, outline | 10, at least 3,651 um2; 1.5 to 1, 34,000 to 35,100 um2 | 10, 3,651.6 um2; 227.61 x 151.74 um, 34,538 um2 | run 021 sign-off |
+| Utilization at placement entry | 46% | 46.07% | runs 018 to 021 (same DEF) |
+| Placed setup at SS | WNS no worse than -45 ps | +11.3 ps (kit), -17.0 ps (update's capacitance) | runs 018 to 021 (same DEF) |
+| Clock tree | met | 3,626 hold cells; port registers -15.8 to +19.7 ps from the mean at SS on estimates | run 021, ffa925f |
+| Global routing | no overflow on M2 to M7 | no overflow; setup +20.0 ps, hold +3.5 ps after its repairs | run 021, ffa925f |
+| Detailed routing | clean | 0 router markers after iteration 6, 62 min at 14 threads | run 021, ffa925f |
+| Closure ECO | no miss left | 6 SLVT and 482 RVT swaps, 866 hold cells; routed at try 1, 80,973 nets and 2,196 of 2,198 clock nets kept | run 021, ffa925f |
+| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops; shift simulation of the final netlist passes | run 021 |
+| SLVT share, banned cells, clocked cells | at most 35%; 0; LVT | 5.92% SLVT (4,824 of 81,464); 0 banned; 0 clocked cells off LVT | run 021, cell check |
+| Setup at sign-off, 909 ps | met | +7.0 ps SS, +113.0 ps TT, +172.9 ps FF (worst at SS: eg_tready to the clock gate of u_beat_asm.u_out slice 6) | run 021 sign-off |
+| Hold at sign-off, function and shift | met at every corner | +20.5 ps SS, +12.6 ps TT, +2.27 ps FF | run 021 sign-off |
+| Slew | at most 320 ps | 292.7 ps worst (SS), 0 pins over | run 021 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 51.6 ps | run 021 sign-off |
+| Port registers against the mean | 30 ps at every corner, from the mean of all core_clk flops and of the port registers (sign-off's bar: 45.45 ps) | own check: 20.2 ps SS, 18.5 ps TT, 17.7 ps FF (all-flop mean), 21.1, 17.8 and 16.0 ps (port-register mean); sign-off: 20.2 ps SS, 18.5 ps TT, 17.7 ps FF (3,239 registers; run 020: 37.7 ps SS) | run 021, scripts/port_skew.sh and sign-off |
+| Power, workload at TT | no target | 54.20 mW | run 021 sign-off |
+| Static IR drop | at most 3% per rail | 0.81% VDD, 1.30% VSS (9.08 mV) | run 021 sign-off |
+| Routing, DRC, LVS | clean on M1 to M7 | sign-off drc, lvs and routing pass; the kit has no antenna rules | run 021 sign-off |
 
-The ten worst setup endpoints at SS are register-to-register paths from
-u_stack_fifo.u_head.q[641] to u_beat_asm.u_out (13 to 17 cell stages,
-capture clock 14 to 48 ps early); run 020 lists them with the slowest stage of each.
+The ten worst setup endpoints at SS on the flow's final extraction (`make
+worst-endpoints`, +10.9 to +21.7 ps) are register-to-register paths from
+u_stack_fifo.u_head.q[641] and q[642] to u_beat_asm.u_out, u_beat_asm.u_skid
+and the stack FIFO's clock-gate enables, and one input path from eg_tready
+to an egress gate slice's enable, which sign-off reads as its worst (+7.0
+ps).
 
-### Level dpr_eco (release 1.1, run 020)
+### Level dpr_eco (run 021)
 
-The kit-update ECO of run 020 added and moved no cell and routed nothing,
-so its routed layout is that of level dpr above (the stage's picture
-build/flow/kit_eco.png is byte for byte build/flow/eco.png). Its placement
-picture by unit, from its own database:
+The kit-update ECO of run 021 added and moved no cell and routed nothing,
+so its routed layout is that of level dpr above. Its placement picture by
+unit, from its own database:
 
-![Cells of level dpr_eco coloured by unit, with a legend (release 1.1, run 020, make unit-pictures)](runs/img/020_dpr_eco_units.png)
+![Cells of level dpr_eco coloured by unit, with a legend (run 021, make unit-pictures)](runs/img/021_dpr_eco_units.png)
 
-Measured on the kit-update ECO of run 020's level dpr, built by make at
-356a55e. The same targets hold on the updated kit: SLVT flops, latches and
-clock gates and four-input AOI and OAI cells banned, wire capacitance 12% up
-on M2 to M4 and 8% on M5 to M7 in extraction and estimates.
-
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Setup on the frozen database with the update | (before the ECO) | -22.0 ps at SS on 83 endpoints, no hold miss, 0 banned cells | run 020 |
-| ECO edits | no banned instance | 440 threshold swaps to SLVT; no endpoint under 1 ps of hold after them, so no added cell and no route | run 020 |
-| Wires kept | every net that the ECO does not edit | every net: no route; sign-off's frozen check counts 0 nets rerouted | run 020 sign-off |
-| Changed instances | at most 5% | 0.543% (440 of 81,080, all resized) | run 020 sign-off, eco/count_changes.tcl |
-| Moved instances | at most 2% | 0% | run 020 sign-off |
-| Frozen ports, logic, clock tree, pins, pin order, outline | unchanged | frozen check 6 of 6 | run 020 sign-off |
-| Banned-on-update cells, SLVT share | 0; at most 35% | 0 of 90; 6.48% | run 020, cell check with the update's list |
-| Setup at sign-off, 909 ps | met | +5.1 ps SS, +126.0 ps TT, +180.5 ps FF | run 020 sign-off |
-| Hold at sign-off, function and shift | met at every corner | +19.0 ps SS, +9.6 ps TT, +2.17 ps FF | run 020 sign-off |
-| Slew | at most 320 ps | 318.6 ps worst (SS, u_recirc.rc_out_data[120]/D), 0 pins over | run 020 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 53.7 ps (49.8 ps at dpr; the clock wires kept, the update's capacitance added) | run 020 sign-off |
-| Port registers against the mean | 45.45 ps | 37.9 ps SS, 26.8 ps TT, 23.1 ps FF | run 020 sign-off |
-| Scan | 24 chains | shift simulation of the ECO's netlist passes | run 020 |
-| Power, workload at TT | no target | 55.11 mW | run 020 sign-off |
-| Static IR drop | at most 3% per rail | 0.82% VDD, 1.32% VSS (9.27 mV) | run 020 sign-off |
-| Routing, DRC, LVS | clean on M1 to M7 | sign-off drc, lvs and routing pass | run 020 sign-off |
-| Throughput, latency, bench, coverage, mutants | as dpr | bench 16 of 16, coverage and mutants pass as at dpr | run 020 sign-off |
-
-Its ten worst setup endpoints at SS are the same class as at dpr (stack
-FIFO head to beat-assembler output, +5.1 to +8.1 ps).
-
-## Release 1.0 (history)
-
-### Level dpr (release 1.0)
+Measured on the kit-update ECO of run 021's level dpr. The same targets hold
+on the updated kit: SLVT flops, latches and clock gates and four-input AOI
+and OAI cells banned, wire capacitance 12% up on M2 to M4 and 8% on M5 to
+M7 in extraction and estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 563 Gb/s | 563.3 Gb/s | run 014 sign-off, bench, b7562ba |
-| Latency, idle | at most 11 cycles | 8 cycles | run 014 sign-off, bench, b7562ba |
-| Bench | 12 runs, under 40 s | 12 runs pass | run 014 sign-off, b7562ba |
-| Coverage | 90% of lines and branches | 100% (507 lines) and 100% (220 branches), 2 points excluded with a reason | run 014 sign-off, b7562ba |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (survivor 109) | run 014 sign-off, b7562ba |
-| Entries per template | 10 to 12, nearest 52,000 cells | 10 (68,497 cells; 76,181 at 12) | run 001, c963917 |
-| Cells after synthesis | about 52,000 | 70,296, 17,774 flops | run 014 sign-off, b7562ba |
-| Macros | 10, at least 3,651 um2 | 10, 3,651.6 um2 | run 014 sign-off, b7562ba |
-| Outline | 1.5 to 1, long side east-west; 34,000 to 35,100 um2 | 227.61 x 151.74 um, 1.500, 34,538 um2 | run 014 sign-off, b7562ba |
-| Utilization at placement entry | 46% | 46.07% | run 014, 050b3ff |
-| Placed setup at SS, 909 ps | WNS no worse than -45 ps | +10.8 ps (kit), -17.7 ps (update's capacitance) | run 014, 050b3ff |
-| Setup and hold after the clock tree | met | setup +20.1 ps; hold +3.9 ps after 4,299 hold cells | run 014, 050b3ff |
-| Global routing | no overflow on M2 to M7 | no overflow; after its repair setup +21.7 ps (-9.5 ps with the update's capacitance), hold +5.0 ps | run 014, 050b3ff |
-| Scan | 24 chains within 10% | 24 chains of 740 and 741 flops; shift simulation of the final netlist passes | run 014, b7562ba |
-| SLVT share | at most 35% | 5.88% | run 014, cell check, b7562ba |
-| Banned-on-update cells | 0 | 0 | run 014, cell check, b7562ba |
-| Setup at sign-off, 909 ps | met | +8.0 ps SS, +129.3 ps TT, +183.8 ps FF | run 014 sign-off, b7562ba |
-| Hold at sign-off, function and shift mode | met at every corner | +19.9 ps SS, +10.7 ps TT, +2.2 ps FF | run 014 sign-off, b7562ba |
-| Slew | at most 320 ps | 314.1 ps worst (SS), 0 pins over | run 014 sign-off, b7562ba |
-| Clock-pin slew at TT | at most 60 ps | 52.8 ps | run 014 sign-off, b7562ba |
-| Port registers against the mean | sign-off: 5% of the period (45.45 ps) | 34.9 ps SS, 24.9 ps TT, 19.1 ps FF | run 014 sign-off, b7562ba |
-| Power, workload at TT | no target | 54.11 mW | run 014 sign-off, b7562ba |
-| Static IR drop | at most 3% per rail | 0.89% VDD, 1.38% VSS (9.65 mV) | run 014 sign-off, b7562ba |
-| Routing, DRC, LVS, antennas | clean on M1 to M7 | 0 router violations, 0 antenna violations from the router; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 014 sign-off, b7562ba |
+| Setup on the frozen database with the update | (before the ECO) | -19.6 ps at SS on 21 endpoints, no hold miss, 0 banned cells | run 021 |
+| ECO edits | no banned instance | 121 threshold swaps to SLVT; no hold miss after them, so no added cell and no route | run 021 |
+| Wires kept | every net that the ECO does not edit | every net: no route; sign-off's frozen check counts 0 nets rerouted | run 021 sign-off |
+| Changed instances | at most 5% | 0.149% (121 of 81,474 instances, all resized) | run 021 sign-off, eco/count_changes.tcl |
+| Moved instances | at most 2% | 0% | run 021 sign-off |
+| Frozen ports, logic, clock tree, pins, pin order, outline | unchanged | frozen check 6 of 6 | run 021 sign-off |
+| Banned-on-update cells, SLVT share | 0; at most 35% | 0 of 90; 6.07% (4,945 of 81,464) | run 021, cell check with the update's list |
+| Setup at sign-off, 909 ps | met | +5.2 ps SS, +119.9 ps TT, +173.6 ps FF | run 021 sign-off |
+| Hold at sign-off, function and shift | met at every corner | +20.0 ps SS, +12.3 ps TT, +2.39 ps FF | run 021 sign-off |
+| Slew | at most 320 ps | 307.4 ps worst (SS, _089114_/A2), 0 pins over | run 021 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 55.9 ps (51.6 ps at dpr; the clock wires kept, the update's capacitance added) | run 021 sign-off |
+| Port registers against the mean | 30 ps at every corner, as dpr | own check: 20.0 ps SS, 18.2 ps TT, 17.6 ps FF (all-flop mean), 21.0, 17.8 and 16.1 ps (port-register mean); sign-off: 20.0 ps SS, 18.2 ps TT, 17.6 ps FF (run 020: 37.9 ps SS) | run 021, scripts/port_skew.sh and sign-off |
+| Scan | 24 chains | shift simulation of the ECO's netlist passes | run 021 |
+| Power, workload at TT | no target | 55.13 mW | run 021 sign-off |
+| Static IR drop | at most 3% per rail | 0.82% VDD, 1.33% VSS (9.30 mV) | run 021 sign-off |
+| Routing, DRC, LVS | clean on M1 to M7 | sign-off drc, lvs and routing pass | run 021 sign-off |
+| Throughput, latency, bench, coverage, mutants | as dpr | bench 16 of 16, coverage and mutants pass as at dpr | run 021 sign-off |
 
-Run 010 ([runs/010_clean_signoff.rst](runs/010_clean_signoff.rst), commit
-3597063), the first sign-off and the database that level dpr_eco starts
-from, measured setup +9.6 ps SS and hold +2.4 ps FF, slew 308.7 ps, clock-pin
-slew 47.6 ps, port registers 30.5 ps, IR drop 1.29% and 54.06 mW.
+## Earlier releases
 
-### Level dpr_eco (release 1.0)
+Release 1.1 (commit 356a55e, run 020,
+[runs/020_release_1_1.rst](runs/020_release_1_1.rst)) was built from an
+empty build folder and signed off both levels with the release bars, but
+its port registers came up to 37.7 ps from the mean at SS at dpr and 37.9
+ps at dpr_eco, against the 30 ps above (sign-off's own bar is 45.45 ps).
+Its other figures: setup +5.3 ps SS and hold +2.16 ps FF at dpr, +5.1 ps
+and +2.17 ps at dpr_eco, slew 291.3 and 318.6 ps, clock-pin slew 49.8 and
+53.7 ps, 54.13 and 55.11 mW, IR drop 1.29% and 1.32% VSS; the kit-update
+ECO made 440 threshold swaps and no route.
 
-Measured on the kit-update ECO of run 014's database (run 015, and again
-in the release run 016 at a6a42ea on the ECO built by make, with the same
-figures). The same targets hold on the updated kit: SLVT flops, latches and
-clock gates and four-input AOI and OAI cells banned, wire capacitance 12% up
-on M2 to M4 and 8% on M5 to M7 in extraction and estimates.
-
-![Routed layout of the kit-update ECO of release 1.0, every signal net routed again from its guides (run 016)](runs/img/016_kit_eco.png)
-
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Setup on the frozen database with the update | (before the ECO) | -22.0 ps at SS on 59 endpoints, no hold miss, 0 banned cells | runs 015 and 016, a6a42ea |
-| ECO edits | no banned instance | 377 threshold swaps to SLVT (299 before the route, 78 after), 1 slew driver to SLVT after the route, 7 added buffers (2 net splits for extracted slew, 5 from repair_design); every signal net routed again from its guides | run 016, `make kit-eco` at a6a42ea (as run 015) |
-| Changed instances | at most 5% | 0.474% (385 of 81,148: 7 added, 378 resized) | run 016 release, a6a42ea |
-| Moved instances | at most 2% | 0% | run 016 release, a6a42ea |
-| Frozen ports, logic, clock tree, pins, pin order, outline | unchanged | frozen check 6 of 6 | run 016 release, a6a42ea |
-| Banned-on-update cells | 0 | 0 of 90 | run 016 release, cell check with the update's list, a6a42ea |
-| Setup at sign-off, 909 ps | met | +5.6 ps SS, +120.0 ps TT, +175.3 ps FF | run 016 release, a6a42ea |
-| Hold at sign-off, function and shift mode | met at every corner | +18.5 ps SS, +9.6 ps TT, +0.95 ps FF | run 016 release, a6a42ea |
-| Slew | at most 320 ps | 317.0 ps worst (SS, _077132_/A1 on net14465), 0 pins over | run 016 release, a6a42ea |
-| Clock-pin slew at TT | at most 60 ps | 58.5 ps (the clock nets routed again; 52.8 ps at dpr) | run 016 release, a6a42ea |
-| Port registers against the mean | 45.45 ps | 36.3 ps SS, 25.8 ps TT, 20.5 ps FF | run 016 release, a6a42ea |
-| SLVT share | at most 35% | 6.35% | run 016 release, cell check, a6a42ea |
-| Scan | 24 chains | shift simulation of the ECO's netlist passes, 24 chains, 17,770 flops | run 016 release, a6a42ea |
-| Power, workload at TT | no target | 55.08 mW | run 016 release, a6a42ea |
-| Static IR drop | at most 3% per rail | 0.90% VDD, 1.41% VSS (9.87 mV) | run 016 release, a6a42ea |
-| Routing, DRC, LVS, antennas | clean on M1 to M7 | router 0 violations and 0 antenna violations; sign-off drc, lvs and routing pass; the kit has no antenna rules | run 016 release, a6a42ea |
-| Throughput, latency, bench, coverage, mutants | as dpr | bench 16 of 16, coverage and mutants pass as at dpr | run 016 release, a6a42ea |
-
-Run 012 ([runs/012_kit_eco_signoff.rst](runs/012_kit_eco_signoff.rst),
-commit 7487e0b) signed off the kit-update ECO of run 010's database, where
-137 threshold swaps sufficed and the routing was kept: setup +5.5 ps SS,
-hold +2.1 ps FF, 0.170% changed.
+Release 1.0 (commit a6a42ea, run 016,
+[runs/016_release.rst](runs/016_release.rst)) was signed off at both
+levels in a build folder that held run 014's stages, with port registers
+up to 34.9 ps at dpr and 36.3 ps at dpr_eco. Run 010
+([runs/010_clean_signoff.rst](runs/010_clean_signoff.rst)) was the first
+sign-off of level dpr, and run 012
+([runs/012_kit_eco_signoff.rst](runs/012_kit_eco_signoff.rst)) the first
+of level dpr_eco.
 
 ## Status
 
@@ -224,23 +164,36 @@ Run 020 ([runs/020_release_1_1.rst](runs/020_release_1_1.rst)) is release
 1.1's run: `make signoff SIGNOFF_ARGS=--release` in a clean clone of 356a55e
 with an empty build folder, over two sessions, gave SIGNOFF PASS at both
 levels with the release bars and the figures of run 019, and the same DEF
-as runs 018 and 019 at every stage through detailed routing.
+as runs 018 and 019 at every stage through detailed routing. Its port
+registers came up to 37.7 ps from the mean at SS, inside sign-off's bar but
+over the specification's 30 ps. Run 021
+([runs/021_port_skew.rst](runs/021_port_skew.rst)) changed the clock-tree
+stage's branch rule (ffa925f), laid the block out again from the tree on,
+and signed off both levels with the release bars, with every port register
+within 21.1 ps of either mean at every corner (scripts/port_skew.sh, a
+new own check of both levels).
 
 What is open:
 
-- The closure ECO's router rerouted 6 nets that kept their wires at the
-  start of its route, one clock net among them
-  (clknet_leaf_29_core_clk_capture_recirculation). Run 020's trace (`make
-  eco-route-trace`) shows all six rerouted in the route's last iteration,
-  within 0.41 um of the markers of net16110, one of the 111 nets that the
-  route takes from their guides; a route of those nets that leaves their
-  neighbours' wires in place was not tried. The kit-update ECO of release
-  1.1 routed nothing and kept every wire.
+- Run 021 is not a build from an empty folder: its stages through
+  placement came from a build at fd10572 with the same inputs, and a `make
+  signoff` from an empty build folder at 1c33bad was not run.
+- The closure ECO's router rerouted 13 nets that kept their wires at the
+  start of its route in run 021, two clock nets among them
+  (clknet_leaf_34_u_hv_in.capture_clk and
+  clknet_leaf_52_u_slot_xbar.g_stage_gate[1].u_gate.gated_clk); they were
+  not traced. Run 020's trace (`make eco-route-trace`) had put its six at
+  the markers of one net taken from its guides; a route of those nets that
+  leaves their neighbours' wires in place was not tried. The kit-update
+  ECO routed nothing and kept every wire.
+- flow/report_route.tcl read no hold miss at FF at global routing and on
+  the final extraction of run 021, where the closure ECO's timing read 742
+  (to -6.92 ps) after its threshold swaps; the cause was not traced.
 - The trace of DRT-1231 rests on the preferred access point of each pin:
   this OpenROAD returns no full list of a pin's access points per instance
   class to Tcl or Python.
 - The kit-update ECO chooses a slew buffer, when one is needed, on
-  placement estimates (none was needed in runs 019 and 020).
+  placement estimates (none was needed in runs 019 to 021).
 - Mutant 109 survives (30 of 30 and 19 of 20 caught): it holds a carry of
   the STALLS_OUT counter's top segment, which steps only after 2^32 events
   (about 3.9 s of core_clk), and no register presets a counter. The
@@ -249,16 +202,41 @@ What is open:
   already has, so no test of this project reaches that carry.
 - The plan's spare cells (about 1% of the instances) are not placed by any
   stage; an ECO buffer is placed new in a free site.
+- The counter-clear change (level dpr_cnt_eco) is not started: its limits
+  file stands in signoff/, copied from the lock, with no configuration.
 - The design is flat, so no flat-timing script across a hierarchy is needed.
 
-The hand-off views of release 1.1 (`make views-frozen`, `make
-views-kit-eco`) were built from run 020's databases in its clone, each
-Liberty view written in a session of its own: the rising edge of cfg_ack
-reads 571.8 / 428.0 / 345.1 ps at SS / TT / FF for dpr and 578.0 / 432.9 /
-349.1 ps for dpr_eco (run 020 record); none is committed. The pin order is committed as
+The hand-off views (`make views-frozen`, `make views-kit-eco`) were built
+from run 021's databases in its clone, each Liberty view written in a
+session of its own: the rising edge of eg_tvalid reads 580.9 / 431.5 /
+345.3 ps at SS / TT / FF for dpr and 596.1 / 442.6 / 354.2 ps for dpr_eco,
+cfg_ack 571.5 / 427.8 / 344.8 and 578.0 / 432.6 / 348.8 ps (run 021
+record); none is committed. The pin order is committed as
 [doc/pin_order.csv](doc/pin_order.csv).
 
 ## Release
+
+The block at commit 1c33bad is signed off at both levels with the release
+bars (run 021, [runs/021_port_skew.rst](runs/021_port_skew.rst)). In a
+clone at ffa925f whose build folder held the stages through global routing
+(same content as the commit), `make signoff SIGNOFF_ARGS="--release
+--record" SIGNOFF_JOBS=7` built detailed routing, both ECOs and every own
+check; the command refused the two options together, so each level was
+then signed off from that build folder at 1c33bad, first with `--record`
+and then with `--release`:
+
+```
+PASS  fourstate, fourstate-bad, scan-shift, scan-shift-bad, check-cells,
+      check-cells-bad, check-floorplan, kit-update-bad, kit-eco
+PASS  kit-eco-check-cells, kit-eco-check-cells-bad, kit-eco-scan-shift,
+      kit-eco-scan-shift-bad, kit-eco-port-skew, kit-eco-count,
+      kit-eco-count-bad, port-skew, port-skew-bad
+SIGNOFF PASS dpr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS dpr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+The record checks read 23 of 23 and 25 of 25 figures equal to
+runs/signoff.csv, which the `--record` runs wrote.
 
 Release 1.1 is commit 356a55e, with run 020
 ([runs/020_release_1_1.rst](runs/020_release_1_1.rst)). In a clean clone
@@ -334,7 +312,7 @@ route's count of kept and rerouted nets (`make route-diff-bad`). It prints
 | `make eco-route-trace FLOW_WORK=... TRACE_END_ITER=N` | diagnosis, no stage: the closure ECO's route on a build folder's 7_1_edit.odb, stopped after router iteration N, with its marker report and the kept nets rerouted so far (flow/eco_route_trace.tcl); scripts/rerouted_near_markers.py places each rerouted net against a marker report |
 | `make pin-order` | doc/pin_order.csv from the floorplan database (scripts/pin_order.tcl) |
 | `make signoff` | both levels: the layout to GDS and its closure ECO, the kit-update ECO, the sign-off command at dpr and at dpr_eco side by side, and the project's own checks on each (scripts/signoff_all.sh); `SIGNOFF_ARGS=--record` writes the figures into runs/signoff.csv, `SIGNOFF_ARGS=--release` applies the release bars, `SIGNOFF_JOBS` sets each command's jobs (12) |
-| `make fourstate`, `make scan-shift`, `make check-cells`, `make check-floorplan` | the own checks, each with a `-bad` target that shows it failing |
+| `make fourstate`, `make scan-shift`, `make check-cells`, `make check-floorplan`, `make port-skew` | the own checks, each with a `-bad` target that shows it failing |
 
 `build/` should be a link to a folder outside the checkout, such as
 `/var/cache/dpr-build`.
