@@ -122,7 +122,7 @@ rc_in_* capture                  own branch head      -11.5 to -1.2 ps
 eg_tdata                         eight gate slices    -14.9 to +7.1 ps
 eg_tkeep, eg_tlast, eg_tvalid    register tree        +0.5 to +20.2 ps
 rc_out_*                         register tree        -5.2 to +14.0 ps
-hv_*, pl_* handshakes           register tree        -12.7 to -3.2 ps
+hv_*, pl_* handshakes            register tree        -12.7 to -3.2 ps
 ===============================  ===================  ==========================
 
 6 Port drivers and loads
